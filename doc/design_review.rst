@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, for ordinary
+operation, for limits, errors and mode changes, and for its budgets. Each row
+gives a case that failed on the plan, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named as in the
+verification chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - 2,048-point symbols back to back could not start every N + 32 cycles:
+       the third symbol waited for a cyclic-prefix slot to drain at the
+       output rate (overhead 1,166 cycles), and with a one-sample reader
+       still 256.
+     - high
+     - The reader takes two samples per cycle from two banks. The start lead
+       R is a register. The back-to-back run clocks dfe_clk at 560 MHz or
+       faster. At the nominal dfe_clk the output sets the start interval.
+     - bench run back_to_back (``FIGURE symbol_overhead_cycles``) at 2,048
+       points and a smaller size
+   * - DR-2
+     - With the exponent taken from max(|I|, |Q|), a full-scale QPSK
+       butterfly output rotated by W8 reached 34,754, and a 64-QAM pattern
+       with 4/3 pilots 34,365; a rounding of 32,767 + 32,768 wrapped.
+     - medium
+     - The shift comes from the peak of |I| + |Q|, including the pilot and
+       preamble amplitudes, and every butterfly, rotation, rounding and the
+       output scaling saturate, in the model too.
+     - bench run bfp, bit-exact; the IFFT unit test's full-scale cases
+   * - DR-3
+     - A configuration write or table load between two symbols changed
+       symbols already accepted and still queued.
+     - high
+     - A symbol descriptor is latched when the header is accepted and
+       travels with the symbol. A table load waits until no queued or
+       in-flight symbol uses the table.
+     - bench run config (zone change and table load while symbols are in
+       flight)
+   * - DR-4
+     - A region stopped at the end of the downlink while a packet for it was
+       in progress lost the rest of the packet; a region woken in the uplink
+       had no rule to stop again.
+     - medium
+     - Each region stops on its own idle condition, checked every cycle, and
+       wakes on demand; the parser holds a beat for a stopped region.
+     - bench runs gating and uplink; control unit test
+   * - DR-5
+     - After a core reset in mid-packet the parser took a payload beat for a
+       header.
+     - high
+     - TUSER bit 7 marks every header. After a reset or a length mismatch
+       the parser discards beats up to the next header and counts them.
+     - bench runs resets and malformed
+   * - DR-6
+     - A port completed a transfer in the cycle in which its reset arrived,
+       and the beat was lost.
+     - high
+     - ``s_axis_tready`` and ``m_dfe_tvalid`` are gated by their own reset
+       pin, timed inside the port budgets.
+     - bench run resets (resets at several phases, assertions on both
+       ports)
+   * - DR-7
+     - With a tap stage and RVT or LVT clock cells the far registers were
+       reached at 400 to 501 ps, over the 350 ps limit.
+     - high
+     - No tap stage, every clock cell SLVT, double-width M6 and M7 for the
+       trunk and the top two levels of each local tree, a stage-by-stage
+       insertion budget.
+     - per-region insertion and skew script on every clock tree and routed
+       database
+   * - DR-8
+     - With the grid ending at M6 and all of M7 given to signals the supply
+       could only enter from the edges, dropping 10%.
+     - high
+     - VDD and VSS straps on M7 at about 30 um pitch are the block's supply
+       pins, and IR drop is judged fed only there.
+     - sign-off ir check on the routed database
+   * - DR-9
+     - A DFE reset during the uplink, with the output region stopped, left
+       the FIFO write pointer unreset; after 128-point symbols the two sides
+       disagreed.
+     - medium
+     - A reset of either domain starts the FIFO flush handshake, whose
+       request is seen on the ungated clock and wakes the output region
+       until it completes.
+     - bench run resets (DFE reset alone in the uplink after 128-point
+       symbols); output unit test
+   * - R2-1
+     - Nothing told the generator which OFDMA symbol a packet belonged to.
+       With antenna 7 of symbol 3 discarded, a count of 32 packets per
+       symbol sent antenna 0 of every later symbol with the wrong pilot
+       pattern.
+     - high
+     - The data-symbol header carries the symbol number and a preamble
+       flag, latched in the descriptor. Nothing is derived from counted
+       packets.
+     - bench run symbols
+   * - R2-2
+     - A core reset alone cleared the FIFO write pointer at once while the
+       read side was reset through a separate synchronizer, so the DFE side
+       could see a stale entry as valid.
+     - high
+     - No pointer is cleared by a reset. Either reset starts a flush
+       handshake; the pointers are cleared only after both sides have
+       stopped, and the read side presents nothing until then.
+     - bench run resets; output unit test (pointers at 13 on both sides,
+       resets in each cycle of a crossing)
+   * - R2-3
+     - A truncated data packet left its map slot open with no rule to
+       release it, so the stream stopped after two more symbols.
+     - high
+     - A length or TLAST mismatch aborts the symbol: its slot and
+       descriptor are freed and its partial and holding words and peak are
+       cleared.
+     - bench run malformed (a truncated packet followed by many symbols);
+       map unit test

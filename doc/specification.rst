@@ -1,0 +1,242 @@
+Salamis-DLM specification
+=========================
+
+Salamis-DLM is the downlink scalable-OFDMA modulator of a 32-antenna TDD
+base-station radio SoC. It takes precoded subcarrier data for each antenna and
+carrier from the beamformer, places it on physical subcarriers in IEEE 802.16e
+DL PUSC or FUSC order, adds pilots and the preamble, runs an inverse FFT, adds
+the cyclic prefix and sends time-domain samples to the DFE. One instance
+serves all 32 antennas with one 20 MHz carrier (2,048-point symbols) or two
+10 MHz carriers (1,024-point symbols), at 716.8 Msps out. It is one flat
+hardened level, ``salamis_dlm``, in ASAP7 at 1.0 GHz, with 20 SRAM macros and
+about 50,000 placed standard cells.
+
+What is seen at the ports is defined in the interface chapter. This chapter
+describes the implementation and derives its sizes and margins. The unit
+chapters give the detail of each part.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units/control
+   units/map
+   units/ifft
+   units/output
+   physical
+   verification
+   integration
+   design_review
+
+Data flow
+---------
+
+Samples move west to east through four gated clock regions and the
+always-on logic. Every macro sits behind a wrapper.
+
+=================================== =================== ============== =====================================
+Unit                                Module              Clock region   Macros
+=================================== =================== ============== =====================================
+input skid buffer and packet parser ``dlm_axis_rx``     always-on      none
+configuration registers             ``dlm_config``      always-on      none
+frame scheduler and region enables  ``dlm_frame_sched`` always-on      none
+map writer                          ``dlm_map_writer``  map            none
+symbol map buffer                   ``dlm_map_buffer``  map            4 x fakeram_256x128
+permutation address generator       ``dlm_perm_gen``    map            1 x fakeram7_256x32
+pilot and preamble unit             ``dlm_pilot``       map            none
+IFFT stages 1 to 4, multiplier 1    ``dlm_ifft_front``  ifft_front     7 x fakeregfile_128x64,
+                                                                       1 x fakeregfile_64x64,
+                                                                       1 x fakeram7_256x32
+IFFT stages 5 to 11, multiplier 2,  ``dlm_ifft_back``   ifft_back      1 x fakeregfile_64x64,
+output scaling                                                         1 x fakeram7_256x32
+cyclic-prefix and output buffer     ``dlm_cp_buffer``   output         4 x fakeram_256x128
+output crossing FIFO                ``dlm_out_fifo``    output and     none
+                                                        dfe_clk
+DFE transmitter                     ``dlm_dfe_tx``      dfe_clk        none
+=================================== =================== ============== =====================================
+
+The wrappers are ``dlm_sram_256x128``, ``dlm_sram_256x32``, ``dlm_rf_128x64``,
+``dlm_rf_64x64``, ``dlm_clock_gate``, ``dlm_clock_mux``, ``dlm_sync`` and
+``dlm_reset_sync``. The kit's register files ship a model with the wrong
+ports and its RAM models OR each write into the old word, so the testbench
+uses the project's own macro models.
+
+The parser decodes the typed packets of the input stream. A data symbol opens
+a map-buffer slot, and the map writer latches a symbol descriptor: the tag,
+the symbol number, the preamble flag and the carrier's configuration at that
+moment. The descriptor travels with the symbol through the generator, the
+IFFT output scaling and the cyclic-prefix reader, so configuration writes and
+table loads never change a symbol already accepted. A table load is held at
+the parser until no queued or in-flight symbol uses the table.
+
+Map buffer and generator
+------------------------
+
+The map buffer holds two symbol slots of 2,048 samples in four banks of
+256 x 128 bits. A word holds four consecutive payload samples, the bank is
+the word index modulo 4 and the top address bit selects the slot, so every
+bank holds part of the symbol being written and part of the symbol being
+read. The generator walks the subcarriers of a symbol once, one per cycle in
+IFFT input order, and reads the word that holds each data subcarrier's
+logical sample. Reads have priority. The writer keeps one full word per bank
+and writes it in the first cycle in which the generator does not use that
+bank, so a bank never sees two accesses in one cycle and the generator never
+waits. A sample reaches the IFFT input register four cycles after its
+address: address register, SRAM read, read-data register with bank select,
+then lane select, pilot insertion and normalization.
+
+A unit of 12 data samples fills exactly three words, so the generator reads
+each word four times in a row between pilots. The longest run of reads on
+one bank and the resulting bound on the holding words are derived in the map
+unit chapter.
+
+IFFT
+----
+
+The IFFT is a single-path delay feedback pipeline, decimation in frequency,
+one complex sample per cycle, with bit-reversed output. Stage s delays
+2048/2^s samples. Delays of 1,024, 512 and 256 samples use 4, 2 and 1
+fakeregfile_128x64, delays of 128 and 64 one fakeregfile_64x64 each, and the
+shorter delays are registers. A 64-bit word holds two samples, so every
+delay-line macro is written and read once every two cycles. Smaller sizes
+bypass the leading stages. The stages form radix-2^k groups with trivial and
+constant rotations inside a group and a general twiddle multiplier between
+groups. The sizing parameter ``TWIDDLE_MULTIPLIERS`` (2, 3 or 4) sets the
+grouping, and throughput is the same for every setting.
+
+Block floating point uses one shift per symbol, taken from the peak of
+|I| + |Q|, which bounds the modulus, so no rotation can overflow. Every stage
+scales by one half with rounding, and the output scaling applies the gain G
+less the symbol's shift. The pipeline runs freely while its regions are
+clocked, and the output of a symbol leaves a fixed latency L(N) after its
+input. L(N) and the stage structure are given in the IFFT unit chapter.
+
+Cyclic-prefix buffer and output
+-------------------------------
+
+The cyclic-prefix buffer holds two slots of 2,048 samples in four more banks
+of 256 x 128 bits. Four consecutive IFFT outputs are the time samples k,
+k + N/2, k + N/4 and k + 3N/4, which form one word in bank k mod 4. The reader
+takes two samples per cycle from banks n and n + 1, so the writer waits two
+cycles at most, and packs them into one entry of the output FIFO. A symbol
+cannot be stopped once it starts, so the next symbol starts at the generator
+only when the slot it will fill has R or fewer samples left to send. R is the
+START_LEAD register, and its window is derived in the output unit chapter. At
+the nominal dfe_clk the start interval is set by the output, 3,214 core
+cycles for each 2,048-point antenna symbol. With dfe_clk at 560 MHz or faster
+two slots carry one symbol every N + 32 cycles.
+
+The output FIFO has 16 entries of 64 data bits, the tag and the last flag,
+with Gray-coded pointers. The DFE side reads one entry in every dfe_clk cycle
+while entries are there, so the output carries two samples on every beat.
+
+Clocks, modes and resets
+------------------------
+
+=============== =================================== =========== =================================
+Clock           Source                              Period      Use
+=============== =================================== =========== =================================
+``core_clk``    on-chip PLL, synchronous with the   1.000 ns    all logic but the DFE side
+                beamformer
+``dfe_clk``     sample PLL, asynchronous to         2.790 ns    output FIFO read side and DFE
+                core_clk                                        transmitter
+``scan_clk``    tester                              10.0 ns     scan shift only
+=============== =================================== =========== =================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, a
+clock mux at the root of core_clk and of dfe_clk selects scan_clk, every
+regional gate passes its clock, and ``scan_en`` is left free so that shift
+and capture paths are both timed. In ``func``, ``test_mode`` and ``scan_en``
+are 0.
+
+``core_rst_n`` and ``dfe_rst_n`` are asserted asynchronously and released
+through a reset synchronizer in their own domain. Flip-flops use a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. ``s_axis_tready`` and ``m_dfe_tvalid`` are each ANDed with their own
+domain's reset pin, so neither port completes a transfer in the cycle in
+which its reset arrives. During a core reset the scheduler holds every
+regional enable at 1, so the gated regions see clock edges and clear. A reset
+of either domain starts a flush handshake of the output FIFO, which wakes the
+output region until it completes. No FIFO pointer is ever cleared directly by
+a reset. The handshake and the minimum reset lengths are given in the output
+unit chapter.
+
+Clock distribution
+------------------
+
+core_clk enters at mid-west and runs as a planned trunk on M6 with double
+width and spacing to a driver near the die centre, which feeds five branch
+drivers directly. Four branches of equal length reach the regional clock
+gates (``u_map_gate``, ``u_ifft_front_gate``, ``u_ifft_back_gate`` and
+``u_output_gate``, one ICG cell each) at the centroids of their regions, and
+a fifth, ungated branch serves the always-on logic. The tree builder makes
+the local trees below each gate and below the always-on branch only, and
+their top two levels are routed as double-width M6 and M7 wires. Every clock
+cell is SLVT.
+
+=============================== =============== =====================
+Stage                           Delay at SS     Arrival
+=============================== =============== =====================
+root clock mux                  31 ps           31 ps
+trunk to the centre driver      41 ps           72 ps
+branch driver and branch wire   78 ps           150 ps (gate pin)
+regional gate and local tree    150 ps          300 ps (registers)
+with the 5% late derate                         315 ps
+=============================== =============== =====================
+
+The limit is 350 ps at the slow corner from the pin to every register and
+macro clock pin, with a skew of 80 ps across all regions. dfe_clk enters at
+mid-east and drives its own small tree with the same limits. Port registers
+sit within 30 ps of the mean arrival.
+
+Each gate's enable comes straight from a flip-flop of the frame scheduler,
+placed beside the gate on the always-on branch, with no logic between. The
+path is timed in one cycle to the gate's early clock and forms one reported
+path group, ``region_enable``. The flip-flop is launched by a leaf of the
+always-on branch at about 315 ps (300 ps with the 5% late derate), and its
+output reaches the gate about 60 ps later. The next edge reaches the gate at
+1,000 + 143 ps (150 ps with the early derate), and the gate needs 40 ps of
+setup plus the 30 ps of uncertainty, which leaves about 700 ps of setup slack
+at SS. The launch edge comes later than the gate's own edge, so the hold
+slack exceeds 150 ps at FF. A region wakes in the cycle after its wake decision.
+
+Regions stop in the uplink subframe on their own idle condition, checked
+every cycle: no symbol queued or in flight for it or upstream of it, no
+packet for it in progress and its holding words empty. The always-on logic
+and the dfe_clk domain are kept small, so that standard-cell power with all
+regions stopped is at most 15% of the sustained load.
+
+Crossings and scan
+------------------
+
+The only data crossing is the output FIFO: Gray pointers through two-stage
+synchronizers and FIFO words qualified by them, plus the flush request and
+acknowledge of its handshake. ``frame_strobe`` is a synchronous core_clk
+input. Both resets are asynchronous inputs that reach only their
+synchronizers and the two port gates. There are eight scan chains
+(``scan_in[7:0]``, ``scan_out[7:0]``). Chain 7 holds the dfe_clk flip-flops,
+and no chain ends on a synchronizer's first stage. Scan flip-flops are
+swapped in after the floorplan and stitched by location after a first
+placement, so the RTL ties ``scan_out`` low.
+
+Budgets
+-------
+
+=============================== ===============================================
+Item                            Estimate
+=============================== ===============================================
+cells                           always-on 3,000, map 9,500, IFFT front 11,000,
+                                IFFT back 15,000, output 3,000, dfe_clk 1,500,
+                                tree and repair 6,000 (about 49,000)
+flip-flops                      about 11,000, of which about 500 always-on
+map read                        SRAM clock-to-output 240 ps with derate, then
+                                about 300 ps of wire and muxes to the
+                                read-data register
+input port                      570 ps from pin to the skid-buffer register
+DFE output                      1.21 ns from the register to the pin
+SLVT share                      at most 25% of cells, spent first on the clock
+                                cells and the multiplier paths
+=============================== ===============================================
+
+The figures measured on the layout replace these estimates in the results
+table of the README, each with the run that made it.
