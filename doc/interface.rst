@@ -98,8 +98,8 @@ Framing and recovery
   to the next header.
 
 Every discarded beat raises ``status_event[0]`` for one cycle and every aborted
-packet raises ``status_event[1]``. The pulses follow the beat by a fixed
-number of cycles.
+packet raises ``status_event[1]``. A pulse comes two cycles after the beat's
+transfer, or later while earlier beats wait in the input buffer.
 
 Backpressure
   ``s_axis_tready`` may go low at any time. It is low while ``core_rst_n`` is
@@ -131,9 +131,11 @@ Address  Register           Bits   Reset   Function
                                            core_clk cycles; 0 = no uplink
 ======== ================== ====== ======= ==========================================
 
-A data or preamble symbol takes its carrier's settings when its header is
-accepted. A later write never changes a symbol already accepted. START_LEAD
-and DOWNLINK_LENGTH take effect at once.
+A write takes effect in the cycle after its beat is taken from the input
+buffer. A data or preamble symbol takes its carrier's settings when its
+header is accepted, and a later write never changes a symbol already
+accepted. START_LEAD and DOWNLINK_LENGTH act on the scheduler within two
+cycles.
 
 Tables
 ------
@@ -336,9 +338,9 @@ does not happen.
 Frame timing
 ------------
 
-A TDD frame starts in the cycle after ``frame_strobe`` is first seen high.
-The downlink subframe lasts DOWNLINK_LENGTH × 1,024 core_clk cycles from that
-cycle, and the uplink subframe lasts from its end to the next frame. Until the
+A TDD frame starts two cycles after the first cycle in which
+``frame_strobe`` is high; a strobe held high starts one frame. The downlink
+subframe lasts DOWNLINK_LENGTH × 1,024 core_clk cycles from that cycle, and the uplink subframe lasts from its end to the next frame. Until the
 first frame after a reset, and while DOWNLINK_LENGTH is 0, the block is in the
 downlink. In the downlink every clock region runs. In the uplink each region
 stops when it is idle and restarts on demand, which is seen at the ports only
@@ -352,7 +354,8 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own clock domain.
 
 ``core_rst_n``
-  ``s_axis_tready`` falls in the same cycle. The parser, configuration,
+  ``s_axis_tready`` falls in the same cycle, and rises again at the third
+  core_clk edge after ``core_rst_n`` rises. The parser, configuration,
   scheduler, map buffer control, generator, IFFT control and cyclic-prefix
   buffer return to their reset state, and every symbol accepted before the
   reset is lost. Table contents are kept. If a symbol was being sent to the
