@@ -378,11 +378,13 @@ def throughput_case():
     case.start_mode(START_RANDOM)
     for _ in range(3):
         case.symbol(1)
+    case.symbol(0)
+
+    # the last symbol waits for its start slot with no traffic that would wake the region
     case.start_mode(START_LOW)
     case.symbol(0)
     case.wait(700)
     case.start_mode(START_ALWAYS)
-    case.symbol(0)
     return case
 
 
