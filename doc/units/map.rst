@@ -386,6 +386,20 @@ writes only when no bank is read, a start without ``symbol_start_ok``, a
 short ``LATENCY_2048``, a start in the upper guard, and a ``busy`` without
 stage C, the queued descriptor or the open symbol.
 
+Each unit was also synthesized alone with the slow-corner RVT libraries, a
+1.0 ns clock, 30 ps of uncertainty and 100 ps input delays, with an
+estimate of the wires. All three meet the clock. These are estimates
+without placement, and the paths between the units and into the banks
+were not timed.
+
+========================= ====== ===========
+Unit                      Cells  Flip-flops
+========================= ====== ===========
+``dlm_map_writer``        2,465  727
+``dlm_perm_gen``          789    195
+``dlm_pilot``             749    125
+========================= ====== ===========
+
 Not covered by the unit testbench: a core reset during traffic, carrier
 size codes 5 to 7 (taken as 2,048 points), table entries of U or more, and
 gate-level simulation and timing.
