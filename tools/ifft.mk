@@ -17,18 +17,25 @@ ifft-model:
 
 # every case under every setting, with free-running and with gated clocks
 ifft-sim:
+	@mkdir -p $(IFFT_BUILD)
 	@set -e; for tm in $(IFFT_SETTINGS); do for c in $(IFFT_CASES); do for g in "" +gate; do \
 	    echo "TWIDDLE_MULTIPLIERS=$$tm $$c $$g"; \
-	    poppy sim -f tb/unit/ifft.f --top ifft_tb --seed 1 --threads 4 -G TWIDDLE_MULTIPLIERS=$$tm +case=$$c $$g | tail -1; \
+	    log=$(IFFT_BUILD)/sim_tm$${tm}_$${c}$${g}.log; \
+	    poppy sim -f tb/unit/ifft.f --top ifft_tb --seed 1 --threads 4 -G TWIDDLE_MULTIPLIERS=$$tm +case=$$c $$g > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    grep -m1 -E 'PASS|FAIL' $$log; \
 	done; done; done
 
 ifft-verilator:
+	@mkdir -p $(IFFT_BUILD)
 	@set -e; for tm in $(IFFT_SETTINGS); do \
 	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GTWIDDLE_MULTIPLIERS=$$tm \
 	        --top-module ifft_tb -f tb/unit/ifft.f -Mdir $(IFFT_BUILD)/verilator_tm$$tm > $(IFFT_BUILD)/verilator_tm$$tm.log; \
 	    for c in $(IFFT_CASES); do for g in "" +gate; do \
 	        echo "TWIDDLE_MULTIPLIERS=$$tm $$c $$g"; \
-	        $(IFFT_BUILD)/verilator_tm$$tm/Vifft_tb +case=$$c $$g | tail -1; \
+	        log=$(IFFT_BUILD)/verilator_tm$${tm}_$${c}$${g}.log; \
+	        $(IFFT_BUILD)/verilator_tm$$tm/Vifft_tb +case=$$c $$g > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        grep -m1 -E 'PASS|FAIL' $$log; \
 	    done; done; \
 	done
 
@@ -45,5 +52,5 @@ ifft-synth:
 	    gatesyn --top $$top -G TWIDDLE_MULTIPLIERS=$$tm $(IFFT_LIBS) $(IFFT_MACRO_LIBS) \
 	        --sdc $(IFFT_BUILD)/unit.sdc -o $(IFFT_BUILD)/$${top}_tm$$tm.v $(IFFT_RTL) \
 	        > $(IFFT_BUILD)/$${top}_tm$$tm.log 2>&1; \
-	    echo "TWIDDLE_MULTIPLIERS=$$tm $$top: $$(grep -o 'FLOW-040.*' $(IFFT_BUILD)/$${top}_tm$$tm.log)"; \
+	    echo "TWIDDLE_MULTIPLIERS=$$tm $$top: $$(grep -m1 -o '[0-9]* cells.*spare\|[0-9]* cells.*missed by [0-9]* ps' $(IFFT_BUILD)/$${top}_tm$$tm.log)"; \
 	done; done
