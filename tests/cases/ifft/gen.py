@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact model of the IFFT and output scaling, and the unit test vectors.
-
-Follows the interface specification, sections Block floating point, IFFT and
-Output scaling. Run without arguments to rewrite the vector files beside this
-script; run with --check to compare the model with numpy's inverse FFT.
-"""
+"""Bit-exact model of the IFFT and output scaling, and the IFFT unit vectors."""
 
 import argparse
 import math
