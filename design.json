@@ -16,7 +16,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=carriers",
+      "+test=sizes",
+      "+test=back_to_back",
+      "+test=config",
+      "+test=malformed",
+      "+test=gating",
+      "+test=uplink",
+      "+test=resets",
+      "+test=bfp",
+      "+test=symbols"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dlm_model.py",
