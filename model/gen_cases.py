@@ -281,6 +281,16 @@ class Case:
         write_hex(os.path.join(folder, "beats.hex"), beats or [0], 16)
         return len(symbols), len(beats), len(self.ops)
 
+    def longest_bank_run(self):
+        longest = 0
+        for symbol in self.block.symbols:
+            if symbol.preamble:
+                continue
+            s = symbol.settings
+            entries = symbol.entries()[:units(s.size, s.mode)]
+            longest = max(longest, model.bank_runs(s.size, s.mode, symbol.number, s.offset, entries))
+        return longest
+
 
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
@@ -679,8 +689,8 @@ def run_bfp():
     # 64-QAM with 4/3 pilots, worst case at bins 300, 812, 1,324 and 1,836 after the W8 rotation
     scale = 2340
     case.carrier(0, mode=model.PUSC, offset=0, pilot=int(round(4 / 3 * np.sqrt(42) * scale)), shift=5)
-    samples = worst_qam(case, scale, pusc)
-    case.symbol(2, 0, samples)
+    number, samples = worst_qam(case, scale, pusc)
+    case.symbol(2, number, samples)
 
     # output saturation
     case.carrier(0, shift=15)
@@ -710,33 +720,38 @@ def run_bfp():
 
 
 def worst_qam(case, scale, entries):
-    """64-QAM data whose four bins spaced N/4 apart peak after the stage-2 rotation."""
+    """64-QAM data whose bins spaced N/4 apart peak after the stage-2 rotation.
+
+    Returns the symbol number (its parity places the pilots) and the samples.
+    """
     rng = case.rng
     n = 2048
     d = model.data_count(n, model.PUSC)
-    plan = model.subcarrier_plan(n, model.PUSC, 0, 0, entries)
-    bins = []
-    for k in (300, 812, 1324, 1836):
-        kind = plan[(k + n // 2) % n]
-        if kind[0] == "data":
-            bins.append(kind[1])
     samples = qam(rng, d, 64, scale)
     corners = [(7 * scale, 7 * scale), (-7 * scale, 7 * scale), (-7 * scale, -7 * scale), (7 * scale, -7 * scale)]
-    best = None
     settings = case.block.carriers[0].copy()
-    for choice in range(4 ** len(bins)):
-        trial = list(samples)
-        for position, index in enumerate(bins):
-            trial[index] = corners[(choice >> (2 * position)) & 3]
-        symbol = model.Symbol(0, 0, 0, settings, list(case.block.table0), None)
-        symbol.samples = trial
-        real, imag, peak = symbol.ifft_input()
-        shift = model.block_shift(peak)
-        trace = []
-        model.ifft(model.normalize(real, shift), model.normalize(imag, shift), None, 2, trace)
-        if best is None or trace[1] > best[0]:
-            best = (trace[1], trial)
-    return best[1]
+    best = None
+    for number in (0, 1):
+        plan = model.subcarrier_plan(n, model.PUSC, number, settings.offset, entries)
+        bins = []
+        for k in (300, 812, 1324, 1836):
+            kind = plan[(k + n // 2) % n]
+            if kind[0] == "data":
+                bins.append(kind[1])
+        for choice in range(4 ** len(bins)):
+            trial = list(samples)
+            for position, index in enumerate(bins):
+                trial[index] = corners[(choice >> (2 * position)) & 3]
+            symbol = model.Symbol(0, number, 0, settings, list(case.block.table0), None)
+            symbol.samples = trial
+            real, imag, peak = symbol.ifft_input()
+            shift = model.block_shift(peak)
+            trace = []
+            model.ifft(model.normalize(real, shift), model.normalize(imag, shift), None, 2, trace)
+            if best is None or trace[1] > best[0]:
+                best = (trace[1], number, trial)
+    print("bfp: largest part after the stage-2 rotation %d" % best[0])
+    return best[1], best[2]
 
 
 def run_symbols():
@@ -781,8 +796,8 @@ def main():
             continue
         case = build()
         symbols, beats, ops = case.write(args.out)
-        print("%-13s %4d symbols %7d beats %7d operations, %d discards, %d aborts"
-              % (name, symbols, beats, ops, case.block.discards, case.block.aborts))
+        print("%-13s %4d symbols %7d beats %7d operations, %d discards, %d aborts, bank run %d"
+              % (name, symbols, beats, ops, case.block.discards, case.block.aborts, case.longest_bank_run()))
     return 0
 
 
