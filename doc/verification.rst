@@ -155,10 +155,13 @@ still due, and on the run's watchdog. The last line is ``BENCH PASS`` or
 
 Each beat that the model marks as discarded or aborting is queued with the
 cycle of its handshake. Each ``status_event[0]`` or ``[1]`` pulse takes the
-oldest entry of its queue. The first pulse sets the latency, which must be
-32 cycles or less, and every later pulse must follow its beat by the same
-number of cycles. At the end both queues must be empty and the counts must
-equal the model's.
+oldest entry of its queue and must come two cycles or more after that beat.
+The exact delay is not checked, because a pulse may wait behind beats in the
+input buffer, which the testbench cannot see. The longest delay is printed.
+At the end both queues must be empty and the counts must equal the model's.
+
+After every rising edge of ``core_rst_n``, TREADY must stay low through the
+first two core_clk edges and be high after the third.
 
 Resets are checked as follows.
 
