@@ -98,8 +98,10 @@ Framing and recovery
   to the next header.
 
 Every discarded beat raises ``status_event[0]`` for one cycle and every aborted
-packet raises ``status_event[1]``. A pulse comes two cycles after the beat's
-transfer, or later while earlier beats wait in the input buffer.
+packet raises ``status_event[1]``. A pulse comes one or more cycles after the
+beat's transfer (two at the earliest, counted from the edge that takes the
+beat), later while earlier beats wait in the input buffer, and always in the
+order of the beats.
 
 Backpressure
   ``s_axis_tready`` may go low at any time. It is low while ``core_rst_n`` is
