@@ -331,8 +331,16 @@ Throughput
 When the output keeps up, symbols of one size start at the generator at
 intervals of at most N + 32 cycles. The start of a
 symbol waits for three things: all its payload in the map buffer, the
-cyclic-prefix slot that it will fill having R or fewer samples left to send,
-and, after a larger symbol, the difference of the two IFFT latencies. A symbol
+cyclic-prefix slot that it will fill being free or having at most R samples
+still to leave before it is empty, and, after a larger symbol, N1 − N2 cycles
+after the end of the larger one. The samples still to leave count those of a
+symbol still arriving from the IFFT and, for a slot waiting behind the other
+slot, the other slot's unsent samples as well. R must lie in the window that
+the output unit chapter derives for the smallest FFT size in use and the
+dfe_clk rate: 665 to 1,495 at 2,048 points and 349 to 761 at 1,024 points at
+the nominal dfe_clk, and at most 2,374 at 2,048 points with dfe_clk at
+571.4 MHz. A smaller R never causes a drop but can leave gaps in the output.
+A value of 4,095 is reserved. A symbol
 whose output would reach a slot that still has unsent samples is dropped and
 raises ``status_event[2]``; with R inside the window of the specification this
 does not happen.
@@ -367,7 +375,9 @@ its own clock domain.
 
 ``dfe_rst_n``
   ``m_dfe_tvalid`` falls in the same cycle. The symbol being sent, if any, is
-  abandoned, and the output starts again with the next whole symbol. Symbols
+  abandoned, and so is the symbol after it when the block has begun to move
+  it toward the port. Otherwise the next symbol may be lost if its packet was
+  complete. The output then starts again with a whole symbol. Symbols
   in the core pipeline are not affected. The minimum length is 8 dfe_clk
   cycles.
 

@@ -392,15 +392,20 @@ def run_back_to_back():
     case = Case("back_to_back", 14, dfe_ps=1750, flags=CHECK_EVENTS | MEASURE_OVERHEAD)
     bits = [int(b) for b in case.rng.integers(0, 2, 2048)]
     standard_setup(case, table0_words(pusc=(nested_table("random", model.PUSC, case.rng), None), bits=(bits, None)))
-    # with R at least N + N/8 for 2,048 points the cyclic-prefix slot never holds a start back
-    case.config(model.START_LEAD, 2304)
+    # the largest lead that still empties a slot before the next symbol reaches it, for each size
+    # at 1.75 ns (the output chapter's window); each change waits for the symbols before it to leave
+    case.config(model.START_LEAD, 2336)
     case.carrier(0, n=2048, mode=model.PUSC, offset=2, pilot=11000, shift=4)
     for index in range(8):
         case.symbol(index, index % 2)
+    case.wait_done()
+    case.config(model.START_LEAD, 600)
     case.carrier(0, n=512)
     for index in range(8):
         case.symbol(8 + index, index % 2)
     # two more symbols of other sizes let the input side time the last pair of 512-point symbols
+    case.wait_done()
+    case.config(model.START_LEAD, 160)
     case.carrier(0, n=128)
     case.symbol(16, 0)
     case.carrier(0, n=256)

@@ -105,52 +105,70 @@ then tries the same slot. A slot is released when the reader issues the last
 read of its symbol, or when a flush abandons the symbol being read. The reader
 sends the slots in the order in which they were filled.
 
-``next_remaining`` is twice the number of beats that the reader has not yet
-issued from the slot that the next symbol will fill, and 0 when that slot is
-free. ``busy`` is high while either slot holds a symbol, a symbol is being
-received, the holding word is full or a beat is in the read pipeline. While
-``fifo_flush`` is high the reader issues nothing, and a symbol that it has
-started is abandoned and its slot released. The reader then starts with the
-next stored symbol from its first beat.
+Each start at the generator (``symbol_start``, the generator's take of a
+descriptor) claims the next slot in turn, and the claim ends when the symbol's
+first sample arrives. ``next_remaining`` describes the slot that the next start
+would claim. It is 4,095 while an earlier start still claims that slot, 0 when
+the slot is free, and otherwise the number of samples that must still leave
+before the slot is empty: the slot's unsent samples while the reader sends it,
+those plus the other slot's unsent samples while the slot waits behind it, and
+its unsent samples plus the samples not yet received while it is being
+written. The value is registered. ``busy`` is high while a claim is open,
+either slot holds a symbol, a symbol is being received, the holding word is
+full or a beat is in the read pipeline. While ``fifo_flush`` is high the
+reader issues nothing, and a symbol that it has started is abandoned and its
+slot released. The reader then starts with the next stored symbol from its
+first beat.
 
 Start lead
 ----------
 
-The scheduler starts a symbol at the generator when the slot that it will fill
-has R or fewer samples left to send. Let L(N) be the number of core_clk cycles
-from that start to the cycle in which the symbol's first sample is on
-``in_valid``, and r = 0.7168 the nominal output rate in samples per core_clk
-cycle (two samples per dfe_clk cycle). R must satisfy two conditions.
+The scheduler lets the generator start a symbol when ``next_remaining`` is at
+most R, the START_LEAD register. Let Ls(N) = N + 41 be the number of core_clk
+cycles from that decision to the cycle in which the symbol's first sample is
+on ``in_valid``: 9 cycles through the generator and the pilot unit, L(N) =
+N + 32 through the IFFT. Let S = 9N/8 be the samples of one output symbol and
+r the output rate in samples per core_clk cycle, 0.7168 at the nominal
+dfe_clk. R must satisfy two conditions.
 
-The slot must be free when the first sample is decided, one cycle after it
-arrives. With the FIFO at its level, the reader issues one beat for every beat
+The slot must be empty when the first sample is decided, one cycle after it
+arrives. With the FIFO at its level the reader issues one beat for every beat
 that the DFE takes, so R samples leave in R/r cycles, plus up to one dfe_clk
-period of phase. Allowing 3 cycles for this gives
+period of phase, for which 3 cycles are allowed. For R up to S this gives
 
-  R ≤ r × (L(N) − 3)
+  R ≤ r × (Ls(N) − 3)
 
-The symbol must be stored before the other slot runs dry, so that the output
-goes on without a gap. Its last sample arrives at L(N) + N − 1 and its first
-beat is issued at most 6 cycles later. By then the reader must not yet have
-finished the R remaining samples and the whole previous symbol of 9N/8
-samples, which gives
+A value above S lets a start be decided while the claimed slot is still being
+written. Its last samples then arrive one per cycle, and the reader needs S/r
+cycles after them, which gives R ≤ S + Ls(N) − 3 − S/r. This holds only where
+the reader empties a slot faster than the generator fills one (r ≥ 9/8), as
+in the back-to-back run.
 
-  R ≥ r × (L(N) + N + 5) − 9N/8
+At the nominal rate the symbol must be stored before the other slot runs dry,
+so that the output goes on without a gap. Its last sample arrives at
+Ls(N) + N − 1 and its first beat is issued at most 6 cycles later. By then the
+reader must not yet have finished the R remaining samples and the whole
+previous symbol, which gives
 
-The window is 9N/8 − r × (N + 8) samples wide, whatever L(N) is. With the
-worked value L(N) = N + 64:
+  R ≥ r × (Ls(N) + N + 5) − S
 
-======= ======== ========== ========== ==========
-N       L(N)     Lowest R   Highest R  Width
-======= ======== ========== ========== ==========
-2,048   2,112    682        1,511      829
-1,024   1,088    366        777        411
-======= ======== ========== ========== ==========
+================= ======= ======== ========== ==========
+dfe_clk           N       Ls(N)    Lowest R   Highest R
+================= ======= ======== ========== ==========
+358.4 MHz         2,048   2,089    665        1,495
+358.4 MHz         1,024   1,065    349        761
+571.4 MHz         2,048   2,089    none       2,374
+571.4 MHz         512     553      none       622
+571.4 MHz         128     169      none       184
+================= ======= ======== ========== ==========
 
-With these latencies one value from 682 to 777 serves both sizes. The reset
-value of START_LEAD (1,024) lies inside the 2,048-point window only. A symbol
-that finds its slot occupied, because R is too large or because the output
-was stopped by a reset, is dropped as described above.
+One value from 665 to 761 serves both nominal sizes. The reset value of
+START_LEAD (1,024) lies in the 2,048-point window only. At 571.4 MHz
+(dfe_clk period 1.75 ns) the reader is faster than the generator, so the
+output has gaps between symbols and only the upper bound applies. A smaller R
+is always safe against drops and only costs throughput. A symbol that finds
+its slot occupied, because R is too large or because the output was stopped by
+a reset, is dropped as described above.
 
 Output FIFO
 -----------
