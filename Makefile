@@ -1,0 +1,66 @@
+# Salamis-DLM: synthesis, layout through placement, and the project's own checks.
+# The tool invocations are in tools/tools.mk; tools/README.rst says which tool runs each step.
+
+FLOW_HOME ?= /opt/orfs/flow
+include flow/settings.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_BUILD := $(BUILD)/layout
+EQ_DIR := $(BUILD)/equivalence
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/salamis_dlm.sdc
+SDC_SHIFT := constraints/salamis_dlm_shift.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+SIGNOFF_CONFIG := signoff/salamis_dlm.toml
+export SYNTH_NETLIST SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_HOME
+
+# content stamps
+# A step runs again only when the content of a prerequisite or a setting changes, not its date. The stamp
+# holds the hash of both, and a step whose hash is unchanged only touches its stamp.
+SETTING_NAMES := $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/settings.mk)
+SETTINGS_TEXT = $(foreach name,$(SETTING_NAMES),$(name)=$($(name)))
+
+define run_stamped
+	@mkdir -p $(dir $(1))
+	@hash=$$( { sha256sum $^; echo '$(SETTINGS_TEXT)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
+	  touch $(1); echo "$(notdir $(basename $(1))): inputs unchanged"; \
+	else \
+	  rm -f $(1); echo "$(notdir $(basename $(1))): running"; \
+	  $(2) && echo "$$hash" > $(1); \
+	fi
+	@test -f $(1)
+endef
+
+LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
+stage_stamp = $(FLOW_BUILD)/$(1).stamp
+
+.PHONY: synth floorplan place early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
+
+synth: $(SYNTH_DIR)/synth.stamp
+floorplan: $(call stage_stamp,power)
+place: $(call stage_stamp,detail)
+
+# constraints and taps of the placed layout, in every mode and corner
+early: $(call stage_stamp,detail)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
+
+# the project's floorplan and scan targets on the placed layout
+check-floorplan: $(call stage_stamp,detail)
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# the check must reject a layout that breaks the targets
+check-floorplan-fails:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def --settings flow/settings.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# CI: synthesis through placement, then the checks of the placed database. Detailed placement is included,
+# since the supplies can only be judged on cells in their rows.
+flow-ci: $(FLOW_BUILD)/ci.stamp
+
+clean-layout:
+	rm -rf $(FLOW_BUILD)
+
+include tools/tools.mk
