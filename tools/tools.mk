@@ -47,3 +47,30 @@ $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.stamp ;
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan_stitch.stamp ;
 $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/place.stamp ;
 $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/detail.stamp ;
+
+# equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real build
+# folder with its inputs one folder below. The scan outputs are taken off both designs, since the RTL ties
+# them low, and functional mode holds scan_en and test_mode at 0.
+EQ_REAL = $(realpath $(BUILD))/equivalence
+LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+comma := ,
+space := $(subst x, ,x)
+LIBERTY_YAML = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(LIBERTY_FILES),'$(file)')))
+
+$(EQ_DIR)/eqcheck.stamp: $(FLOW_BUILD)/placed.v $(RTL_SOURCES) tools/eqcheck.yaml
+	$(call run_stamped,$@,$(EQCHECK_COMMAND))
+
+EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
+  $(GATESYN) ref --top salamis_dlm -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) $(addprefix --lib ,$(LIBERTY_FILES)) \
+    --remove-port scan_out -o $(EQ_REAL)/inputs/ref.v $(RTL_SOURCES) > $(EQ_REAL)/ref.log 2>&1 && \
+  sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FLOW_BUILD)/placed.v > $(EQ_REAL)/inputs/net.v && \
+  rm -rf $(EQ_REAL)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/inputs/stages && \
+  sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck.yaml > $(EQ_REAL)/job.yaml && \
+  ( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 )
+
+eqcheck: $(EQ_DIR)/eqcheck.stamp
