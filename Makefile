@@ -4,7 +4,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 include flow/settings.mk
 
-BUILD := build
+BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/layout
 EQ_DIR := $(BUILD)/equivalence

@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+"""Hold a placed layout (DEF) and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+CHAIN_COUNT = 8
+DFE_CHAIN = 7
+MID_EDGE_TOLERANCE = 0.05
+RESERVED_SHARE = 1.0 / 3.0
+RESERVED_TOLERANCE = 0.03
+UTILIZATION_LIMIT = 0.60
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    cells[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+                elif name and words[0] == "CLASS" and words[1] == "BLOCK":
+                    cells[name]["block"] = True
+                elif name and words[0] == "SIZE":
+                    cells[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    cells[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return cells
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
+    section = None
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                design["die"] = numbers[:4]
+            elif words[0] == "UNITS":
+                design["units"] = int(words[3])
+            elif words[0] == "ROW":
+                design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
+                section = None
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES") and len(words) == 3:
+                section = words[0]
+                statement = ""
+            elif section:
+                statement += " " + line.strip()
+                if statement.rstrip().endswith(";"):
+                    parse_statement(design, section, statement.strip())
+                    statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    words = text.replace("(", " ( ").replace(")", " ) ").split()
+    if section == "COMPONENTS":
+        name, master = words[1], words[2]
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5], word)
+        design["components"][name] = {"master": master, "place": place}
+    elif section == "PINS":
+        name = words[1]
+        place = None
+        layer = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                place = (int(words[index + 2]), int(words[index + 3]))
+            if word == "LAYER":
+                layer = words[index + 1]
+        if "SPECIAL" in words:
+            return
+        design["pins"][name] = {"place": place, "layer": layer, "net": words[words.index("NET") + 1]}
+    elif section == "NETS":
+        name = words[1]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0])
+        design["nets"][name] = connections
+    elif section == "BLOCKAGES":
+        rect = [int(value) for value in re.findall(r"-?\d+", text.split("RECT", 1)[1])] if "RECT" in text else []
+        kind = "layer" if words[1] == "LAYER" else "placement"
+        layer = words[2] if kind == "layer" else None
+        design["blockages"].append({"kind": kind, "layer": layer, "rect": rect[:4], "soft": "SOFT" in words})
+
+
+def check(design, settings, cells):
+    failures = []
+    units = design["units"]
+    die = design["die"]
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    halo = float(settings["MACRO_HALO"])
+
+    # utilization and outline
+    rows = design["rows"]
+    core = [min(row[0] for row in rows), min(row[1] for row in rows), 0, 0]
+    row_height = 0.27
+    core[2] = max(row[0] + row[2] * row[3] for row in rows)
+    core[3] = max(row[1] for row in rows) + int(row_height * units)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    used = 0.0
+    macros = {}
+    for name, component in design["components"].items():
+        master = cells.get(component["master"])
+        if master is None:
+            failures.append(f"no LEF view of {component['master']}")
+            continue
+        used += master["size"][0] * master["size"][1]
+        if master["block"]:
+            macros[name] = component
+    utilization = used / core_area
+    limit = UTILIZATION_LIMIT
+    if utilization > limit:
+        failures.append(f"utilization {utilization:.3f} is over {limit}")
+    aspect = die_width / die_height
+    if abs(aspect - float(settings["CORE_ASPECT"])) > 0.05:
+        failures.append(f"outline aspect {aspect:.2f} is not {settings['CORE_ASPECT']}")
+
+    # macros: orientation and keep-outs
+    boxes = []
+    for name, component in macros.items():
+        place = component["place"]
+        if place is None or place[3] not in ("FIXED", "FIRM"):
+            failures.append(f"macro {name} is not fixed")
+            continue
+        if place[2] not in ("N", "FN"):
+            failures.append(f"macro {name} has orientation {place[2]}")
+        width, height = cells[component["master"]]["size"]
+        x, y = place[0] / units, place[1] / units
+        boxes.append((name, x - halo, y - halo, x + width + halo, y + height + halo))
+    for name, component in design["components"].items():
+        master = cells.get(component["master"])
+        if master is None or master["block"] or component["place"] is None:
+            continue
+        x, y = component["place"][0] / units, component["place"][1] / units
+        width, height = master["size"]
+        for macro, x0, y0, x1, y1 in boxes:
+            if x < x1 - 1e-6 and x + width > x0 + 1e-6 and y < y1 - 1e-6 and y + height > y0 + 1e-6:
+                failures.append(f"{name} lies in the keep-out of {macro}")
+                break
+
+    # pin sides
+    for name, pin in design["pins"].items():
+        if pin["place"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["place"][0] / units, pin["place"][1] / units
+        edge = "west" if x < 1 else "east" if x > die_width - 1 else "south" if y < 1 else "north" if y > die_height - 1 else "inside"
+        plain = name.replace("\\", "")
+        wanted = "west" if plain.startswith("s_axis_") or plain == "core_clk" else \
+            "east" if plain.startswith("m_dfe_") or plain == "dfe_clk" else "south"
+        if edge != wanted:
+            failures.append(f"pin {name} is on the {edge} edge, not the {wanted}")
+        if plain in ("core_clk", "dfe_clk") and abs(y - die_height / 2) > MID_EDGE_TOLERANCE * die_height:
+            failures.append(f"pin {name} is not at the middle of its edge")
+
+    # routing layers
+    if not settings["SIGNAL_LAYERS"].endswith("-M7"):
+        failures.append(f"signal layers {settings['SIGNAL_LAYERS']} do not end at M7")
+    reserved = sorted((b["rect"][0], b["rect"][2]) for b in design["blockages"] if b["kind"] == "layer" and b["layer"] == "M7")
+    covered = sum(x1 - x0 for x0, x1 in reserved) / units
+    if abs(covered / die_width - RESERVED_SHARE) > RESERVED_TOLERANCE:
+        failures.append(f"M7 bands cover {covered / die_width:.3f} of the width, not a third")
+    gaps = [reserved[index + 1][0] - reserved[index][0] for index in range(len(reserved) - 1)]
+    if gaps and max(gaps) - min(gaps) > units:
+        failures.append("M7 bands are not evenly spaced")
+
+    failures.extend(check_chains(design, cells))
+    return failures, utilization
+
+
+def check_chains(design, cells):
+    failures = []
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+
+    def driver(net):
+        for component, pin in design["nets"].get(net, []):
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("net") == net and pin.startswith(("scan_in", "s_axis", "frame", "core", "dfe", "test", "scan_en")):
+                    return ("PIN", pin)
+                continue
+            master = cells.get(design["components"][component]["master"], {})
+            if master.get("pins", {}).get(pin) == "OUTPUT":
+                return (component, pin)
+        return None
+
+    # the dfe_clk domain: nets behind the port's clock mux and any buffers of that tree
+    dfe_nets = set()
+    pending = [design["pins"]["dfe_clk"]["net"]]
+    while pending:
+        current = pending.pop()
+        for component, pin in design["nets"].get(current, []):
+            if component == "PIN" or component not in design["components"]:
+                continue
+            master = cells.get(design["components"][component]["master"], {})
+            if master.get("pins", {}).get(pin) != "INPUT" or design["components"][component]["master"].startswith(("DFF", "SDF", "ICG")):
+                continue
+            for output, direction in master["pins"].items():
+                net = pin_net.get((component, output))
+                if direction == "OUTPUT" and net and net not in dfe_nets:
+                    dfe_nets.add(net)
+                    pending.append(net)
+    registers = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+
+    def domain(register):
+        return "dfe" if pin_net.get((register, "CLK")) in dfe_nets else "core"
+
+    def fan_in_domains(net, depth):
+        if depth > 3:
+            return set()
+        source = driver(net)
+        if source is None or source[0] == "PIN":
+            return set()
+        component = source[0]
+        if component in registers:
+            return {domain(component)}
+        master = cells.get(design["components"][component]["master"], {})
+        found = set()
+        for pin, direction in master.get("pins", {}).items():
+            if direction == "INPUT" and (component, pin) in pin_net:
+                found |= fan_in_domains(pin_net[(component, pin)], depth + 1)
+        return found
+
+    def reached(net):
+        # loads of a net, seen through the buffers and inverters that repair puts in
+        found = []
+        pending = [net]
+        visited = set()
+        while pending:
+            current = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for component, pin in design["nets"].get(current, []):
+                if component == "PIN":
+                    found.append(("PIN", pin.replace("\\", "")))
+                    continue
+                master = design["components"][component]["master"]
+                if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+                    pending.append(pin_net.get((component, "Y")))
+                elif pin == "SI":
+                    found.append((component, pin))
+        return found
+
+    chained = set()
+    for chain in range(CHAIN_COUNT):
+        port = f"scan_in\\[{chain}\\]"
+        if port not in design["pins"]:
+            port = f"scan_in[{chain}]"
+        if port not in design["pins"]:
+            failures.append(f"no port scan_in[{chain}]")
+            continue
+        net = design["pins"][port]["net"]
+        order = []
+        ending = []
+        while True:
+            found = reached(net)
+            following = [component for component, pin in found if pin == "SI" and component not in order]
+            ending = [pin for component, pin in found if component == "PIN"]
+            if len(following) != 1:
+                break
+            order.append(following[0])
+            net = pin_net.get((following[0], "QN"))
+        if not order or f"scan_out[{chain}]" not in ending:
+            failures.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+            continue
+        chained |= set(order)
+        domains = {domain(register) for register in order}
+        wanted = {"dfe"} if chain == DFE_CHAIN else {"core"}
+        if domains != wanted:
+            failures.append(f"chain {chain} holds {sorted(domains)} flip-flops, not only {sorted(wanted)}")
+        last = order[-1]
+        if fan_in_domains(pin_net.get((last, "D")), 0) - {domain(last)}:
+            failures.append(f"chain {chain} ends on the synchronizer stage {last}")
+    if registers - chained:
+        failures.append(f"{len(registers - chained)} scan flip-flops are on no chain")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    arguments = parser.parse_args()
+    for path in (arguments.def_file, arguments.settings, arguments.lef_dir):
+        if not os.path.exists(path):
+            sys.exit(f"missing input: {path}")
+    lefs = sorted(glob.glob(os.path.join(arguments.lef_dir, "*.lef")))
+    if not lefs:
+        sys.exit(f"no LEF in {arguments.lef_dir}")
+    settings = read_settings(arguments.settings)
+    cells = read_lef(lefs)
+    design = read_def(arguments.def_file)
+    failures, utilization = check(design, settings, cells)
+    for failure in failures[:50]:
+        print(f"FAIL {failure}")
+    if len(failures) > 50:
+        print(f"... {len(failures) - 50} more")
+    print(f"utilization {utilization:.3f}, {len(failures)} failures")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
