@@ -1,0 +1,225 @@
+Physical design
+===============
+
+``salamis_dlm`` is one flat hardened block. Its outline follows from the
+synthesized cell area and the 20 macros, the macros sit along the north and
+south edges in the order of the data flow, and the logic fills the band between
+them. Every placement decision in the layout scripts is made by a rule on names
+and masters, so the same scripts place a changed netlist.
+
+Outline
+-------
+
+The core is sized for 52% utilization at an aspect ratio of 1.4. The cell area
+is taken from the synthesized netlist with every flip-flop counted at the size
+of the scan flip-flop that replaces it after the floorplan.
+
+=============================== ================================================
+Item                            Value
+=============================== ================================================
+macro area                      14,724 um2 (8 x 1,404.5, 7 x 280.9, 3 x 351.1,
+                                2 x 234.1)
+cell area after synthesis       5,573 um2 (``TWIDDLE_MULTIPLIERS`` = 2)
+core area                       (5,573 + 14,724) / 0.52 = 39,033 um2
+core                            233.60 x 166.86 um (618 rows, 4,326 sites)
+die                             237.92 x 171.18 um, a margin of 2.16 um
+utilization after placement     53.0%, taps and buffers included
+=============================== ================================================
+
+The height is rounded to an even number of 0.27 um rows and the width to the
+0.054 um site. The outline is smaller than the first estimate of 260 x 186 um
+because the synthesized cell area is about half of the 10,000 um2 planned.
+
+Macros
+------
+
+All macros are placed in N or FN orientation. Every macro has its pins on its
+west edge in N, so neighbours are paired FN then N with their pins facing one
+shared channel, and the backs of two pairs meet with two halos between them.
+Each row runs west to east in pipeline order.
+
+=================================== =========== ======================== =====================================
+Macros                              Edge        Position (lower left)    Reason
+=================================== =========== ======================== =====================================
+``u_map_buffer.u_bank_0..3``        north, west x = 4.16 to 78.32,       written by the parser and map writer
+                                                y = 83.04                on the west side, read by the
+                                                                         generator below them
+``u_cp_buffer.u_bank_0..3``         north, east x = 142.88 to 217.04,    fed by the IFFT back end, read
+                                                y = 83.04                towards the DFE pins on the east edge
+``u_ifft_front.u_delay1_0..3``,     south,      x = 42.98 to 145.50,     stage 1 to 4 delay lines in stage
+``u_delay2_0..1``, ``u_delay3``,    centre      y = 4.18                 order
+``u_delay4``
+``u_ifft_front.u_twiddle``          south       x = 157.86               beside multiplier 1, after stage 4
+``u_ifft_back.u_delay5``            south       x = 174.22               stage 5 delay line
+``u_ifft_back.u_twiddle``           south       x = 186.58               beside multiplier 2
+``u_perm_gen.u_table``              south-west  x = 4.16, y = 4.18       next to the generator, pins east
+=================================== =========== ======================== =====================================
+
+The pin channels are 10 um between the paired RAM banks and 8 um between the
+paired delay-line register files. Each has a soft placement blockage, so global
+placement keeps logic out and the legalizer can still use it for buffers. Rows
+stop 2 um from every macro edge, which is the keep-out.
+
+Pins
+----
+
+================================================= ============ ================
+Ports                                             Edge         Layer
+================================================= ============ ================
+``core_clk``                                      west, centre M4
+``s_axis_*``                                      west         M4
+``dfe_clk``                                       east, centre M4
+``m_dfe_*``                                       east         M4
+``frame_strobe``, both resets, ``status_event``,  south        M5
+``scan_clk``, ``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``
+================================================= ============ ================
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M7 carries routing
+obstructions 10 um wide at a pitch of 30 um from the west die edge, which keep
+a third of its tracks free for top-level routes over the block (eight bands,
+80 um of 237.92 um). The VDD and VSS straps on M7 lie in the other two thirds.
+
+Power grid
+----------
+
+================ ======================= ============= ===============================
+Layer            Use                     Width         Pitch
+================ ======================= ============= ===============================
+M1, M2           rails along the rows    0.018 um      0.54 um (a row pair)
+M5               straps over the core    0.12 um       4.32 um
+M6               straps over the core    0.288 um      4.32 um
+M5               straps over each macro  0.12 um       2.16 um, joined to the
+                                                       macro's M4 pins
+M7               VDD and VSS straps,     0.544 um      30 um, VDD 15 um and VSS
+                 the block's pins                      25 um after each band
+================ ======================= ============= ===============================
+
+The M7 straps take 3.6% of the M7 width. The M6 to M7 vias use a cut pitch of
+0.34 by 0.08 um, because the default via arrays place their cuts closer than
+the V6 spacing rule.
+
+The supply current is about 140 mA a rail: 79 mW of macros at the
+requirements' figures and roughly 20 mW of cells, at 0.7 V. With the M7 straps
+as feed points, a hand estimate of the resistive drop gives well under 1%
+along the M6 straps (15 um to the nearest M7 strap) and along the rails
+(2.16 um to the nearest M5 strap), so the via stacks and the macro supply
+straps dominate. This estimate is not a measurement: the drop is judged by the
+sign-off ir check on the routed database, against the limit of 3% a rail.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the west edge. A trunk on M6 with double
+width and spacing runs to a central driver, which feeds five branch drivers:
+one for each regional clock gate and one ungated branch for the always-on
+logic. The tree builder makes only the local trees below the gates and below
+the always-on branch. The budget at the slow corner is the specification's:
+31 ps for the root mux, 41 ps for the trunk, 78 ps for the branch driver and
+wire (150 ps at the gate pins) and 150 ps for the gate and its local tree, so
+registers are reached at 300 ps, 315 ps with the late derate, against the limit
+of 350 ps. The trunk and the tree are built in the clock-tree stage, which
+follows this document's placement stages.
+
+Each regional gate is fixed at the centroid of its own sinks after the first
+placement, and the ``region_enable_q`` flip-flop that drives its enable is
+fixed on the next sites, so each enable path is one short wire.
+
+=============================== ======================= ================
+Gate                            Position (um)           Sinks
+=============================== ======================= ================
+``u_map_gate``                  70.47, 96.93            1,055
+``u_ifft_front_gate``           131.49, 49.14           1,391
+``u_ifft_back_gate``            106.33, 75.60           3,267
+``u_output_gate``               197.64, 80.73           1,640
+=============================== ======================= ================
+
+The map gate lands in the pin channel between map banks 2 and 3, because the
+banks pull the centroid north. The soft blockage lets the legalizer put it
+there.
+
+Scan
+----
+
+Every plain flip-flop is replaced by the scan flip-flop of the same drive and
+flavour after the floorplan. After a first global placement the flip-flops are
+stitched into eight chains: chain 7 holds the dfe_clk flip-flops, and the
+core flip-flops are cut into seven vertical stripes of equal count, each walked
+in 4 um rows of alternating direction. A flip-flop whose data comes from the
+other clock domain through at most three gates is a synchronizer's first
+stage, and is moved away from the end of its chain. ``scan_en`` drives one
+BUFx4 for each chain, which drives one BUFx2 for each group of 40 flip-flops in
+chain order, placed at the group's centroid. The asynchronous reset
+synchronizers have no scan twin and stay off the chains.
+
+================ ===============================================================
+Chain            Flip-flops
+================ ===============================================================
+0 to 6           1,093 or 1,094 core flip-flops each
+7                98 dfe_clk flip-flops
+================ ===============================================================
+
+Constraints
+-----------
+
+Each mode has its own SDC in ``constraints/``, in ps and fF. Port delays count
+from the mean clock arrival at the registers through the sign-off helper
+``at_mean_arrival``. Inputs are driven by BUFx4_ASAP7_75t_R and outputs see
+5 fF. Cells and nets take a 5% derate early and late, and the four macro views,
+which are typical only, take 10% on their cell delays.
+
+func mode
+~~~~~~~~~
+
+=============================== ================== ================================
+Clock or port                   Value              Note
+=============================== ================== ================================
+``core_clk``                    1,000 ps           uncertainty 30 ps setup, 10 ps hold
+``dfe_clk``                     2,790 ps           uncertainty 80 ps setup, 10 ps hold
+``s_axis_*`` inputs             0 to 400 ps        core_clk
+``s_axis_tready``               0 to 450 ps        core_clk
+``frame_strobe``                0 to 500 ps        core_clk
+``status_event``                0 to 450 ps        core_clk
+``m_dfe_*``                     0 to 1,500 ps      dfe_clk
+``scan_in[0..6]``,              0 to 400 ps,       core_clk, as the beamformer port
+``scan_out[0..6]``              0 to 450 ps
+``scan_in[7]``, ``scan_out[7]`` 0 to 400 ps,       dfe_clk
+                                0 to 1,500 ps
+``core_rst_n``, ``dfe_rst_n``   0 ps               on their own clock
+=============================== ================== ================================
+
+============================================= ==================================================
+Exception                                     Reason
+============================================= ==================================================
+case analysis ``test_mode`` = 0,              functional operation: both clock muxes on their
+``scan_en`` = 0                               functional input, every scan flip-flop in capture
+``set_max_delay 1000 -ignore_clock_latency``  the reset pins are asserted asynchronously and must
+from both reset pins to the asynchronous      settle within one core_clk period at the
+clears, with ``set_false_path -hold``         synchronizers, and a clear has no hold requirement
+``set_max_delay 1000 -ignore_clock_latency``  Gray pointers and handshake levels pass two-stage
+from the FIFO's Gray pointers, handshake      synchronizers, and the FIFO words are read only
+registers and entries to the other clock,     after their write pointer is synchronized, so each
+with ``set_false_path -hold``                 crossing path is held to one core_clk period
+``group_path -name region_enable`` to the     the enable paths are reported as one group
+enable pins of the four gates
+============================================= ==================================================
+
+The input delay of 0 on each reset pin times the path through the AND gate at
+``s_axis_tready`` and ``m_dfe_tvalid`` against that port's own output budget.
+No clock groups are declared. Between ``core_clk`` and ``dfe_clk`` they would
+remove the one-period bound on the FIFO crossing, and in shift mode only
+``scan_clk`` reaches a register.
+
+shift mode
+~~~~~~~~~~
+
+``test_mode`` is held at 1, which selects ``scan_clk`` at both clock roots and
+opens every regional gate. ``scan_clk`` has a period of 10,000 ps, an
+uncertainty of 100 ps for setup and 10 ps for hold, and ``scan_en`` stays free
+so that shift and capture paths are both timed. ``scan_in``, ``scan_en`` and
+``scan_out`` have a budget of 0 to 3,000 ps, and the tester drives and samples
+every functional port with the same budget. Shift mode has no exception but
+the case analysis.
