@@ -188,7 +188,7 @@ Clock or port                   Value              Note
 ``scan_out[0..6]``              0 to 450 ps
 ``scan_in[7]``, ``scan_out[7]`` 0 to 400 ps,       dfe_clk
                                 0 to 1,500 ps
-``core_rst_n``, ``dfe_rst_n``   0 ps               on their own clock
+``core_rst_n``, ``dfe_rst_n``   0 to 100 ps        on their own clock
 =============================== ================== ================================
 
 ============================================= ==================================================
@@ -207,8 +207,10 @@ with ``set_false_path -hold``                 crossing path is held to one core_
 enable pins of the four gates
 ============================================= ==================================================
 
-The input delay of 0 on each reset pin times the path through the AND gate at
-``s_axis_tready`` and ``m_dfe_tvalid`` against that port's own output budget.
+The input delay of each reset pin times its path through the AND gate at
+``s_axis_tready`` and ``m_dfe_tvalid`` against that port's own output budget,
+which leaves 420 ps inside the block for ``core_rst_n`` and 1,110 ps for
+``dfe_rst_n`` after the clock uncertainty.
 No clock groups are declared. Between ``core_clk`` and ``dfe_clk`` they would
 remove the one-period bound on the FIFO crossing, and in shift mode only
 ``scan_clk`` reaches a register.

@@ -43,3 +43,8 @@ once the clock tree and routed parasitics come in.
 
 The region_enable group has 728 ps of setup slack or more on all four gates.
 Nothing was routed, and hold was not timed.
+
+A later run at setting 2 gave the reset pins an input delay of up to 100 ps,
+which the sign-off configuration needs to be above 0. The worst core_clk slack
+became +69.01 ps, and the early sign-off run on that placement passed its sdc,
+constrained, exceptions and placement checks.

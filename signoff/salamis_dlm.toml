@@ -63,17 +63,17 @@ scheme = "reset"
 from = ["core_rst_n", "dfe_rst_n"]
 reason = "asynchronous reset pins, released through the reset synchronizer of their own domain"
 
-# reset pins: the AND gates at the ready and valid ports are timed from an input delay of 0
+# reset pins: the AND gates at the ready and valid ports are timed from an arrival of up to 100 ps
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "dfe_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 
 # scan chain ends in functional operation, against the beamformer's budgets
