@@ -4,7 +4,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 4
 
 # synthesis
-export TWIDDLE_MULTIPLIERS ?= 2
+export TWIDDLE_MULTIPLIERS ?= 4
 
 # floorplan
 export CORE_UTILIZATION = 0.52

@@ -40,6 +40,9 @@ PREAMBLE_GUARDS = {
     2048: (172, 171),
 }
 
+# the design's setting of TWIDDLE_MULTIPLIERS, which the bench cases follow
+DESIGN_MULTIPLIERS = 4
+
 # general multipliers sit at the end of every group but the last
 STAGE_GROUPS = {
     2: ((1, 4), (5, 8), (9, 11)),
@@ -407,7 +410,7 @@ class Symbol:
                 real[k], imag[k] = self.samples[kind[1]]
         return real, imag, peak
 
-    def time_samples(self, multipliers=2):
+    def time_samples(self, multipliers=DESIGN_MULTIPLIERS):
         real, imag, peak = self.ifft_input()
         shift = block_shift(peak)
         real = normalize(real, shift)
@@ -416,7 +419,7 @@ class Symbol:
         gain = self.settings.output_shift
         return output_scale(out_real, gain, shift), output_scale(out_imag, gain, shift)
 
-    def beats(self, multipliers=2):
+    def beats(self, multipliers=DESIGN_MULTIPLIERS):
         """The symbol's output beats as 64-bit words."""
         real, imag = self.time_samples(multipliers)
         n = len(real)
