@@ -354,7 +354,9 @@ subframe lasts DOWNLINK_LENGTH × 1,024 core_clk cycles from that cycle, and the
 first frame after a reset, and while DOWNLINK_LENGTH is 0, the block is in the
 downlink. In the downlink every clock region runs. In the uplink each region
 stops when it is idle and restarts on demand, which is seen at the ports only
-as TREADY low for up to two cycles. Packets may arrive in either subframe and
+in TREADY: the header of a data symbol that arrives in the uplink while the
+map region is stopped and the input buffer is empty is held for exactly one
+cycle, and a table load is not held. Packets may arrive in either subframe and
 are processed alike.
 
 Resets
