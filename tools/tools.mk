@@ -74,3 +74,12 @@ EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
   ( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 )
 
 eqcheck: $(EQ_DIR)/eqcheck.stamp
+
+# unit testbenches of the regions, in the simulator
+.PHONY: unit-tests
+
+unit-tests:
+	$(MAKE) --no-print-directory -f tools/ctrl.mk control-poppy
+	$(MAKE) --no-print-directory -f tools/map.mk map-sim
+	$(MAKE) --no-print-directory -f tools/ifft.mk ifft-sim
+	$(MAKE) --no-print-directory -f tools/out.mk out-test-poppy
