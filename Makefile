@@ -63,4 +63,19 @@ flow-ci: $(FLOW_BUILD)/ci.stamp
 clean-layout:
 	rm -rf $(FLOW_BUILD)
 
+# the test command: every check below, one summary line
+CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-floorplan check-floorplan-fails
+
+.PHONY: ci bench-check model-check
+
+ci:
+	scripts/ci.sh $(CI_TARGETS)
+
+# the sign-off command's lock, design and bench checks, with mutants
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+
+model-check:
+	python3 model/dlm_model.py --selftest
+
 include tools/tools.mk
