@@ -189,8 +189,10 @@ macro clock pin, with a skew of 80 ps across all regions. dfe_clk enters at
 mid-east and drives its own small tree with the same limits. Port registers
 sit within 30 ps of the mean arrival.
 
-Each gate's enable comes straight from a flip-flop of the frame scheduler,
-placed beside the gate on the always-on branch, with no logic between. The
+Each gate's enable comes from a flip-flop of the frame scheduler, placed
+beside the gate on the always-on branch. The ASAP7 scan flip-flop has only an
+inverted output, so one inverter, placed with the flip-flop, is the only cell
+between them. The
 path is timed in one cycle to the gate's early clock and forms one reported
 path group, ``region_enable``. The flip-flop is launched by a leaf of the
 always-on branch at about 315 ps (300 ps with the 5% late derate), and its
@@ -237,6 +239,16 @@ DFE output                      1.21 ns from the register to the pin
 SLVT share                      at most 25% of cells, spent first on the clock
                                 cells and the multiplier paths
 =============================== ===============================================
+
+Trial synthesis and placement of every ``TWIDDLE_MULTIPLIERS`` setting
+(record "First full placement and the twiddle multiplier count" in runs/)
+gave 36,386, 37,081 and 38,331 placed cells for 2, 3 and 4 multipliers, far
+below the planned 50,000, with about 7,700 flip-flops and 5,600 um2 of
+standard cells instead of 10,000. The setting is 4, the nearest to the plan,
+and the planned size is corrected to about 38,000 placed cells before the
+clock tree. Nothing was added or removed to reach a count. The smaller cell
+area gives a derived outline of about 238 x 171 um at 52% utilization,
+against the planned 260 x 186 um.
 
 The figures measured on the layout replace these estimates in the results
 table of the README, each with the run that made it.
