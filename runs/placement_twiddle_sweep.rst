@@ -48,3 +48,11 @@ A later run at setting 2 gave the reset pins an input delay of up to 100 ps,
 which the sign-off configuration needs to be above 0. The worst core_clk slack
 became +69.01 ps, and the early sign-off run on that placement passed its sdc,
 constrained, exceptions and placement checks.
+
+The setting was then changed to 4, the nearest to the planned size, and the
+RTL gained the cyclic-prefix slot claims and the map writer's constant
+part-selects. The CI flow on that RTL (commit 7503a9d) placed 38,729 cells besides
+6,628 taps, at 53.2% utilization, with a worst core_clk slack of +52.47 ps
+and TNS 0 at the slow corner, global-placement overflow 0.0999, and 727 ps of
+setup slack on the region_enable group. SLVT cells were 8.7% of the placed
+cells.

@@ -3,3 +3,4 @@ placement-tm2,main 40c001c,2,detailed placement,70.97,0,not timed,0.0997,not rou
 placement-tm3,main 40c001c,3,detailed placement,43.25,0,not timed,,not routed,20680,37081,runs/placement_twiddle_sweep.rst
 placement-tm4,main 40c001c,4,detailed placement,36.43,0,not timed,,not routed,20866,38331,runs/placement_twiddle_sweep.rst
 placement-tm2-reset-budget,main 40c001c,2,detailed placement,69.01,0,not timed,,not routed,20654,36386,runs/placement_twiddle_sweep.rst
+placement-tm4-claims,main 7503a9d,4,detailed placement,52.47,0,not timed,0.0999,not routed,20899,38729,runs/placement_twiddle_sweep.rst
