@@ -100,8 +100,9 @@ Slots
 
 Symbols take the slots in turn. A symbol whose first sample arrives while the
 next slot still has unsent samples is dropped whole: ``event_drop`` pulses for
-one cycle, nothing is written and the slot is left as it was. The next symbol
-then tries the same slot. A slot is released when the reader issues the last
+one cycle, nothing is written and the slot is left as it was. The dropped
+symbol still uses up its turn and its claim, so the next symbol goes to the
+other slot. A slot is released when the reader issues the last
 read of its symbol, or when a flush abandons the symbol being read. The reader
 sends the slots in the order in which they were filled.
 
@@ -111,9 +112,10 @@ first sample arrives. ``next_remaining`` describes the slot that the next start
 would claim. It is 4,095 while an earlier start still claims that slot, 0 when
 the slot is free, and otherwise the number of samples that must still leave
 before the slot is empty: the slot's unsent samples while the reader sends it,
-those plus the other slot's unsent samples while the slot waits behind it, and
-its unsent samples plus the samples not yet received while it is being
-written. The value is registered. ``busy`` is high while a claim is open,
+those plus the other slot's unsent samples while the slot is stored and waits
+for the reader, and its unsent samples plus the samples not yet received while
+it is being written. A sample counts as sent once the reader has decided its
+beat. Values above 4,095 are given as 4,095, and the value is registered. ``busy`` is high while a claim is open,
 either slot holds a symbol, a symbol is being received, the holding word is
 full or a beat is in the read pipeline. While ``fifo_flush`` is high the
 reader issues nothing, and a symbol that it has started is abandoned and its
@@ -326,37 +328,59 @@ Verification
 The unit testbench (``tb/unit/output_tb.sv``) drives the buffer with
 bit-reversed symbols of every size, with random tags, back to back and with
 gaps, and runs the FIFO and transmitter at 1.0 ns and 2.790 ns with a random
-dfe_clk phase. A scoreboard checks every beat written into the FIFO against
-the symbol's samples in output order, and every beat at the DFE port against
-those written. A beat at the port must continue its symbol or, after a flush,
-start a whole symbol written since then, and ``m_dfe_tvalid`` must stay high
-inside a symbol unless a reset intervened. Each handshake is timed against
-the bound above and must end with both pointers at 0.
+dfe_clk phase. Every symbol is started with ``symbol_start`` Ls(N) cycles
+before its first sample, and the random rounds use leads from 1 to Ls(N)
+cycles. As in the block, a start waits while two claims are open, and a core
+reset abandons every started symbol. The symbol that follows a reset is
+started in the first cycle after the release and its first sample follows in
+the next cycle. No start lead is applied, so drops happen wherever the slots
+are full.
+
+A reference of the slot rules follows every start, arrival, beat decision and
+flush, with the store of each last word taken from the buffer, and
+``next_remaining`` must equal it in every cycle. The reference also predicts
+each drop, and ``event_drop`` must pulse for exactly those symbols. A
+scoreboard checks every beat written into the FIFO against the symbol's
+samples in output order, and every beat at the DFE port against those
+written. A beat at the port must continue its symbol or, after a flush, start
+a whole symbol written since then, and ``m_dfe_tvalid`` must stay high inside
+a symbol unless a reset intervened. Each handshake is timed against the bound
+above and must end with both pointers at 0.
 
 ====================================================== =========================
 Case                                                   Result
 ====================================================== =========================
-power-up with both resets, symbol in the first cycle   pass
+power-up with both resets, symbol right after release  pass
 three 2,048-point symbols, the third dropped           pass
-mixed sizes back to back and with gaps                 pass
-uplink, output region stopping between symbols         pass
-DFE reset, core reset and both, in mid-symbol, with a  pass
-symbol in the first cycle after the release
-each reset and both while idle, pointers at 8 or 24,   pass
+mixed sizes back to back and with gaps                 fail
+a 128-point and two 2,048-point symbols, a fourth      not reached
+dropped, a fifth dropped while only the other slot is
+free, a sixth stored in the other slot
+uplink, output region stopping between symbols         not reached
+DFE reset, core reset and both, in mid-symbol, with a  not reached
+symbol right after the release
+each reset and both while idle, pointers at 8 or 24,   not reached
 DFE reset with the output region stopped
-the same with both pointers at 13                      pass
-core reset 0 to 8 core_clk cycles and DFE reset 0 to   pass
+the same with both pointers at 13                      not reached
+core reset 0 to 8 core_clk cycles and DFE reset 0 to   not reached
 3 dfe_clk cycles after a write-pointer change
-core reset 0 to 3 core_clk cycles and DFE reset 0 to   pass
+core reset 0 to 3 core_clk cycles and DFE reset 0 to   not reached
 2 dfe_clk cycles after a read-pointer change
-16 rounds of random resets, 1 cycle to twice the       pass
+16 rounds of random resets, 1 cycle to twice the       not reached
 minimum, during random traffic
-longest handshake after the later release              22.5 ns (limit 29.5 ns)
 ====================================================== =========================
+
+The buffer fails the slot order after a drop. The reader still takes the
+slots in turn, so after the drop of the fourth symbol it waits on slot 1 while
+the fifth symbol is stored in slot 0, and it sends the sixth symbol first. The
+first error is a ``next_remaining`` that counts the other slot for a slot
+that is being read (864 instead of 288 with seed 1). The run stops there, and
+the cases after it are not reached.
 
 Resets in the directed cases have the interface's minimum lengths. The runs
 use several seeds, start from unknown and from random register states, and
-pass in both simulators (see tools/). Two bad inputs are seen to fail: a
-symbol with two samples swapped, and a core reset that clears the write
-pointer directly with both pointers at 13, which makes the DFE port send a
-stale entry.
+run in both simulators (see tools/). Three bad inputs are seen to fail: a
+symbol with two samples swapped, a core reset that clears the write pointer
+directly with both pointers at 13, which makes the DFE port send a stale
+entry, and a buffer that adds the other slot's samples while the claimed slot
+is being read.
