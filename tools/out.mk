@@ -41,7 +41,7 @@ out-test-verilator: $(OUT_VERILATOR_BIN)
 # each bad input must be caught
 out-test-faults: $(OUT_VERILATOR_BIN)
 	mkdir -p $(OUT_BUILD)
-	for fault in bad_order bad_stale; do \
+	for fault in bad_order bad_stale bad_remaining; do \
 		if $(OUT_POPPY) --seed 1 +$$fault > $(OUT_BUILD)/poppy_$$fault.log 2>&1; then echo "$$fault passed in poppy"; exit 1; fi; \
 		if $(OUT_VERILATOR_BIN) +verilator+seed+1 +$$fault > $(OUT_BUILD)/verilator_$$fault.log 2>&1; then echo "$$fault passed in verilator"; exit 1; fi; \
 		grep -m 1 -i error $(OUT_BUILD)/poppy_$$fault.log; \
