@@ -26,6 +26,7 @@ OP_MARK = 8
 OP_CHECK_ON = 9
 OP_WATCH = 10
 OP_WAIT_FRAME = 11
+OP_HOLD = 12
 
 # beat flags
 FLAG_GARBAGE = 1 << 59
@@ -196,6 +197,10 @@ class Case:
 
     def watch(self, cycles):
         self.op(OP_WATCH, cycles)
+
+    def hold(self, cycles, beats):
+        """The next beats must see TREADY low for exactly this many cycles in all."""
+        self.op(OP_HOLD, (beats << 16) | cycles)
 
     # packets
 
@@ -541,9 +546,13 @@ def run_gating():
     # every region is idle: a restart may hold TREADY low for two cycles at most
     case.watch(2)
     case.wait_frame(downlink * 1024 + 3000)
+    # the map region has stopped, so the data header is held for one cycle and the table load not at all
+    d = model.data_count(n, model.PUSC)
+    case.hold(1, d + 1)
     case.symbol(5, 5)
     case.wait_done(500)
     second = table0_words(pusc=(tables_for("reversal", n, model.PUSC), None), bits=(bits, None))
+    case.hold(0, len(second) + 1)
     case.table(0, second)
     case.idle(400)
     case.config(model.PERMUTATION_OFFSET, 1)
@@ -552,8 +561,10 @@ def run_gating():
     case.symbol(7, 6)
     case.wait_done(500)
     case.watch(0)
-    # next frame
+    # next frame, whose downlink holds nothing
     case.strobe()
+    case.idle(200)
+    case.hold(0, d + 1)
     for index in range(3):
         case.symbol(8 + index, index)
     case.end()
