@@ -4,6 +4,7 @@
 import argparse
 import functools
 import sys
+from collections import Counter
 
 import numpy as np
 
@@ -226,14 +227,21 @@ def twiddle_exponents(n, stage, multipliers):
     return total % 2048, number
 
 
-def rotate(real, imag, exponents, factors):
+def rotate(real, imag, exponents, factors, limits=None):
     cosine, sine = factors
     quadrant = exponents >> 9
     fine = exponents & 511
     c = cosine[fine]
     s = sine[fine]
-    turned_real = sat16((real * c - imag * s + (1 << 14)) >> 15)
-    turned_imag = sat16((real * s + imag * c + (1 << 14)) >> 15)
+    product_real = (real * c - imag * s + (1 << 14)) >> 15
+    product_imag = (real * s + imag * c + (1 << 14)) >> 15
+    if limits is not None:
+        turned = fine != 0
+        for name, part in (("rotation_real", product_real), ("rotation_imag", product_imag)):
+            limits[name + "_high"] += int(((part > 32767) & turned).sum())
+            limits[name + "_low"] += int(((part < -32768) & turned).sum())
+    turned_real = sat16(product_real)
+    turned_imag = sat16(product_imag)
     w_real = np.where(fine == 0, real, turned_real)
     w_imag = np.where(fine == 0, imag, turned_imag)
     out_real = np.select([quadrant == 1, quadrant == 2, quadrant == 3],
@@ -256,12 +264,13 @@ def reversed_order(n):
     return np.array([bit_reverse(i, log2(n)) for i in range(n)])
 
 
-def ifft(real, imag, tables=None, multipliers=2, trace=None):
+def ifft(real, imag, tables=None, multipliers=2, trace=None, limits=None):
     """The block's IFFT on integer input parts; returns time-ordered parts.
 
     tables maps 1 and 2 to the 256 words of twiddle tables 1 and 2; missing
     tables are taken as correctly loaded. trace, when a list, receives the
-    largest |part| after each stage.
+    largest |part| after each stage. limits, when a Counter, counts the parts
+    that the half differences and the rotations saturate.
     """
     n = len(real)
     standard = rotation_factors(standard_twiddles())
@@ -285,8 +294,11 @@ def ifft(real, imag, tables=None, multipliers=2, trace=None):
         a_real = np.stack([sum_real, difference_real], axis=1).reshape(n)
         a_imag = np.stack([sum_imag, difference_imag], axis=1).reshape(n)
         exponents, number = twiddle_exponents(n, stage, multipliers)
+        if limits is not None:
+            limits["difference_real"] += int(((x_real - y_real + 1) >> 1 > 32767).sum())
+            limits["difference_imag"] += int(((x_imag - y_imag + 1) >> 1 > 32767).sum())
         use = factors[number] if number in (1, 2) else standard
-        a_real, a_imag = rotate(a_real, a_imag, exponents, use)
+        a_real, a_imag = rotate(a_real, a_imag, exponents, use, limits)
         if trace is not None:
             trace.append(int(max(np.abs(a_real).max(), np.abs(a_imag).max())))
     order = reversed_order(n)
@@ -729,6 +741,18 @@ def selftest():
     wrong = tuple(((w & 0xFFFF) << 16) | (w >> 16) for w in standard_twiddles())
     error = ifft_error(2048, 2, rng, {1: wrong})
     checks.check("ifft with swapped table 1 is caught", error > 100.0, "max error %.1f LSB" % error)
+
+    # full-scale input on the axes saturates no stage with correct tables, and must with tables of
+    # (-32768, -32768), which gain up to 1.4
+    points = np.array([(32767, 0), (-32767, 0), (0, 32767), (0, -32767)])
+    saturating = {1: (0x80008000,) * 256, 2: (0x80008000,) * 256}
+    for n in (512, 2048):
+        for tables, name in ((None, "no limit reached"), (saturating, "limits reached with gain")):
+            values = points[rng.integers(0, 4, n)]
+            limits = Counter()
+            ifft(values[:, 0], values[:, 1], tables, DESIGN_MULTIPLIERS, limits=limits)
+            reached = sum(limits.values())
+            checks.check("%s N=%d" % (name, n), (reached > 0) == (tables is not None), "%d parts" % reached)
 
     # tables reach every rotation of a 2,048-point symbol
     for multipliers in (2, 3, 4):

@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from collections import Counter
 
 import numpy as np
 
@@ -731,8 +732,61 @@ def run_bfp():
     # preamble at full scale
     case.carrier(0, preamble=32767, segment=2, shift=6)
     case.preamble(9)
+
+    # every shift from 3 to 13, with a peak of 3 x 2^(13 - s)
+    case.config(model.START_LEAD, 64)
+    case.carrier(0, n=128, mode=model.PUSC, offset=1, pilot=1)
+    d = model.data_count(128, model.PUSC)
+    for shift in range(3, 14):
+        peak = 3 << (13 - shift)
+        case.carrier(0, shift=shift)
+        case.symbol(7 + shift, shift & 1, qpsk(d, (peak + 1) // 2, peak // 2))
+
+    # Twiddle tables of (-32768, -32768) make the general multipliers gain up to 1.4, so that they
+    # and the butterflies after them saturate, which a correctly loaded table never does.
+    saturating = [0x80008000] * 256
+    case.table(1, saturating)
+    case.table(2, saturating)
+    case.carrier(0, n=512, mode=model.PUSC, offset=0, pilot=16384, shift=0)
+    for index, (number, samples) in enumerate(saturating_symbols(case, {1: saturating, 2: saturating}, pusc)):
+        case.symbol(21 + index, number, samples)
+    case.standard_twiddles()
     case.end()
     return case
+
+
+def saturating_symbols(case, tables, entries):
+    """Full-scale symbols on the axes that between them reach every IFFT limit.
+
+    Returns (symbol number, samples) pairs for carrier 0 as configured.
+    """
+    rng = case.rng
+    settings = case.block.carriers[0].copy()
+    n = settings.size
+    d = model.data_count(n, settings.mode)
+    points = [(32767, 0), (-32767, 0), (0, 32767), (0, -32767)]
+    wanted = ("difference_real", "difference_imag", "rotation_real_high", "rotation_real_low",
+              "rotation_imag_high", "rotation_imag_low")
+    reached = Counter()
+    chosen = []
+    for trial in range(2000):
+        number = trial & 1
+        samples = [points[v] for v in rng.integers(0, 4, d)]
+        symbol = model.Symbol(0, number, 0, settings, list(case.block.table0), tables)
+        symbol.samples = samples
+        real, imag, peak = symbol.ifft_input()
+        shift = model.block_shift(peak)
+        limits = Counter()
+        model.ifft(model.normalize(real, shift), model.normalize(imag, shift), tables,
+                   model.DESIGN_MULTIPLIERS, limits=limits)
+        if any(limits[name] and not reached[name] for name in wanted):
+            reached.update(limits)
+            chosen.append((number, samples))
+        if all(reached[name] for name in wanted):
+            break
+    print("bfp: %d symbols reach the IFFT limits %s" % (len(chosen), ", ".join("%s %d" % (name, reached[name]) for name in wanted)))
+    assert all(reached[name] for name in wanted), "no symbols reach every IFFT limit"
+    return chosen
 
 
 def worst_qam(case, scale, entries):
