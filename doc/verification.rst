@@ -28,6 +28,12 @@ shift register, count data, pilot and zero subcarriers for every size, mode
 and parity, and exercise the parser. One check feeds the IFFT a twiddle
 table with cosine and sine swapped and passes only if the comparison fails.
 
+The model's IFFT can also count the parts that each saturation of a half
+difference or a rotation catches. With correctly loaded tables, full-scale
+input on the axes reaches no limit, as the interface chapter states. With
+tables of (-32,768, -32,768), which gain up to 1.4, the same input must
+reach them, and the self-test checks both.
+
 The largest error over the three groupings, with random full-scale input:
 
 ====== ===================
@@ -123,6 +129,8 @@ Kind  Operation       Fields
 9     checks on       start checking after a random start
 10    watch           15:0 longest hold of TREADY low allowed, 0 for none
 11    wait for frame  31:0 core_clk cycles after the last frame strobe
+12    hold            31:16 beats, 15:0 cycles of TREADY low that those beats
+                      must see in all
 ===== =============== ==========================================================
 
 Testbench
@@ -163,6 +171,10 @@ At the end both queues must be empty and the counts must equal the model's.
 After every rising edge of ``core_rst_n``, TREADY must stay low through the
 first two core_clk edges and be high after the third.
 
+A hold operation counts the cycles in which the next beats wait with TVALID
+high and TREADY low, and the total must equal the expected count exactly.
+The gating run uses it for the restart of a stopped map region.
+
 Resets are checked as follows.
 
 * A DFE reset loses the symbol whose first beat has been seen and whose
@@ -202,7 +214,9 @@ malformed    beats before any header, early and missing TLAST, a header inside a
              followed by 12 symbols, with random TVALID gaps; exact pulse counts
 gating       a frame with a 6,144-cycle downlink, a packet across its end, a data packet, a
              configuration write and a table load in the uplink; TREADY low at most two
-             cycles at a time once every region is idle
+             cycles at a time once every region is idle, exactly one cycle for the data
+             packet that finds the map region stopped, none for the table load in the
+             uplink and none for a data packet in the downlink of the next frame
 uplink       an uplink with every region idle and no traffic for 8 us between two frames;
              ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
 resets       random start, core reset alone in mid-traffic and mid-packet with a beat taken
@@ -214,7 +228,10 @@ bfp          full-scale QPSK with every \|I\| + \|Q\| at 32,767 in PUSC and FUSC
              64-QAM pattern with 4/3 pilots that peaks after the W8 rotation at bins 300,
              812, 1,324 and 1,836, a peak of 32,768 and samples at -32,768 (shift -1),
              tiny and zero inputs (shifts 14 and 15), the pilot as the peak, output
-             saturation with gain 15, and a full-scale preamble
+             saturation with gain 15, a full-scale preamble, every shift from 3 to 13 at
+             128 points, and 512-point symbols on the axes with tables 1 and 2 at
+             (-32,768, -32,768), chosen by the model so that the rotations saturate high
+             and low in both parts and the half differences saturate in both parts
 symbols      32 antennas over symbol numbers 0 to 4, with antenna 7 of symbol 3 cut short;
              every later symbol keeps the pilot pattern of its own number
 ============ ==============================================================================
@@ -265,14 +282,96 @@ take the reading below.
 * A table load with TLAST on its header, and a header that both ends a
   packet and runs late itself, are not generated, because each would need
   two rulings.
+* The one-cycle hold of a data header that finds the map region stopped is
+  checked as one cycle of TREADY low in all over the packet, sent with no
+  gaps. The input buffer takes the header and the beats after it before the
+  hold reaches TREADY, so the low cycle falls on a later beat of the packet.
+* A header that arrives in the cycles between a frame strobe and the start
+  of its frame is not checked for a hold.
+
+Coverage
+--------
+
+Line and branch coverage is collected over all eleven runs, with the
+instances of a module counted as one.
+
+========= ================ =========
+Measure   Covered          Share
+========= ================ =========
+lines     1,064 of 1,064   100 %
+branches  652 of 653       99.8 %
+========= ================ =========
+
+The branch that is not reached is the scan side of the reset synchronizer,
+which takes the reset straight from the pin while ``test_mode`` is 1. The
+testbench holds ``test_mode`` at 0, as functional operation requires. Since
+an input can reach that branch, it is not excluded.
+
+Mutants
+-------
+
+Both draws of mutants are run on the RTL as synthesis reads it. A mutant
+that a proof shows to change no output is replaced by another, and is
+counted under "proved" below.
+
+============ ======= ====== ====== =========
+Draw         Caught  Total  Proved Survivors
+============ ======= ====== ====== =========
+all modules  28      30     2      2
+control      20      20     0      0
+============ ======= ====== ====== =========
+
+The two survivors of the current draw are the output scaling constant and
+the output region's clock gate enable below. Every survivor seen so far was
+answered as follows.
+
+``frame_start`` stuck at 0 in the frame scheduler
+  Frames never start, so the block never enters the uplink. The only sign
+  at the ports is the missing hold of a data header that finds the map
+  region stopped. The gating run now checks that hold, and catches the
+  mutant.
+
+Bit 0 of the constant -32,768 inverted in the imaginary limit of the output scaling
+  Synthesis reads the constant as the 16-bit word 0x8000, so the compare
+  becomes ``scaled_im < -32767``. It differs from the original
+  only for a scaled value of exactly -32,768, for which the original passes
+  the value through and the mutant substitutes 0x8000, which is the same
+  word. The output is therefore equal for every input, and the mutant is
+  equivalent.
+
+Enable of the output region's clock gate stuck at 1
+  The output region then also runs while it is idle in the uplink. The
+  region stops only when every region reports idle, and in that state the
+  cyclic-prefix buffer has no slot in use, nothing in flight and its count
+  of remaining samples at 0, and the FIFO's write side has no write and no
+  flush. The extra edges
+  only reload data registers whose valid flags are low, which are reloaded
+  before any use. The interface chapter makes the output region's gating
+  invisible at the ports, since it never holds TREADY, so the mutant is
+  equivalent at the ports.
+
+Lost reset of ``valid_b`` in the generator's address pipeline
+  Without its own reset, ``valid_b`` still takes ``valid_a``, which the
+  reset clears, so it is clear one edge later than in the design. A core
+  reset lasts at least 16 cycles and is released through a two-stage
+  synchronizer, so the reset reaches the generator for far more than two
+  edges, and the map region's clock runs through it because the scheduler
+  forces every region enable on in reset. A region that was stopped when the
+  reset came had ``valid_b`` low already. Only the generator's busy flag
+  reads ``valid_b`` while the reset is asserted, and the region enables and
+  the parser ignore it then. From the end of the reset on the state equals
+  the design's, so no port can show the mutant, and it is equivalent in
+  functional operation.
 
 Not covered
 -----------
 
-Only ``TWIDDLE_MULTIPLIERS`` = 2 is simulated, since the testbench may not
-override parameters. The model covers 3 and 4. Symbol drops at the
-cyclic-prefix buffer (``status_event[2]``) are never provoked, because the
-window of START_LEAD is derived in the output unit chapter and every run
-keeps R inside it. Scan, ``test_mode`` and the regional clock enables are not
-seen by the testbench. Carrier 1 in FUSC at 2,048 points beside carrier 0 in
-FUSC is excluded by the interface chapter and not run.
+Only ``TWIDDLE_MULTIPLIERS`` = 4, the design's setting, is simulated, since
+the testbench may not override parameters. The model covers 2 and 3.
+Symbol drops at the cyclic-prefix buffer (``status_event[2]``) are never
+provoked, because the window of START_LEAD is derived in the output unit
+chapter and every run keeps R inside it. Scan and ``test_mode`` are not
+exercised. The regional clock gating is seen only through TREADY, as the
+interface chapter allows, so the gating of the IFFT and output regions is
+not checked. Carrier 1 in FUSC at 2,048 points beside carrier 0 in FUSC is
+excluded by the interface chapter and not run.
