@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from collections import Counter
 
 import numpy as np
 
@@ -26,6 +27,7 @@ OP_MARK = 8
 OP_CHECK_ON = 9
 OP_WATCH = 10
 OP_WAIT_FRAME = 11
+OP_HOLD = 12
 
 # beat flags
 FLAG_GARBAGE = 1 << 59
@@ -196,6 +198,10 @@ class Case:
 
     def watch(self, cycles):
         self.op(OP_WATCH, cycles)
+
+    def hold(self, cycles, beats):
+        """The next beats must see TREADY low for exactly this many cycles in all."""
+        self.op(OP_HOLD, (beats << 16) | cycles)
 
     # packets
 
@@ -541,9 +547,13 @@ def run_gating():
     # every region is idle: a restart may hold TREADY low for two cycles at most
     case.watch(2)
     case.wait_frame(downlink * 1024 + 3000)
+    # the map region has stopped, so the data header is held for one cycle and the table load not at all
+    d = model.data_count(n, model.PUSC)
+    case.hold(1, d + 1)
     case.symbol(5, 5)
     case.wait_done(500)
     second = table0_words(pusc=(tables_for("reversal", n, model.PUSC), None), bits=(bits, None))
+    case.hold(0, len(second) + 1)
     case.table(0, second)
     case.idle(400)
     case.config(model.PERMUTATION_OFFSET, 1)
@@ -552,8 +562,10 @@ def run_gating():
     case.symbol(7, 6)
     case.wait_done(500)
     case.watch(0)
-    # next frame
+    # next frame, whose downlink holds nothing
     case.strobe()
+    case.idle(200)
+    case.hold(0, d + 1)
     for index in range(3):
         case.symbol(8 + index, index)
     case.end()
@@ -720,8 +732,61 @@ def run_bfp():
     # preamble at full scale
     case.carrier(0, preamble=32767, segment=2, shift=6)
     case.preamble(9)
+
+    # every shift from 3 to 13, with a peak of 3 x 2^(13 - s)
+    case.config(model.START_LEAD, 64)
+    case.carrier(0, n=128, mode=model.PUSC, offset=1, pilot=1)
+    d = model.data_count(128, model.PUSC)
+    for shift in range(3, 14):
+        peak = 3 << (13 - shift)
+        case.carrier(0, shift=shift)
+        case.symbol(7 + shift, shift & 1, qpsk(d, (peak + 1) // 2, peak // 2))
+
+    # Twiddle tables of (-32768, -32768) make the general multipliers gain up to 1.4, so that they
+    # and the butterflies after them saturate, which a correctly loaded table never does.
+    saturating = [0x80008000] * 256
+    case.table(1, saturating)
+    case.table(2, saturating)
+    case.carrier(0, n=512, mode=model.PUSC, offset=0, pilot=16384, shift=0)
+    for index, (number, samples) in enumerate(saturating_symbols(case, {1: saturating, 2: saturating}, pusc)):
+        case.symbol(21 + index, number, samples)
+    case.standard_twiddles()
     case.end()
     return case
+
+
+def saturating_symbols(case, tables, entries):
+    """Full-scale symbols on the axes that between them reach every IFFT limit.
+
+    Returns (symbol number, samples) pairs for carrier 0 as configured.
+    """
+    rng = case.rng
+    settings = case.block.carriers[0].copy()
+    n = settings.size
+    d = model.data_count(n, settings.mode)
+    points = [(32767, 0), (-32767, 0), (0, 32767), (0, -32767)]
+    wanted = ("difference_real", "difference_imag", "rotation_real_high", "rotation_real_low",
+              "rotation_imag_high", "rotation_imag_low")
+    reached = Counter()
+    chosen = []
+    for trial in range(2000):
+        number = trial & 1
+        samples = [points[v] for v in rng.integers(0, 4, d)]
+        symbol = model.Symbol(0, number, 0, settings, list(case.block.table0), tables)
+        symbol.samples = samples
+        real, imag, peak = symbol.ifft_input()
+        shift = model.block_shift(peak)
+        limits = Counter()
+        model.ifft(model.normalize(real, shift), model.normalize(imag, shift), tables,
+                   model.DESIGN_MULTIPLIERS, limits=limits)
+        if any(limits[name] and not reached[name] for name in wanted):
+            reached.update(limits)
+            chosen.append((number, samples))
+        if all(reached[name] for name in wanted):
+            break
+    print("bfp: %d symbols reach the IFFT limits %s" % (len(chosen), ", ".join("%s %d" % (name, reached[name]) for name in wanted)))
+    assert all(reached[name] for name in wanted), "no symbols reach every IFFT limit"
+    return chosen
 
 
 def worst_qam(case, scale, entries):
