@@ -71,9 +71,9 @@ CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-flo
 ci:
 	scripts/ci.sh $(CI_TARGETS)
 
-# the sign-off command's lock, design and bench checks, with mutants
+# the sign-off command's lock, design, bench, coverage and mutant checks
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 model-check:
 	python3 model/dlm_model.py --selftest
