@@ -83,3 +83,76 @@ unit-tests:
 	$(MAKE) --no-print-directory -f tools/map.mk map-sim
 	$(MAKE) --no-print-directory -f tools/ifft.mk ifft-sim
 	$(MAKE) --no-print-directory -f tools/out.mk out-test-poppy
+
+# own sign-off checks in the simulator
+# Netlists run from unknown with the kit's RVT cell models and no specify blocks. The LVT and SLVT cells get
+# wrappers of the RVT models, written into the build folder for each netlist.
+SCAN_NETLIST ?= $(FLOW_BUILD)/placed.v
+SCAN_RECORD ?= $(FLOW_BUILD)/scan_stitch.log
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_DIR := $(BUILD)/scan
+RESET_DIR := $(BUILD)/reset
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(foreach group,AO INVBUF OA SIMPLE,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_STUBS = $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS = $(sort $(wildcard tb/macros/*.v))
+GATE_SIM = poppy sim --timescale 1ns/1ps --threads 4 -nospecify --seed 1
+
+# $(1) netlist, $(2) output folder
+define write_wrappers
+python3 scripts/cell_wrappers.py --models $(CELL_MODELS) --out $(2)/cell_wrappers.v $(1)
+endef
+
+# $(1) netlist, $(2) output folder, $(3) tracer options; one shell command
+define shift_chains
+rm -f $(2)/shift.log; python3 scripts/scan_chains.py $(1) $(3) --plusargs $(2)/chains.f > $(2)/chains.txt; \
+  status=$$?; cat $(2)/chains.txt; test $$status -eq 0 && \
+  $(call write_wrappers,$(1),$(2)) && \
+  $(GATE_SIM) tb/scan/scan_shift_tb.sv $(1) $(2)/cell_wrappers.v $(CELL_MODELS) $(CELL_STUBS) $(MACRO_MODELS) \
+    --top scan_shift_tb -f $(2)/chains.f > $(2)/shift.log 2>&1
+endef
+
+.PHONY: scan-shift scan-shift-fails reset-known reset-known-fails
+
+$(FLOW_BUILD)/scan_stitch.log: $(FLOW_BUILD)/scan_stitch.stamp ;
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_RECORD) tb/scan/scan_shift_tb.sv
+	mkdir -p $(SCAN_DIR)
+	$(call shift_chains,$(SCAN_NETLIST),$(SCAN_DIR),--record $(SCAN_RECORD)) || { tail -20 $(SCAN_DIR)/shift.log 2> /dev/null; exit 1; }
+	grep -E '^(chain|scan shift)' $(SCAN_DIR)/shift.log
+	grep -q '^scan shift: 8 chains passed' $(SCAN_DIR)/shift.log
+
+# a dfe_clk chain with a core_clk flip-flop must fail the tracer, and a lost scan enable the shift
+scan-shift-fails:
+	mkdir -p $(SCAN_DIR)/fails
+	python3 scripts/scan_chains.py tests/cases/scan_shift/core_flop_in_dfe_chain.v > $(SCAN_DIR)/fails/trace.txt; \
+	  test $$? -eq 1 || { cat $(SCAN_DIR)/fails/trace.txt; exit 1; }
+	grep '^scan chains: chain 7 is clocked from' $(SCAN_DIR)/fails/trace.txt
+	! { $(call shift_chains,tests/cases/scan_shift/broken_scan_enable.v,$(SCAN_DIR)/fails); }
+	grep '^chain 2: .*FAIL' $(SCAN_DIR)/fails/shift.log
+
+$(RESET_DIR)/rtl.log: $(RTL_SOURCES) $(MACRO_MODELS) tb/reset/reset_known_tb.sv
+	mkdir -p $(RESET_DIR)
+	$(GATE_SIM) tb/reset/reset_known_tb.sv $(RTL_SOURCES) $(CELL_MODELS) $(CELL_STUBS) $(MACRO_MODELS) \
+	  --top reset_known_tb -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(RESET_DIR)/netlist.log: $(RESET_NETLIST) $(MACRO_MODELS) tb/reset/reset_known_tb.sv
+	mkdir -p $(RESET_DIR)
+	$(call write_wrappers,$(RESET_NETLIST),$(RESET_DIR))
+	$(GATE_SIM) tb/reset/reset_known_tb.sv $(RESET_NETLIST) $(RESET_DIR)/cell_wrappers.v $(CELL_MODELS) $(CELL_STUBS) \
+	  $(MACRO_MODELS) --top reset_known_tb > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+reset-known: $(RESET_DIR)/rtl.log $(RESET_DIR)/netlist.log
+	for log in $^; do echo "$$log:"; cat $$log; grep -q '^reset: every control output known' $$log || exit 1; done
+
+# a transmitter whose tag has no reset must fail
+reset-known-fails:
+	mkdir -p $(RESET_DIR)/fails
+	! $(GATE_SIM) tb/reset/reset_known_tb.sv $(filter-out rtl/dlm_dfe_tx.v,$(RTL_SOURCES)) tests/cases/reset_known/dlm_dfe_tx.v \
+	  $(CELL_MODELS) $(CELL_STUBS) $(MACRO_MODELS) --top reset_known_tb -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) \
+	  > $(RESET_DIR)/fails/rtl.log 2>&1
+	grep '^dfe cycle 1: .*m_dfe_tuser x' $(RESET_DIR)/fails/rtl.log
+	grep 'control outputs unknown after reset' $(RESET_DIR)/fails/rtl.log
