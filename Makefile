@@ -56,6 +56,23 @@ check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def --settings flow/settings.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
+# SLVT share of the placed cells
+SLVT_DEF ?= $(FLOW_BUILD)/placed.def
+
+.PHONY: check-slvt check-slvt-fails own-checks own-checks-fails
+
+check-slvt: $(SLVT_DEF)
+	python3 scripts/check_slvt.py $(SLVT_DEF)
+
+# exit 1 is a failed limit, where 2 would be a layout that can't be read
+check-slvt-fails:
+	python3 scripts/check_slvt.py tests/cases/slvt/too_many_slvt.def; test $$? -eq 1
+
+# the project's own sign-off scripts: scan shift through every chain, known outputs after reset, SLVT share
+own-checks: scan-shift reset-known check-slvt
+
+own-checks-fails: scan-shift-fails reset-known-fails check-slvt-fails
+
 # CI: synthesis through placement, then the checks of the placed database. Detailed placement is included,
 # since the supplies can only be judged on cells in their rows.
 flow-ci: $(FLOW_BUILD)/ci.stamp
@@ -64,7 +81,8 @@ clean-layout:
 	rm -rf $(FLOW_BUILD)
 
 # the test command: every check below, one summary line
-CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-floorplan check-floorplan-fails
+CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-floorplan check-floorplan-fails \
+  own-checks own-checks-fails
 
 .PHONY: ci bench-check model-check
 
