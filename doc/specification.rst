@@ -25,6 +25,7 @@ chapters give the detail of each part.
    units/output
    physical
    verification
+   sign-off-scripts
    integration
    design_review
 
