@@ -34,7 +34,6 @@ def read_netlist(path):
     instances = {}
     drivers = {}
     aliases = {}
-    ports = set()
     modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
@@ -47,15 +46,6 @@ def read_netlist(path):
         if keyword in ("endmodule", "wire", "supply0", "supply1"):
             continue
         if keyword in ("input", "output", "inout"):
-            match = re.match(r"\w+\s*(\[(\d+):(\d+)\])?\s*(.+)$", statement, re.S)
-            for name in match.group(4).split(","):
-                name = net_name(name)
-                if match.group(1):
-                    high, low = int(match.group(2)), int(match.group(3))
-                    for bit in range(min(high, low), max(high, low) + 1):
-                        ports.add(f"{name}[{bit}]")
-                else:
-                    ports.add(name)
             continue
         if keyword == "assign":
             match = re.match(r"assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|\S+)\s*$", statement)
@@ -78,7 +68,7 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
     if modules != 1:
         raise NetlistError(f"expected one module, found {modules}")
-    return instances, drivers, aliases, ports
+    return instances, drivers, aliases
 
 
 def resolve(net, aliases):
@@ -107,7 +97,7 @@ def clock_domain(instances, drivers, aliases, net):
     return "loop"
 
 
-def trace_chain(instances, drivers, aliases, ports, index):
+def trace_chain(instances, drivers, aliases, index):
     net = resolve(f"scan_out[{index}]", aliases)
     start = f"scan_in[{index}]"
     flops = []
@@ -155,8 +145,8 @@ def main():
     options = parser.parse_args()
 
     try:
-        instances, drivers, aliases, ports = read_netlist(options.netlist)
-        chains = [trace_chain(instances, drivers, aliases, ports, index) for index in range(CHAIN_COUNT)]
+        instances, drivers, aliases = read_netlist(options.netlist)
+        chains = [trace_chain(instances, drivers, aliases, index) for index in range(CHAIN_COUNT)]
     except (NetlistError, KeyError, OSError) as error:
         print(f"scan chains: cannot trace: {error}")
         return 2
