@@ -158,7 +158,8 @@ synchronizers have no scan twin and stay off the chains.
 ================ ===============================================================
 Chain            Flip-flops
 ================ ===============================================================
-0 to 6           1,093 or 1,094 core flip-flops each
+0 to 6           1,097 or 1,098 core flip-flops each (scan shift check,
+                 placement of TWIDDLE_MULTIPLIERS 4)
 7                98 dfe_clk flip-flops
 ================ ===============================================================
 
