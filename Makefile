@@ -36,11 +36,13 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
+.PHONY: synth floorplan place cts route early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
 floorplan: $(call stage_stamp,power)
 place: $(call stage_stamp,detail)
+cts: $(call stage_stamp,cts)
+route: $(call stage_stamp,route)
 
 # constraints and taps of the placed layout, in every mode and corner
 early: $(call stage_stamp,detail)
