@@ -35,6 +35,12 @@ $(FLOW_BUILD)/place.stamp: flow/place.tcl flow/libraries.tcl flow/settings.mk $(
 $(FLOW_BUILD)/detail.stamp: flow/detail.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/global.odb $(SDC_FUNC)
 	$(call run_stamped,$@,$(call layout_command,detail),$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def)
 
+$(FLOW_BUILD)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC)
+	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,cts),$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def)
+
+$(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/cts.odb $(SDC_FUNC)
+	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,route),$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def)
+
 $(FLOW_BUILD)/ci.stamp: flow/ci_checks.tcl flow/libraries.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stamped,$@,$(CI_COMMAND))
 
@@ -47,6 +53,8 @@ $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.stamp ;
 $(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan_stitch.stamp ;
 $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/place.stamp ;
 $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/detail.stamp ;
+$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/cts.stamp ;
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v: $(FLOW_BUILD)/route.stamp ;
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
