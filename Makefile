@@ -13,6 +13,9 @@ SDC_FUNC := constraints/salamis_dlm.sdc
 SDC_SHIFT := constraints/salamis_dlm_shift.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
+GDS_FILE := $(FLOW_BUILD)/salamis_dlm.gds
+HANDOFF_DIR := $(BUILD)/handoff
+CLOCK_DIR := $(BUILD)/clock
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_HOME
 
 # content stamps
@@ -36,13 +39,16 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place cts route early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
+.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff signoff-timing early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
 floorplan: $(call stage_stamp,power)
 place: $(call stage_stamp,detail)
 cts: $(call stage_stamp,cts)
 route: $(call stage_stamp,route)
+eco: $(call stage_stamp,eco)
+gds: $(GDS_FILE)
+handoff: $(HANDOFF_DIR)/handoff.stamp
 
 # constraints and taps of the placed layout, in every mode and corner
 early: $(call stage_stamp,detail)
@@ -57,6 +63,34 @@ check-floorplan: $(call stage_stamp,detail)
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def --settings flow/settings.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# GDS: the routed DEF merged with the cells' layouts; the macros stay empty black boxes
+$(GDS_FILE): flow/gds.py $(FLOW_BUILD)/final.def
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ > $(FLOW_BUILD)/gds.log 2>&1 || \
+	  { tail -5 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+
+# picture of the routed layout
+picture: $(GDS_FILE) flow/picture.py
+	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png > $(FLOW_BUILD)/picture.log 2>&1
+
+# insertion and skew by region at every corner and mode, and the region_enable group
+clock-report: $(FLOW_BUILD)/final.def
+	@mkdir -p $(CLOCK_DIR)
+	python3 scripts/clock_report.py --def $(FLOW_BUILD)/final.def --work $(CLOCK_DIR) \
+	  --measurements $(CLOCK_DIR)/measurements.tsv > $(CLOCK_DIR)/report.txt; status=$$?; cat $(CLOCK_DIR)/report.txt; exit $$status
+
+# the report must reject a region that arrives late
+clock-report-fails:
+	! python3 scripts/clock_report.py --measurements tests/cases/clock/late_region.tsv
+
+# the whole sign-off on the routed layout, then the project's own checks; one run at a time
+signoff: $(GDS_FILE) $(SYNTH_NETLIST)
+	status=0; signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
+	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails || status=1; exit $$status
+
+# timing groups alone, between layouts
+signoff-timing: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
 
 # CI: synthesis through placement, then the checks of the placed database. Detailed placement is included,
 # since the supplies can only be judged on cells in their rows.

@@ -19,7 +19,8 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/layout/placed.def"
+def = "build/layout/final.def"
+gds = "build/layout/salamis_dlm.gds"
 
 [[mode]]
 name = "func"
