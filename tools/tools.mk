@@ -41,6 +41,20 @@ $(FLOW_BUILD)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/settings.mk tools/tr
 $(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/cts.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,route),$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def)
 
+$(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/route.odb $(SDC_FUNC)
+	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,eco),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
+
+# hand-off views, one session a corner, from an SDC without the slow library's driving cells
+HANDOFF_SDC = $(HANDOFF_DIR)/views.sdc
+handoff_command = VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+  $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1
+
+$(HANDOFF_DIR)/handoff.stamp: flow/handoff.tcl $(FLOW_BUILD)/final.odb $(GDS_FILE) $(SDC_FUNC)
+	@mkdir -p $(HANDOFF_DIR)
+	sed '/set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_SDC)
+	$(call run_stamped,$@,$(call handoff_command,slow) && $(call handoff_command,typical) && \
+	  $(call handoff_command,fast) && cp $(GDS_FILE) $(HANDOFF_DIR)/salamis_dlm.gds)
+
 $(FLOW_BUILD)/ci.stamp: flow/ci_checks.tcl flow/libraries.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stamped,$@,$(CI_COMMAND))
 
@@ -55,6 +69,7 @@ $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/place.stamp ;
 $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/detail.stamp ;
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/cts.stamp ;
 $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v: $(FLOW_BUILD)/route.stamp ;
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco.stamp ;
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
