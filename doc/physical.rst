@@ -121,8 +121,81 @@ the always-on branch. The budget at the slow corner is the specification's:
 31 ps for the root mux, 41 ps for the trunk, 78 ps for the branch driver and
 wire (150 ps at the gate pins) and 150 ps for the gate and its local tree, so
 registers are reached at 300 ps, 315 ps with the late derate, against the limit
-of 350 ps. The trunk and the tree are built in the clock-tree stage, which
-follows this document's placement stages.
+of 350 ps.
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage builds the plan above by script. Each clock mux is
+moved just inside the core at the height of its clock pin, and both muxes,
+the four gates and every tree buffer are SLVT cells. The gates and muxes are
+the RTL's own instances with their masters swapped to the SLVT flavour of the
+same drive.
+
+=============================== ================================================
+Part                            As built
+=============================== ================================================
+root                            ``u_core_clock_mux`` at the core's west edge,
+                                ``u_dfe_clock_mux`` at its east edge
+trunk                           two BUFx12f at a third and two thirds of the
+                                way, then the centre driver (BUFx12f) at
+                                135.88, 89.10 um
+branch drivers                  five BUFx8, 3 um from the centre driver towards
+                                their gate or, for the always-on branch, towards
+                                the centroid of its registers
+branch lengths                  34 to 74 um (Manhattan) from the centre to the
+                                gates
+wires                           double width and spacing on M6 for the trunk,
+                                the branches and the delay cells
+local trees                     built by the tree builder below each gate, the
+                                always-on branch and ``dfe_clk``'s mux, from
+                                BUFx4, BUFx6f, BUFx8 and BUFx12f
+macro clock pins                one BUFx8 each, fed from the net that feeds the
+                                nearest leaf buffer of the macro's own region
+=============================== ================================================
+
+The centre driver stands where the longest Manhattan distance to the four
+gate clock pins is least. The branches can't be of equal length from one
+point, because the gates lie at their sinks' centroids, so the regions are
+balanced by delay instead. After the local trees are built, each region's
+mean register latency at the slow corner is brought up to that of the latest
+region with BUFx2 delay cells ahead of its branch driver, where each drives a
+single pin. The ``dfe_clk`` tree gets delay cells after its mux up to the same
+figure, because ``scan_clk`` reaches both roots in shift mode.
+
+The tree builder would clock the 20 macros from a tree of their own, well
+ahead of the registers. Their clock pins are taken off before the tree is
+built and each gets a buffer at the depth of the register leaves, so a
+macro's 25 fF pin does not load a register leaf.
+
+=============================== ============ ============ ===================
+Region                          Delay cells  Mean (ps)    Mean before (ps)
+=============================== ============ ============ ===================
+``u_output_gate``               0            313.6        313.6
+``u_ifft_back_gate``            0            311.8        311.8
+``u_map_gate``                  1            312.3        295.9
+``u_ifft_front_gate``           1            310.9        294.7
+always-on branch                4            318.9        256.5
+``dfe_clk``                     14           313.2        96.8
+=============================== ============ ============ ===================
+
+These means are the late arrivals at the slow corner on placement parasitics,
+as the clock-tree stage balances them. Insertion and skew on the routed
+layout are measured by ``scripts/clock_report.py`` at every corner and mode,
+against 350 ps and 80 ps a clock over all its regions. Its shift-mode figures
+cover the always-on and ``dfe_clk`` regions only, because the timer passes no
+edge through a clock gate whose test enable is held at 1.
+
+Routing
+-------
+
+Global routing uses the signal layers M2 to M7, with their capacity reduced
+by a quarter, and the clock trees M4 to M7. M1 carries only the cells' own
+pins. The eight M7 bands are checked before routing. After global routing
+the timing is repaired on its parasitics at both corners, and the cells are
+legalized again. The technology LEF has no antenna rules, so the antenna
+check finds nothing. Every row is then filled with FILLER cells of the
+flavour of its neighbours.
 
 Each regional gate is fixed at the centroid of its own sinks after the first
 placement, and the ``region_enable_q`` flip-flop that drives its enable is

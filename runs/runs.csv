@@ -3,3 +3,5 @@ placement-tm2,main 40c001c,2,detailed placement,70.97,0,not timed,0.0997,not rou
 placement-tm3,main 40c001c,3,detailed placement,43.25,0,not timed,,not routed,20680,37081,runs/placement_twiddle_sweep.rst
 placement-tm4,main 40c001c,4,detailed placement,36.43,0,not timed,,not routed,20866,38331,runs/placement_twiddle_sweep.rst
 placement-tm2-reset-budget,main 40c001c,2,detailed placement,69.01,0,not timed,,not routed,20654,36386,runs/placement_twiddle_sweep.rst
+route-first,main 7503a9d,4,GDS with router violations,33.86,0,10.02,0 over full capacity,1382,,,runs/route_first.rst
+route-channel12,main 7503a9d,4,detailed route with router violations,12.23,0,10.00,0 over full capacity,872,,,runs/route_first.rst
