@@ -95,11 +95,12 @@ set centre_y [expr {($sum_mid - $difference_mid) / 2}]
 puts [format "trunk centre: %.2f %.2f um" [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
 # trunk cells
+# A net never takes its driver's name, since a netlist can't hold a wire and an instance of one name.
 proc clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     place_at $inst $x $y
@@ -302,7 +303,7 @@ dict for {region entry} $regions {
         set x [ord::dbu_to_microns [[$driver getBBox] xMin]]
         set y [ord::dbu_to_microns [[$driver getBBox] yMin]]
         insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) {*}$where -buffer_name ${prefix}_$added \
-            -net_name ${prefix}_$added -location [list $x $y]
+            -net_name ${prefix}_${added}_out -location [list $x $y]
         incr added
         estimate_parasitics -placement
         set previous $latency
