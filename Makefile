@@ -103,8 +103,19 @@ clock-report-fails:
 # the whole sign-off on the routed layout, then the project's own checks; one run at a time
 signoff: $(GDS_FILE) $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
-	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails \
+	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
 	  SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+
+# idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
+power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_full > /dev/null 2>&1 || true
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_idle -D power_run=test=uplink \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns > /dev/null 2>&1 || true
+	python3 scripts/power_ratio.py --full $(BUILD)/signoff/power_full/report.json --idle $(BUILD)/signoff/power_idle/report.json
+
+# the ratio must reject an idle power above the limit
+power-ratio-fails:
+	! python3 scripts/power_ratio.py --full tests/cases/power/full.json --idle tests/cases/power/idle_too_high.json
 
 # timing groups alone, between layouts
 signoff-timing: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -119,7 +130,7 @@ clean-layout:
 
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails
+  own-checks own-checks-fails clock-report-fails power-ratio-fails
 
 .PHONY: ci bench-check model-check
 

@@ -1,6 +1,17 @@
 include = "signoff/salamis_dlm.limits.toml"
 design = "design.json"
 
+# the full-load window by default; the idle window is the uplink run's, chosen with -D
+[vars]
+power_run = "test=workload"
+power_from = "burst_start_ns"
+power_to = "burst_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
