@@ -196,7 +196,9 @@ Run          Covers
 workload     the sustained 20 MHz load at nominal clocks: table loads, configuration, a
              frame strobe, a preamble symbol for 32 antennas and two data symbols for 32
              antennas (96 symbols of 2,048 points, PUSC, 64-QAM with 4/3 pilots, random
-             permutation) and the start of the uplink; ``FIGURE output_msps``
+             permutation) and the start of the uplink; ``FIGURE output_msps``, and
+             ``FIGURE burst_start_ns`` and ``FIGURE burst_end_ns``, the full-load
+             window for power
 carriers     two 1,024-point carriers with tags alternating between them, carrier 0 PUSC
              and carrier 1 FUSC, with their own offsets, segments, amplitudes, output
              shifts, permutations (random and reversed) and preamble bits
@@ -218,8 +220,9 @@ gating       a frame with a 6,144-cycle downlink, a packet across its end, a dat
              packet that finds the map region stopped, none for the table load in the
              uplink and none for a data packet in the downlink of the next frame
 uplink       an uplink with every region idle and no traffic for 8 us between two frames;
-             ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
-resets       random start, core reset alone in mid-traffic and mid-packet with a beat taken
+             ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, the idle window for power
+resets       random start (300 garbage beats, each shown for one cycle whether taken
+             or not, since TREADY may stay low before the first reset), core reset alone in mid-traffic and mid-packet with a beat taken
              in the first cycle of TREADY, DFE reset alone in mid-symbol and in the uplink
              after 128-point symbols, both together, each at several phases and at the
              minimum lengths, and in each of six consecutive cycles around a symbol
