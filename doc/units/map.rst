@@ -197,9 +197,9 @@ Gap rule
   counts down from the second last walk cycle, stopping at 0. It then
   equals L(N1) minus the idle cycles that a start decided now would leave,
   and a start is allowed when it is at most L(N2). L(N) is one localparam
-  per size (``LATENCY_128`` to ``LATENCY_2048``), N + 64 until the IFFT
-  latencies are final. The rule uses the values as they are and assumes no
-  order between them.
+  per size (``LATENCY_128`` to ``LATENCY_2048``), set to the IFFT latency
+  N + 32 of the IFFT chapter. The rule uses the values as they are and
+  assumes no order between them.
 
 Walk
   k runs from 0 to N − 1 with p = (k + N/2) mod N. The walk passes five
