@@ -1,7 +1,7 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+define_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 if {[info exists ::env(TRUNK_LAYER_HOOK)]} {
@@ -25,6 +25,60 @@ if {$bands != $expected} {
 }
 puts "M7 routing bands: $bands"
 
+# macro pin edges
+# The macros' M4 supply stripes end 24 nm inside their 24 nm signal pins, closer than the wide-metal spacing.
+# A via dropped from M5 onto a pin, or its patch, reaches past the pin towards a stripe end and breaks
+# spacing there. An M5 obstruction from the pins' inner edge to just past the stripe ends keeps vias off that
+# strip, so each pin is entered along M4 from outside the macro or by a via at its outer edge.
+proc pin_edge_strip {inst} {
+    set master [$inst getMaster]
+    set transform [$inst getTransform]
+    set pins {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                if {$supply} {
+                    lappend supplies $rect
+                } else {
+                    lappend pins $rect
+                }
+            }
+        }
+    }
+    if {$pins eq "" || $supplies eq ""} {
+        return {}
+    }
+    set outline [$inst getBBox]
+    set margin [ord::microns_to_dbu 0.012]
+    if {[$inst getOrient] in {MY R180}} {
+        set inner [tcl::mathfunc::min {*}[lmap rect $pins { $rect xMin }]]
+        set stripe_end [tcl::mathfunc::max {*}[lmap rect $supplies { $rect xMax }]]
+        set strip [list [expr {$stripe_end - $margin}] [$outline yMin] $inner [$outline yMax]]
+    } else {
+        set inner [tcl::mathfunc::max {*}[lmap rect $pins { $rect xMax }]]
+        set stripe_end [tcl::mathfunc::min {*}[lmap rect $supplies { $rect xMin }]]
+        set strip [list $inner [$outline yMin] [expr {$stripe_end + $margin}] [$outline yMax]]
+    }
+    lmap value $strip { ord::dbu_to_microns $value }
+}
+
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set strip [pin_edge_strip $inst]
+    if {$strip ne ""} {
+        create_obstruction -region $strip -layer M5
+        incr strips
+    }
+}
+puts "M5 strips at macro pin edges: $strips"
+
 # global route
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -37,6 +91,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
