@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock cells in SLVT: [llength $clock_cells]"
 
+# port buffers
+# Every switching port gets a buffer of its own, so no port meets logic straight. Clock inputs and the ports
+# under case analysis are left out.
+buffer_ports
+
 # clock roots beside their pins
 # Each mux is put just inside the core at the height of its clock pin, so the pin's wire stays short.
 proc root_beside_pin {mux_name pin_name} {
@@ -54,6 +59,15 @@ proc root_beside_pin {mux_name pin_name} {
         set x [expr {[$core xMax] - [microns 1.0] - $width / 2}]
     }
     place_at $mux $x $y
+
+    # the select inverter of the mux goes with it, or its output wire crosses the die
+    set prefix [string range $mux_name 0 [string last . $mux_name]]
+    foreach inst [$block getInsts] {
+        if {$inst ne $mux && [string match $prefix* [$inst getName]]} {
+            set side [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
+            place_at $inst [expr {$x + $side * ($width + [[$inst getMaster] getWidth]) / 2}] $y
+        }
+    }
     return $mux
 }
 set core_mux [root_beside_pin u_core_clock_mux.u_cell core_clk]
@@ -315,8 +329,10 @@ dict for {region entry} $regions {
 }
 global_connect
 
-# trunk, branch and delay wires at double width and spacing, on M6
-create_ndr -name clock_trunk -width *2 -spacing *2
+# trunk, branch and delay wires at double spacing, on M6
+# The width tables of M4 to M7 allow no double width (M6 takes 32 nm, then 160 nm), and the router writes such
+# wires as taper at the least width and spacing, so the rule widens the spacing only.
+create_ndr -name clock_trunk -spacing *2
 set trunk_net_names {}
 foreach net [$block getNets] {
     if {[string match core_clock_* [$net getName]]} {
@@ -333,14 +349,15 @@ set trunk_cells [lmap inst [$block getInsts] {
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+define_modes
 set_dont_touch [concat $trunk_net_names $trunk_cells]
 
-# repair at both corners
+# repair at both corners, hold in both modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold
 detailed_placement
 check_placement -verbose
 

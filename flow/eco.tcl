@@ -1,7 +1,7 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+define_modes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 if {[info exists ::env(TRUNK_LAYER_HOOK)]} {
@@ -21,14 +21,17 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set_mode shift
+set shift_hold [sta::worst_slack -min]
+set_mode func
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set electrical [string trim $electrical]
-puts [format "before the round: setup %.2f ps, hold %.2f ps, electrical %s" $setup $hold \
-    [expr {$electrical eq "" ? "clean" : "violated"}]]
+puts [format "before the round: setup %.2f ps, hold %.2f ps, shift hold %.2f ps, electrical %s" $setup $hold \
+    $shift_hold [expr {$electrical eq "" ? "clean" : "violated"}]]
 
 # one round on the routed database
 # Only new and resized cells move: the rest are locked around the legalizer and released afterwards.
-if {$setup < 0 || $hold < 0 || $electrical ne ""} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical ne ""} {
     remove_fillers
     global_route -start_incremental
     set masters {}
@@ -40,6 +43,7 @@ if {$setup < 0 || $hold < 0 || $electrical ne ""} {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_shift_hold
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -70,3 +74,6 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set_mode shift
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_shift_hold.rpt
+report_worst_slack -min

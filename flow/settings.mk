@@ -43,6 +43,8 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL B
 export CTS_MACRO_CELL = BUFx8_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export HOLD_MARGIN = 10
+# Shift mode times every scan path, where a margin of 10 ps asked for over 6,000 buffers.
+export SHIFT_HOLD_MARGIN = 0
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export CTS_MAX_DELAY_CELLS = 16
 export CTS_DELAY_STEP = 16
