@@ -12,6 +12,7 @@ DFE_CHAIN = 7
 MID_EDGE_TOLERANCE = 0.05
 RESERVED_SHARE = 1.0 / 3.0
 RESERVED_TOLERANCE = 0.03
+SIGNAL_LAYERS = "M2-M7"
 UTILIZATION_LIMIT = 0.60
 
 
@@ -184,8 +185,9 @@ def check(design, settings, cells):
             failures.append(f"pin {name} is not at the middle of its edge")
 
     # routing layers
-    if not settings["SIGNAL_LAYERS"].endswith("-M7"):
-        failures.append(f"signal layers {settings['SIGNAL_LAYERS']} do not end at M7")
+    # M1 holds the cells' pins and the row rails, so signals route from M2.
+    if settings["SIGNAL_LAYERS"] != SIGNAL_LAYERS:
+        failures.append(f"signal layers {settings['SIGNAL_LAYERS']}, not {SIGNAL_LAYERS}")
     reserved = sorted((b["rect"][0], b["rect"][2]) for b in design["blockages"] if b["kind"] == "layer" and b["layer"] == "M7")
     covered = sum(x1 - x0 for x0, x1 in reserved) / units
     if abs(covered / die_width - RESERVED_SHARE) > RESERVED_TOLERANCE:
