@@ -12,6 +12,7 @@ file mkdir $reports
 
 # violations on extracted wires
 # A layout with shorts can't be extracted, and then gets no timing round: the routed database is passed on.
+# Extracted wires reach the timer through a SPEF.
 if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
     puts "no round: $message"
     write_db $::env(FLOW_BUILD)/final.odb
@@ -19,19 +20,18 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
     write_verilog $::env(FLOW_BUILD)/final.v
     exit 0
 }
+write_spef $::env(FLOW_BUILD)/route_eco.spef
+read_spef $::env(FLOW_BUILD)/route_eco.spef
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set_mode shift
-set shift_hold [sta::worst_slack -min]
-set_mode func
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set electrical [string trim $electrical]
-puts [format "before the round: setup %.2f ps, hold %.2f ps, shift hold %.2f ps, electrical %s" $setup $hold \
-    $shift_hold [expr {$electrical eq "" ? "clean" : "violated"}]]
+puts [format "before the round, both modes: setup %.2f ps, hold %.2f ps, electrical %s" $setup $hold \
+    [expr {$electrical eq "" ? "clean" : "violated"}]]
 
 # one round on the routed database
 # Only new and resized cells move: the rest are locked around the legalizer and released afterwards.
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $electrical ne ""} {
+if {$setup < 0 || $hold < 0 || $electrical ne ""} {
     remove_fillers
     global_route -start_incremental
     set masters {}
@@ -67,6 +67,8 @@ write_def $::env(FLOW_BUILD)/final.def
 write_verilog $::env(FLOW_BUILD)/final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/final.spef
+read_spef $::env(FLOW_BUILD)/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
@@ -74,6 +76,5 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set_mode shift
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_shift_hold.rpt
-report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes {shift_slow shift_fast} \
+    > $reports/final_shift_hold.rpt

@@ -120,12 +120,17 @@ write_verilog $::env(FLOW_BUILD)/route.v
 # timing on extracted wires
 # Extraction refuses a layout with shorts. The database is written by then, so the stage ends there and
 # the sign-off run judges the layout.
+# Extracted wires reach the timer through a SPEF.
 if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
     puts "no timing on extracted wires: $message"
     exit 0
 }
+write_spef $::env(FLOW_BUILD)/route.spef
+read_spef $::env(FLOW_BUILD)/route.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/route_hold.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes {shift_slow shift_fast} \
+    > $reports/route_shift_hold.rpt
 report_checks -path_delay min_max -path_group region_enable > $reports/route_region_enable.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_clock_skew > $reports/route_skew.rpt
