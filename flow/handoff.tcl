@@ -16,15 +16,18 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# The timer sees the extracted wires only once they are read back from the SPEF. Every session writes the same
+# file, since one set of RC rules serves all corners.
 set views $::env(HANDOFF_DIR)
 file mkdir $views
+write_spef $views/salamis_dlm.spef
+read_spef $views/salamis_dlm.spef
 write_timing_model -library_name salamis_dlm_$::env(VIEW_CORNER) $views/salamis_dlm_$::env(VIEW_CORNER).lib
 
 # views that do not depend on the corner
 if {$::env(VIEW_CORNER) eq "slow"} {
     write_abstract_lef $views/salamis_dlm.lef
     write_verilog $views/salamis_dlm.v
-    write_spef $views/salamis_dlm.spef
     write_sdc $views/salamis_dlm.sdc
     report_clock_latency -digits 1 > $views/salamis_dlm_clock_tree.rpt
     report_clock_skew -digits 1 >> $views/salamis_dlm_clock_tree.rpt
