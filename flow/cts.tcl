@@ -40,8 +40,11 @@ puts "clock cells in SLVT: [llength $clock_cells]"
 
 # port buffers
 # Every switching port gets a buffer of its own, so no port meets logic straight. Clock inputs and the ports
-# under case analysis are left out.
+# under case analysis are left out. scan_clk is no clock in func mode and is held off by hand, because a small
+# buffer at its south pin slowed the shift-mode tree to 487 ps at the slow corner.
+set_dont_touch [get_nets scan_clk]
 buffer_ports
+unset_dont_touch [get_nets scan_clk]
 
 # clock roots beside their pins
 # Each mux is put just inside the core at the height of its clock pin, so the pin's wire stays short.
