@@ -1,5 +1,6 @@
 # run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd png_file=PNG
 import os
+import re
 
 import pya
 
@@ -7,16 +8,38 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 
 view = pya.LayoutView()
 view.load_layout(gds_file, True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+
+# the macros are empty cells in the GDS, so their outlines are drawn from the LEF sizes on a layer of the
+# picture's own
+outline = layout.layer(pya.LayerInfo(1000, 0))
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("fake"):
+        with open(os.path.join(platform, "lef", name + ".lef")) as lef:
+            width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read()).groups())
+        box = pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+        top.shapes(outline).insert(box.transformed(instance.cplx_trans))
+
+# M4 to M7 in their own colours, the macros framed in white
+view.clear_layers()
+shown = [("40/0", 0x4a7dff, "M4"), ("50/0", 0x3fbf5f, "M5"), ("60/0", 0xe8493f, "M6"), ("70/0", 0xf2c230, "M7"),
+         ("1000/0", 0xffffff, "macros")]
+for source, colour, name in shown:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{source}@1"
+    properties.name = name
+    properties.frame_color = colour
+    properties.fill_color = colour
+    properties.dither_pattern = 1 if name == "macros" else 0
+    properties.width = 3 if name == "macros" else 0
+    view.insert_layer(view.end_layers(), properties)
+view.set_config("background-color", "#000000")
+view.set_config("cell-box-visible", "false")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
-
-# metal from M4 up, so the trunk, the wiring and the empty macro sites show
-shown = {"40/0", "50/0", "60/0", "70/0"}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    properties.visible = f"{properties.source_layer}/{properties.source_datatype}" in shown
-    view.set_layer_properties(layer, properties)
-    layer.next()
-view.save_image(png_file, 1000, 720)
+view.save_image(png_file, 720, 520)
