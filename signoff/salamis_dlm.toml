@@ -38,6 +38,12 @@ output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# the reserved header bit of TUSER is not read
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[6]"]
+reason = "bit 6 of TUSER on a header beat is reserved, and the parser reads only bits 7 and 5:0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -62,7 +68,8 @@ reason = "FIFO words are read only once the write pointer that covers them has b
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dfe_rst_n"]
-reason = "asynchronous reset pins, released through the reset synchronizer of their own domain"
+modes = ["func"]
+reason = "asynchronous reset pins, released through the reset synchronizer of their own domain; in shift mode test_mode hands the reset outputs to the pins, which the tester drives on scan_clk"
 
 # reset pins: the AND gates at the ready and valid ports are timed from an arrival of up to 100 ps
 [[timing.port]]
