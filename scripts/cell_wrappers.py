@@ -39,7 +39,8 @@ def main():
     for path in options.netlists:
         with open(path) as handle:
             used.update(CELL.findall(handle.read()))
-    missing = sorted(f"{base}_ASAP7_75t_{flavour}" for base, flavour in used
+    fill = {(base, flavour) for base, flavour in used if base.startswith("FILLER")}
+    missing = sorted(f"{base}_ASAP7_75t_{flavour}" for base, flavour in used - fill
                      if f"{base}_ASAP7_75t_R" not in models)
     if missing:
         print(f"cell wrappers: no RVT model for {', '.join(missing)}")
@@ -47,7 +48,10 @@ def main():
 
     with open(options.out, "w") as handle:
         handle.write("`timescale 1ns/10ps\n")
-        for base, flavour in sorted(used):
+        # fill cells of a routed netlist have no ports and no logic
+        for base, flavour in sorted(fill):
+            handle.write(f"\nmodule {base}_ASAP7_75t_{flavour};\nendmodule\n")
+        for base, flavour in sorted(used - fill):
             ports = models[f"{base}_ASAP7_75t_R"]
             handle.write(f"\nmodule {base}_ASAP7_75t_{flavour} ({', '.join(port for port, _ in ports)});\n")
             for port, direction in ports:
