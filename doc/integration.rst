@@ -6,6 +6,34 @@ delivered as GDS, an abstract LEF, Liberty timing views at the slow and fast
 corners, the gate-level netlist, SPEF, the constraints by mode and the
 clock-tree report, all written by ``make handoff`` from one routed database.
 
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``. Each Liberty view
+is written in a session that has only its own corner loaded, so no view
+carries another corner's delays. The views were last written from the second
+routed layout (record "Second routed layout").
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+``salamis_dlm.gds``             the routed layout merged with the cells'
+                                layouts; the 20 macros are empty cells
+``salamis_dlm.lef``             abstract: outline, pins, obstructions by layer
+``salamis_dlm_slow.lib``,       timing views at SS, TT and FF, from the
+``salamis_dlm_typical.lib``,    extracted wires
+``salamis_dlm_fast.lib``
+``salamis_dlm.v``               the routed netlist
+``salamis_dlm.spef``            parasitics extracted from the routed layout
+``salamis_dlm.sdc``             the func constraints as the views were timed
+``salamis_dlm_clock_tree.rpt``  insertion and skew of ``core_clk`` and
+                                ``dfe_clk`` at the slow corner
+=============================== ==============================================
+
+The timing views are written from the func SDC without its driving cells.
+They leave out the exceptions that end at the asynchronous clears and at the
+other clock (the reset and crossing bounds), which lie inside the block.
+
 Placement and pins
 ------------------
 
@@ -15,7 +43,8 @@ edge, with ``core_clk`` at its centre. The DFE interface (``m_dfe_*``) and
 strobe, both resets, ``status_event`` and the test pins are on the south
 edge. Pins are on M4 and M5 tracks at the die boundary.
 
-Signal routing inside the block uses M1 to M7. A third of the M7 tracks, in
+Signal routing inside the block uses M2 to M7, and M1 carries the cells' own
+pins and rails. A third of the M7 tracks, in
 evenly spaced bands across the block, are kept free for top-level routes that
 cross the block; the LEF abstract leaves those bands open. M8 and above are
 free over the block.

@@ -75,10 +75,18 @@ Ports                                             Edge         Layer
 ``scan_in``, ``scan_out``
 ================================================= ============ ================
 
+Every switching port has a buffer of its own (BUFx3, SLVT), put at its pin
+by the clock-tree stage: 51 inputs and 86 outputs. The clock inputs have
+none, nor do ``test_mode`` and ``scan_en``, which the func SDC holds by case
+analysis and which drive buffers of their own already.
+
 Routing layers
 --------------
 
-Signals route on M2 to M7 and clock nets on M4 to M7. M7 carries routing
+Signals route on M2 to M7 and clock nets on M4 to M7. M1 is left to the
+cells' own pins and the row rails: every cell pin lies on M1 and is reached
+by a via from M2, and the rails run along every row at 0.27 um, so wires on
+M1 would block pin access and could not cross a row. M7 carries routing
 obstructions 10 um wide at a pitch of 30 um from the west die edge, which keep
 a third of its tracks free for top-level routes over the block (eight bands,
 80 um of 237.92 um). The VDD and VSS straps on M7 lie in the other two thirds.
@@ -127,7 +135,8 @@ Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 The clock-tree stage builds the plan above by script. Each clock mux is
-moved just inside the core at the height of its clock pin, and both muxes,
+moved just inside the core at the height of its clock pin, with its select
+inverter on the next sites, and both muxes,
 the four gates and every tree buffer are SLVT cells. The gates and muxes are
 the RTL's own instances with their masters swapped to the SLVT flavour of the
 same drive.
@@ -139,14 +148,15 @@ root                            ``u_core_clock_mux`` at the core's west edge,
                                 ``u_dfe_clock_mux`` at its east edge
 trunk                           two BUFx12f at a third and two thirds of the
                                 way, then the centre driver (BUFx12f) at
-                                135.88, 89.10 um
+                                136.09, 89.37 um
 branch drivers                  five BUFx8, 3 um from the centre driver towards
                                 their gate or, for the always-on branch, towards
                                 the centroid of its registers
 branch lengths                  34 to 74 um (Manhattan) from the centre to the
                                 gates
-wires                           double width and spacing on M6 for the trunk,
-                                the branches and the delay cells
+wires                           double spacing on M6 for the trunk, the
+                                branches and the delay cells, at the least
+                                width
 local trees                     built by the tree builder below each gate, the
                                 always-on branch and ``dfe_clk``'s mux, from
                                 BUFx4, BUFx6f, BUFx8 and BUFx12f
@@ -163,6 +173,11 @@ region with BUFx2 delay cells ahead of its branch driver, where each drives a
 single pin. The ``dfe_clk`` tree gets delay cells after its mux up to the same
 figure, because ``scan_clk`` reaches both roots in shift mode.
 
+The double width that the plan asks for can't be drawn in this kit: the
+width tables of M4 to M7 allow the least width (24 or 32 nm) and then 120 or
+160 nm, and the router writes wider wires as taper at the least width. The
+trunk's rule therefore doubles the spacing only.
+
 The tree builder would clock the 20 macros from a tree of their own, well
 ahead of the registers. Their clock pins are taken off before the tree is
 built and each gets a buffer at the depth of the register leaves, so a
@@ -171,12 +186,12 @@ macro's 25 fF pin does not load a register leaf.
 =============================== ============ ============ ===================
 Region                          Delay cells  Mean (ps)    Mean before (ps)
 =============================== ============ ============ ===================
-``u_output_gate``               0            313.6        313.6
-``u_ifft_back_gate``            0            311.8        311.8
-``u_map_gate``                  1            312.3        295.9
-``u_ifft_front_gate``           1            310.9        294.7
-always-on branch                4            318.9        256.5
-``dfe_clk``                     14           313.2        96.8
+``u_output_gate``               0            318.4        318.4
+``u_ifft_back_gate``            1            323.8        307.9
+``u_map_gate``                  1            313.2        296.8
+``u_ifft_front_gate``           3            322.7        275.6
+always-on branch                4            317.2        255.0
+``dfe_clk``                     14           316.2        99.8
 =============================== ============ ============ ===================
 
 These means are the late arrivals at the slow corner on placement parasitics,
@@ -186,16 +201,55 @@ against 350 ps and 80 ps a clock over all its regions. Its shift-mode figures
 cover the always-on and ``dfe_clk`` regions only, because the timer passes no
 edge through a clock gate whose test enable is held at 1.
 
+On the second routed layout the latest arrivals, late derate included, are
+these (first to last register or macro clock pin, in ps):
+
+=============================== ================ ================ ================
+Region                          SS               TT               FF
+=============================== ================ ================ ================
+always-on branch                200.5 to 212.6   224.3 to 229.0   186.8 to 191.8
+``u_ifft_back_gate``            199.9 to 219.8   221.4 to 240.3   182.0 to 199.0
+``u_ifft_front_gate``           223.7 to 243.7   227.0 to 244.0   187.4 to 202.5
+``u_map_gate``                  184.1 to 213.3   215.0 to 237.1   178.5 to 197.5
+``u_output_gate``               196.5 to 214.8   223.0 to 254.6   185.4 to 215.5
+``core_clk``, all regions       184.1 to 243.7   215.0 to 254.6   178.5 to 215.5
+``dfe_clk``                     277.2 to 280.0   233.1 to 234.4   188.7 to 190.0
+``scan_clk`` (shift mode)       401.6 to 415.6   300.4 to 323.1   246.1 to 274.1
+=============================== ================ ================ ================
+
+``core_clk`` keeps within 254.6 ps of insertion and 59.6 ps of skew, and
+``dfe_clk`` within 280.0 ps. In shift mode ``scan_clk`` misses the 350 ps
+limit at the slow corner, because it runs from its south pin to both clock
+muxes with no buffer.
+
 Routing
 -------
 
 Global routing uses the signal layers M2 to M7, with their capacity reduced
 by a quarter, and the clock trees M4 to M7. M1 carries only the cells' own
 pins. The eight M7 bands are checked before routing. After global routing
-the timing is repaired on its parasitics at both corners, and the cells are
-legalized again. The technology LEF has no antenna rules, so the antenna
-check finds nothing. Every row is then filled with FILLER cells of the
-flavour of its neighbours.
+the timing is repaired on its parasitics at both corners, hold in func and
+then in shift mode, and the cells are legalized again. The technology LEF
+has no antenna rules, so the antenna check finds nothing. Every row is then
+filled with FILLER cells of the flavour of its neighbours. The routed
+database is extracted and timed in both modes, and the ECO stage repairs it
+once more only where setup, hold or an electrical limit is missed.
+
+Hold is repaired to a margin of 10 ps in func mode and to 0 in shift mode.
+Shift mode times every scan path from flip-flop to flip-flop, and a margin
+there would add thousands of buffers that func mode does not need.
+
+Macro pin edges
+~~~~~~~~~~~~~~~
+
+The macro pins are 24 nm stubs on M4 at one edge, and the macros' own M4
+supply stripes end 24 nm inside them, closer than the spacing that the
+stripes' width asks for. A via from M5 onto a pin would reach past the pin
+towards a stripe end. Before global routing, every macro therefore gets an
+M5 obstruction along its pin edge, from the pins' inner edge to 12 nm past
+the stripe ends (36 nm wide at the RAMs and the 128x64 register files, 84 nm
+at the 64x64 register files). Each pin is then entered along M4 from outside
+the macro or by a via at its outer edge.
 
 Each regional gate is fixed at the centroid of its own sinks after the first
 placement, and the ``region_enable_q`` flip-flop that drives its enable is
