@@ -76,9 +76,11 @@ Ports                                             Edge         Layer
 ================================================= ============ ================
 
 Every switching port has a buffer of its own (BUFx3, SLVT), put at its pin
-by the clock-tree stage: 51 inputs and 86 outputs. The clock inputs have
+by the clock-tree stage: 50 inputs and 86 outputs. The clock inputs have
 none, nor do ``test_mode`` and ``scan_en``, which the func SDC holds by case
-analysis and which drive buffers of their own already.
+analysis and which drive buffers of their own already. ``scan_clk`` is held
+out by hand, because the func SDC does not declare it a clock, and it still
+lacks the buffered feed to both clock muxes that shift mode needs.
 
 Routing layers
 --------------
