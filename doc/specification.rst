@@ -251,5 +251,11 @@ clock tree. Nothing was added or removed to reach a count. The smaller cell
 area gives a derived outline of about 238 x 171 um at 52% utilization,
 against the planned 260 x 186 um.
 
+The RTL was frozen after the first routed pass, at commit ec61b4f, with a
+die of 239.436 x 172.260 um (41,245 um2) and a core of 235.116 x 167.940 um.
+The floorplan stage derives this outline from the frozen netlist at 52%
+utilization and an aspect ratio of 1.4. Later RTL changes need a reason from
+a report, a review or a failing test.
+
 The figures measured on the layout replace these estimates in the results
 table of the README, each with the run that made it.
