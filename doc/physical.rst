@@ -19,10 +19,11 @@ Item                            Value
 =============================== ================================================
 macro area                      14,724 um2 (8 x 1,404.5, 7 x 280.9, 3 x 351.1,
                                 2 x 234.1)
-cell area after synthesis       5,573 um2 (``TWIDDLE_MULTIPLIERS`` = 2)
-core area                       (5,573 + 14,724) / 0.52 = 39,033 um2
-core                            233.60 x 166.86 um (618 rows, 4,326 sites)
-die                             237.92 x 171.18 um, a margin of 2.16 um
+cell area after synthesis       5,784 um2 (``TWIDDLE_MULTIPLIERS`` = 4)
+core area                       (5,784 + 14,724) / 0.52 = 39,439 um2, rounded
+                                to rows and sites 39,485 um2
+core                            235.116 x 167.940 um
+die                             239.436 x 172.260 um, a margin of 2.16 um
 utilization after placement     53.0%, taps and buffers included
 =============================== ================================================
 
