@@ -40,8 +40,8 @@ puts "clock cells in SLVT: [llength $clock_cells]"
 
 # port buffers
 # Every switching port gets a buffer of its own, so no port meets logic straight. Clock inputs and the ports
-# under case analysis are left out. scan_clk is no clock in func mode and is held off by hand, because a small
-# buffer at its south pin slowed the shift-mode tree to 487 ps at the slow corner.
+# under case analysis are left out. scan_clk is no clock in func mode and is held off by hand, since it gets
+# a feed sized for the shift-mode tree after the roots are placed.
 set_dont_touch [get_nets scan_clk]
 buffer_ports
 unset_dont_touch [get_nets scan_clk]
@@ -177,10 +177,43 @@ lappend branch_nets $always_on_net
 lappend tree_nets $always_on_net $dfe_root
 global_connect
 
-# legal sites for the roots and the trunk, which then stay
+# scan_clk feed
+# scan_clk enters at the south edge and reaches both muxes, the west one over some 260 um of wire. A buffer at
+# the pin drives the near mux, and a repeater halfway along any longer leg drives the far one.
+set scan_net [$block findNet scan_clk]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
+set scan_y [expr {[$core yMin] + [microns 1.0]}]
+set scan_loads [$scan_net getITerms]
+foreach iterm $scan_loads {
+    $iterm disconnect
+}
+set scan_port_net [clock_buffer scan_clock_port $::env(SCAN_FEED_CELL) $scan_net $scan_x $scan_y]
+foreach iterm $scan_loads {
+    set mux [$iterm getInst]
+    lassign [iterm_centre $iterm] mux_x mux_y
+    set leg [expr {abs($mux_x - $scan_x) + abs($mux_y - $scan_y)}]
+    if {$leg < [microns $::env(SCAN_FEED_LEG)]} {
+        $iterm connect $scan_port_net
+        continue
+    }
+    set run [expr {$leg / 2 - abs($mux_y - $scan_y)}]
+    if {$run >= 0} {
+        set x [expr {$scan_x + ($mux_x < $scan_x ? -$run : $run)}]
+        set y $mux_y
+    } else {
+        set x $scan_x
+        set y [expr {$scan_y + ($mux_y > $scan_y ? $leg : -$leg) / 2}]
+    }
+    set name scan_clock_[string map {u_ {} _clock_mux.u_cell {}} [$mux getName]]
+    $iterm connect [clock_buffer $name $::env(SCAN_FEED_CELL) $scan_port_net $x $y]
+}
+
+# legal sites for the roots, the trunk and the scan_clk feed, which then stay
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match core_clock_* [$inst getName]] || $inst in [list $core_mux $dfe_mux]} {
+    if {[string match core_clock_* [$inst getName]] || [string match scan_clock_* [$inst getName]]
+            || $inst in [list $core_mux $dfe_mux]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -353,7 +386,11 @@ set trunk_cells [lmap inst [$block getInsts] {
 # port budgets from the built tree
 set ::clock_tree_built 1
 define_modes
-set_dont_touch [concat $trunk_net_names $trunk_cells]
+set scan_feed_cells [lmap inst [$block getInsts] {
+    expr {[string match scan_clock_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set scan_feed_nets [concat scan_clk [lmap cell $scan_feed_cells { string cat $cell _out }]]
+set_dont_touch [concat $trunk_net_names $trunk_cells $scan_feed_cells $scan_feed_nets]
 
 # repair at both corners, hold in both modes
 estimate_parasitics -placement

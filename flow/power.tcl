@@ -16,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(CORE_STRAP_PITCH) -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(CORE_STRAP_PITCH) -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing 0.096 -pitch $::env(CORE_STRAP_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing $strap_spacing \
     -pitch $::env(M7_BAND_PITCH) -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -24,6 +24,7 @@ export M7_BAND_WIDTH = 10.0
 # power grid
 export MACRO_STRAP_PITCH = 2.16
 export CORE_STRAP_PITCH = 4.32
+export M6_STRAP_WIDTH = 0.544
 export M7_STRAP_WIDTH = 0.544
 
 # scan
@@ -48,6 +49,9 @@ export SHIFT_HOLD_MARGIN = 0
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export CTS_MAX_DELAY_CELLS = 16
 export CTS_DELAY_STEP = 16
+# scan_clk gets a buffer at its pin, and a repeater on any leg to a clock mux longer than this
+export SCAN_FEED_CELL = BUFx12f_ASAP7_75t_SL
+export SCAN_FEED_LEG = 150
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25
