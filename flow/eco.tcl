@@ -22,6 +22,14 @@ if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 }
 write_spef $::env(FLOW_BUILD)/route_eco.spef
 read_spef $::env(FLOW_BUILD)/route_eco.spef
+
+# scan input hold
+# The sign-off timer takes the shift-mode port budgets from a mean scan_clk arrival a few ps later than this
+# one, so the scan inputs are held to a hold budget tighter by SCAN_INPUT_HOLD_MARGIN.
+set_mode shift
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::env(SCAN_INPUT_HOLD_MARGIN)}] [get_ports {scan_in[*] scan_en}]
+set_mode func
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -55,4 +55,6 @@ export SCAN_FEED_LEG = 150
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25
+# the ECO round's hold margin on the scan inputs in shift mode
+export SCAN_INPUT_HOLD_MARGIN = 8
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
