@@ -79,8 +79,8 @@ Every switching port has a buffer of its own (BUFx3, SLVT), put at its pin
 by the clock-tree stage: 50 inputs and 86 outputs. The clock inputs have
 none, nor do ``test_mode`` and ``scan_en``, which the func SDC holds by case
 analysis and which drive buffers of their own already. ``scan_clk`` is held
-out by hand, because the func SDC does not declare it a clock, and it still
-lacks the buffered feed to both clock muxes that shift mode needs.
+out of that buffering, because the func SDC does not declare it a clock, and
+gets a feed of its own instead (see Clock plan).
 
 Routing layers
 --------------
@@ -101,16 +101,16 @@ Layer            Use                     Width         Pitch
 ================ ======================= ============= ===============================
 M1, M2           rails along the rows    0.018 um      0.54 um (a row pair)
 M5               straps over the core    0.12 um       4.32 um
-M6               straps over the core    0.288 um      4.32 um
+M6               straps over the core    0.544 um      4.32 um
 M5               straps over each macro  0.12 um       2.16 um, joined to the
                                                        macro's M4 pins
 M7               VDD and VSS straps,     0.544 um      30 um, VDD 15 um and VSS
                  the block's pins                      25 um after each band
 ================ ======================= ============= ===============================
 
-The M7 straps take 3.6% of the M7 width. The M6 to M7 vias use a cut pitch of
-0.34 by 0.08 um, because the default via arrays place their cuts closer than
-the V6 spacing rule.
+The M7 straps take 3.6% of the M7 width and the M6 straps 25% of the M6
+width. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because the
+default via arrays place their cuts closer than the V6 spacing rule.
 
 The supply current is about 140 mA a rail: 79 mW of macros at the
 requirements' figures and roughly 20 mW of cells, at 0.7 V. With the M7 straps
@@ -119,6 +119,23 @@ along the M6 straps (15 um to the nearest M7 strap) and along the rails
 (2.16 um to the nearest M5 strap), so the via stacks and the macro supply
 straps dominate. This estimate is not a measurement: the drop is judged by the
 sign-off ir check on the routed database, against the limit of 3% a rail.
+
+The estimate proved low at the south register files. Their M4 pins reach the
+grid only through the M5 macro straps and the core M6 straps above them, and
+``u_ifft_front.u_delay2_0`` lies up to 10 um from the nearest VSS strap on
+M7, so its current runs that far along M6. With 0.288 um M6 straps the
+sign-off check measured 3.14% on VSS there. The M6 straps are 0.544 um wide
+for that reason, the widest the M6 width table allows, and the M7 straps and
+pins keep their 30 um pitch. The flow's own grid analysis, at the timer's
+default activity, gives these worst drops:
+
+=============================== ================ ================
+Figure                          0.288 um M6      0.544 um M6
+=============================== ================ ================
+VSS, worst                      1.74%            1.24%
+VDD, worst                      1.79%            1.38%
+VSS at ``u_delay2_0``           7.1 mV           3.6 mV
+=============================== ================ ================
 
 Clock plan
 ----------
@@ -164,6 +181,9 @@ local trees                     built by the tree builder below each gate, the
                                 BUFx4, BUFx6f, BUFx8 and BUFx12f
 macro clock pins                one BUFx8 each, fed from the net that feeds the
                                 nearest leaf buffer of the macro's own region
+``scan_clk`` feed               a BUFx12f at the south pin, which drives the
+                                ``dfe_clk`` mux and a BUFx12f halfway along the
+                                260 um leg to the ``core_clk`` mux
 =============================== ================================================
 
 The centre driver stands where the longest Manhattan distance to the four
@@ -239,7 +259,13 @@ once more only where setup, hold or an electrical limit is missed.
 
 Hold is repaired to a margin of 10 ps in func mode and to 0 in shift mode.
 Shift mode times every scan path from flip-flop to flip-flop, and a margin
-there would add thousands of buffers that func mode does not need.
+there would add thousands of buffers that func mode does not need. The ECO
+round times the hold of ``scan_in`` and ``scan_en`` in shift mode against a
+budget 8 ps tighter (``SCAN_INPUT_HOLD_MARGIN``). The sign-off timer takes the
+mean ``scan_clk`` arrival behind those budgets about 2 ps later than the
+flow, and found ``scan_in[4]`` 1.3 ps short of hold at the fast corner
+without it. On the third routed layout the round raised every hold slack to
+12.9 ps or more, with 856 hold buffers.
 
 Macro pin edges
 ~~~~~~~~~~~~~~~
