@@ -223,26 +223,27 @@ against 350 ps and 80 ps a clock over all its regions. Its shift-mode figures
 cover the always-on and ``dfe_clk`` regions only, because the timer passes no
 edge through a clock gate whose test enable is held at 1.
 
-On the second routed layout the latest arrivals, late derate included, are
+On the third routed layout the latest arrivals, late derate included, are
 these (first to last register or macro clock pin, in ps):
 
 =============================== ================ ================ ================
 Region                          SS               TT               FF
 =============================== ================ ================ ================
-always-on branch                200.5 to 212.6   224.3 to 229.0   186.8 to 191.8
-``u_ifft_back_gate``            199.9 to 219.8   221.4 to 240.3   182.0 to 199.0
-``u_ifft_front_gate``           223.7 to 243.7   227.0 to 244.0   187.4 to 202.5
-``u_map_gate``                  184.1 to 213.3   215.0 to 237.1   178.5 to 197.5
-``u_output_gate``               196.5 to 214.8   223.0 to 254.6   185.4 to 215.5
-``core_clk``, all regions       184.1 to 243.7   215.0 to 254.6   178.5 to 215.5
-``dfe_clk``                     277.2 to 280.0   233.1 to 234.4   188.7 to 190.0
-``scan_clk`` (shift mode)       401.6 to 415.6   300.4 to 323.1   246.1 to 274.1
+always-on branch                201.1 to 212.8   224.4 to 228.4   186.7 to 191.1
+``u_ifft_back_gate``            213.1 to 236.8   225.9 to 247.6   186.2 to 205.2
+``u_ifft_front_gate``           222.9 to 245.9   230.2 to 248.4   190.3 to 205.3
+``u_map_gate``                  198.9 to 228.2   223.8 to 248.9   186.4 to 208.3
+``u_output_gate``               190.9 to 215.5   222.7 to 254.1   185.6 to 213.7
+``core_clk``, all regions       190.9 to 245.9   222.7 to 254.1   185.6 to 213.7
+``dfe_clk``                     277.2 to 280.0   232.5 to 233.8   188.0 to 189.3
+``scan_clk`` (shift mode)       366.2 to 396.0   276.4 to 310.6   227.1 to 264.7
 =============================== ================ ================ ================
 
-``core_clk`` keeps within 254.6 ps of insertion and 59.6 ps of skew, and
+``core_clk`` keeps within 254.1 ps of insertion and 55.1 ps of skew, and
 ``dfe_clk`` within 280.0 ps. In shift mode ``scan_clk`` misses the 350 ps
-limit at the slow corner, because it runs from its south pin to both clock
-muxes with no buffer.
+limit at the slow corner by 46 ps on the always-on registers, because the
+west leg of its feed is two 130 um wires, each of which takes more time than
+the buffer that drives it.
 
 Routing
 -------

@@ -7,3 +7,4 @@ placement-tm4-claims,main 7503a9d,4,detailed placement,52.47,0,not timed,0.0999,
 route-first,main 7503a9d,4,GDS with router violations,33.86,0,10.02,0 over full capacity,1382,,,runs/route_first.rst
 route-channel12,main 7503a9d,4,detailed route with router violations,12.23,0,10.00,0 over full capacity,872,,,runs/route_first.rst
 route-second,main 7f7dc74,4,GDS,25.04,0,10.00,0 over full capacity,0,21272,42744,runs/route_second.rst
+route-third,main 1744232,4,GDS,26.21,0,12.91,0 over full capacity,0,21340,43574,runs/route_third.rst
