@@ -138,3 +138,21 @@ The shift-mode insertion of ``scan_clk`` stays 46 ps over its limit. Its
 feed needs less wire delay on the west leg, for example more repeaters or the
 trunk's upper layers. The idle-to-full power ratio was not measured again on
 this layout, and the hand-off views were not rewritten from it.
+
+Clock report excerpt
+--------------------
+
+The region_enable group from the clock report of the third layout (own
+checks run beside the recorded sign-off run):
+
+::
+
+    region_enable: setup and hold slack at the gates' enable pins (ps)
+    slow     u_map_gate         setup    714.1 hold    181.3
+    slow     u_ifft_front_gate  setup    764.1 hold    133.7
+    slow     u_ifft_back_gate   setup    750.8 hold    149.1
+    slow     u_output_gate      setup    723.0 hold    181.0
+    fast     u_map_gate         setup    779.0 hold    136.4
+    fast     u_ifft_front_gate  setup    818.5 hold     98.8
+    fast     u_ifft_back_gate   setup    803.9 hold    117.2
+    fast     u_output_gate      setup    784.6 hold    133.4
