@@ -324,7 +324,7 @@ Constraints
 -----------
 
 Each mode has its own SDC in ``constraints/``, in ps and fF. Port delays count
-from the mean clock arrival at the registers through the sign-off helper
+from the mean clock arrival at the registers through the sign-off procedure
 ``at_mean_arrival``. Inputs are driven by BUFx4_ASAP7_75t_R and outputs see
 5 fF. Cells and nets take a 5% derate early and late, and the four macro views,
 which are typical only, take 10% on their cell delays.
