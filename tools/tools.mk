@@ -96,7 +96,7 @@ EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
   sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck.yaml > $(EQ_REAL)/job.yaml && \
   ( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 )
 
-eqcheck: $(EQ_DIR)/eqcheck.stamp
+equivalence: $(EQ_DIR)/eqcheck.stamp
 
 # unit testbenches of the regions, in the simulator
 .PHONY: unit-tests
