@@ -39,7 +39,7 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff signoff-timing early eqcheck check-floorplan check-floorplan-fails flow-ci clean-layout
+.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
 floorplan: $(call stage_stamp,power)
@@ -129,7 +129,7 @@ clean-layout:
 	rm -rf $(FLOW_BUILD)
 
 # the test command: every check below, one summary line
-CI_TARGETS := bench-check model-check unit-tests flow-ci eqcheck early check-floorplan check-floorplan-fails \
+CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
   own-checks own-checks-fails clock-report-fails power-ratio-fails
 
 .PHONY: ci bench-check model-check
