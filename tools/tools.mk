@@ -179,3 +179,14 @@ reset-known-fails:
 	  > $(RESET_DIR)/fails/rtl.log 2>&1
 	grep '^dfe cycle 1: .*m_dfe_tuser x' $(RESET_DIR)/fails/rtl.log
 	grep 'control outputs unknown after reset' $(RESET_DIR)/fails/rtl.log
+
+# the flow's own tools, each named with the steps that call it
+.PHONY: team-tools-present
+
+team-tools-present:
+	@status=0; \
+	for entry in "$(GATESYN):synthesis and the equivalence reference" "$(LAYPNR):every layout stage and the hand-off views" \
+	    "poppy:unit testbenches, scan shift and reset checks" "$(EQCHECK):equivalence"; do \
+	  tool=$${entry%%:*}; \
+	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool, needed for $${entry#*:}"; status=1; fi; \
+	done; exit $$status
