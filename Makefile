@@ -128,9 +128,26 @@ flow-ci: $(FLOW_BUILD)/ci.stamp
 clean-layout:
 	rm -rf $(FLOW_BUILD)
 
+# every tool that a step calls, before any step runs
+.PHONY: tools-present
+
+tools-present:
+	@status=0; $(MAKE) --no-print-directory team-tools-present || status=1; \
+	for entry in "signoff:the sign-off runs" "verilator:the sign-off command's testbench runs" \
+	    "openroad:the clock report" "klayout:the GDS merge and the layout picture" "python3:the model and own checks"; do \
+	  tool=$${entry%%:*}; \
+	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool, needed for $${entry#*:}"; status=1; fi; \
+	done; exit $$status
+
+# the check must stop on a machine where /usr/local/bin, which holds most of the tools, is not on the path
+.PHONY: tools-present-fails
+
+tools-present-fails:
+	! env PATH=/usr/bin:/bin $(MAKE) --no-print-directory tools-present
+
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails power-ratio-fails
+  own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails
 
 .PHONY: ci bench-check model-check
 
