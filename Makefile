@@ -55,14 +55,19 @@ early: $(call stage_stamp,detail)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
 
 # the project's floorplan and scan targets on the placed layout
+# with the utilization of every other stage that has a layout
+UTILIZATION_STAGES = floorplan scan cts final
 check-floorplan: $(call stage_stamp,detail)
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
 # the check must reject a layout that breaks the targets
 check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_placed.def --settings flow/settings.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(BUILD)/check_floorplan_fails.txt
+	cat $(BUILD)/check_floorplan_fails.txt
+	grep -q '^FAIL utilization 0.109 is not within' $(BUILD)/check_floorplan_fails.txt
 
 # SLVT share of the placed cells
 SLVT_DEF ?= $(FLOW_BUILD)/placed.def

@@ -13,7 +13,13 @@ MID_EDGE_TOLERANCE = 0.05
 RESERVED_SHARE = 1.0 / 3.0
 RESERVED_TOLERANCE = 0.03
 SIGNAL_LAYERS = "M2-M7"
-UTILIZATION_LIMIT = 0.60
+# The core is sized for 52% with every flip-flop counted as the scan flip-flop that replaces it. Taps add half
+# a point and placement a few port and repair buffers, so a placed figure more than 2 points away means that
+# the netlist no longer fits the outline that was frozen for it.
+UTILIZATION_TARGET = 0.52
+UTILIZATION_TOLERANCE = 0.02
+FILL_PREFIXES = ("FILLER", "DECAP")
+TAP_PREFIXES = ("TAPCELL",)
 
 
 def read_settings(path):
@@ -113,6 +119,34 @@ def parse_statement(design, section, text):
         design["blockages"].append({"kind": kind, "layer": layer, "rect": rect[:4], "soft": "SOFT" in words})
 
 
+def utilization_areas(design, cells):
+    units = design["units"]
+    rows = design["rows"]
+    row_height = 0.27
+    x0 = min(row[0] for row in rows)
+    y0 = min(row[1] for row in rows)
+    x1 = max(row[0] + row[2] * row[3] for row in rows)
+    y1 = max(row[1] for row in rows) + int(row_height * units)
+    area = {"core": (x1 - x0) * (y1 - y0) / units ** 2, "cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0,
+            "unknown": []}
+    for component in design["components"].values():
+        master = cells.get(component["master"])
+        if master is None:
+            area["unknown"].append(component["master"])
+            continue
+        size = master["size"][0] * master["size"][1]
+        if master["block"]:
+            area["macros"] += size
+        elif component["master"].startswith(FILL_PREFIXES):
+            area["fill"] += size
+        elif component["master"].startswith(TAP_PREFIXES):
+            area["taps"] += size
+        else:
+            area["cells"] += size
+    area["figure"] = (area["cells"] + area["taps"] + area["macros"]) / area["core"]
+    return area
+
+
 def check(design, settings, cells):
     failures = []
     units = design["units"]
@@ -121,27 +155,15 @@ def check(design, settings, cells):
     die_height = (die[3] - die[1]) / units
     halo = float(settings["MACRO_HALO"])
 
-    # utilization and outline
-    rows = design["rows"]
-    core = [min(row[0] for row in rows), min(row[1] for row in rows), 0, 0]
-    row_height = 0.27
-    core[2] = max(row[0] + row[2] * row[3] for row in rows)
-    core[3] = max(row[1] for row in rows) + int(row_height * units)
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
-    used = 0.0
-    macros = {}
-    for name, component in design["components"].items():
-        master = cells.get(component["master"])
-        if master is None:
-            failures.append(f"no LEF view of {component['master']}")
-            continue
-        used += master["size"][0] * master["size"][1]
-        if master["block"]:
-            macros[name] = component
-    utilization = used / core_area
-    limit = UTILIZATION_LIMIT
-    if utilization > limit:
-        failures.append(f"utilization {utilization:.3f} is over {limit}")
+    # utilization: standard cells, taps included and fill left out, and macros over the core area
+    area = utilization_areas(design, cells)
+    for name in area["unknown"]:
+        failures.append(f"no LEF view of {name}")
+    utilization = area["figure"]
+    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+        failures.append(f"utilization {utilization:.3f} is not within {UTILIZATION_TOLERANCE} of {UTILIZATION_TARGET}")
+    macros = {name: component for name, component in design["components"].items()
+              if cells.get(component["master"], {}).get("block")}
     aspect = die_width / die_height
     if abs(aspect - float(settings["CORE_ASPECT"])) > 0.05:
         failures.append(f"outline aspect {aspect:.2f} is not {settings['CORE_ASPECT']}")
@@ -316,6 +338,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
+                        help="print the utilization of another stage's layout beside the check")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.settings, arguments.lef_dir):
         if not os.path.exists(path):
@@ -327,6 +351,15 @@ def main():
     cells = read_lef(lefs)
     design = read_def(arguments.def_file)
     failures, utilization = check(design, settings, cells)
+    stages = [(os.path.splitext(os.path.basename(arguments.def_file))[0], arguments.def_file)] + [tuple(entry.split("=", 1)) for entry in arguments.stage]
+    print(f"{'stage':10} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'core um2':>9} {'fill um2':>9} {'utilization':>11}")
+    for name, path in stages:
+        if not os.path.exists(path):
+            failures.append(f"no layout for stage {name} at {path}")
+            continue
+        area = utilization_areas(design if path == arguments.def_file else read_def(path), cells)
+        print(f"{name:10} {area['cells']:10.0f} {area['taps']:9.0f} {area['macros']:10.0f} {area['core']:9.0f} "
+              f"{area['fill']:9.0f} {100 * area['figure']:10.1f}%")
     for failure in failures[:50]:
         print(f"FAIL {failure}")
     if len(failures) > 50:
