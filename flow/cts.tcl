@@ -112,6 +112,13 @@ set centre_y [expr {($sum_mid - $difference_mid) / 2}]
 puts [format "trunk centre: %.2f %.2f um" [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
 # trunk cells
+proc towards {x y target_x target_y distance} {
+    set dx [expr {$target_x - $x}]
+    set dy [expr {$target_y - $y}]
+    set length [expr {max(1.0, hypot($dx, $dy))}]
+    list [expr {round($x + $dx * $distance / $length)}] [expr {round($y + $dy * $distance / $length)}]
+}
+
 # A net never takes its driver's name, since a netlist can't hold a wire and an instance of one name.
 proc clock_buffer {name master input x y} {
     set block [ord::get_db_block]
@@ -124,14 +131,18 @@ proc clock_buffer {name master input x y} {
     return $output
 }
 
+# The first trunk buffer stands beside the mux, which is a weak cell, and the others split the rest evenly.
 set trunk_cell $::env(CTS_TRUNK_CELL)
 set trunk_nets [list $core_root]
 lassign [iterm_centre [$core_mux findITerm Y]] root_x root_y
 set net $core_root
-set stages [expr {$::env(CTS_TRUNK_BUFFERS) + 1}]
-for {set index 1} {$index < $stages} {incr index} {
-    set x [expr {$root_x + ($centre_x - $root_x) * $index / $stages}]
-    set y [expr {$root_y + ($centre_y - $root_y) * $index / $stages}]
+set buffers $::env(CTS_TRUNK_BUFFERS)
+for {set index 1} {$index <= $buffers} {incr index} {
+    set x [expr {$root_x + ($centre_x - $root_x) * ($index - 1) / $buffers}]
+    set y [expr {$root_y + ($centre_y - $root_y) * ($index - 1) / $buffers}]
+    if {$index == 1} {
+        lassign [towards $root_x $root_y $centre_x $centre_y [microns $::env(CTS_BRANCH_OFFSET)]] x y
+    }
     set net [clock_buffer core_clock_trunk_$index $trunk_cell $net $x $y]
     lappend trunk_nets $net
 }
@@ -142,12 +153,6 @@ lappend trunk_nets $centre_net
 # Each branch driver stands a few microns from the centre driver towards its load, and its wire runs from
 # there to the gate's clock pin. The always-on branch heads for the centroid of its registers.
 set offset [microns $::env(CTS_BRANCH_OFFSET)]
-proc towards {x y target_x target_y distance} {
-    set dx [expr {$target_x - $x}]
-    set dy [expr {$target_y - $y}]
-    set length [expr {max(1.0, hypot($dx, $dy))}]
-    list [expr {round($x + $dx * $distance / $length)}] [expr {round($y + $dy * $distance / $length)}]
-}
 set branch_nets {}
 set tree_nets {}
 foreach gate $gates {
@@ -178,35 +183,44 @@ lappend tree_nets $always_on_net $dfe_root
 global_connect
 
 # scan_clk feed
-# scan_clk enters at the south edge and reaches both muxes, the west one over some 260 um of wire. A buffer at
-# the pin drives the near mux, and a repeater halfway along any longer leg drives the far one.
+# The pin buffer drives the core_clk mux on its own wire, and a chain of repeaters runs to the dfe_clk mux,
+# first north to the mux's height and then along it. The repeaters stand SCAN_FEED_SPACING apart, the spacing
+# of least delay per micron for the cell on M6 at the slow corner, and the first stands at the pin, so that
+# the pin buffer drives the short leg alone.
 set scan_net [$block findNet scan_clk]
 set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
 set scan_y [expr {[$core yMin] + [microns 1.0]}]
 set scan_loads [$scan_net getITerms]
 foreach iterm $scan_loads {
+    if {![string match u_*_clock_mux.u_cell [[$iterm getInst] getName]]} {
+        error "scan_clk reaches [[$iterm getInst] getName], not only the clock muxes"
+    }
     $iterm disconnect
 }
 set scan_port_net [clock_buffer scan_clock_port $::env(SCAN_FEED_CELL) $scan_net $scan_x $scan_y]
+set spacing [microns $::env(SCAN_FEED_SPACING)]
 foreach iterm $scan_loads {
     set mux [$iterm getInst]
     lassign [iterm_centre $iterm] mux_x mux_y
-    set leg [expr {abs($mux_x - $scan_x) + abs($mux_y - $scan_y)}]
-    if {$leg < [microns $::env(SCAN_FEED_LEG)]} {
-        $iterm connect $scan_port_net
-        continue
-    }
-    set run [expr {$leg / 2 - abs($mux_y - $scan_y)}]
-    if {$run >= 0} {
-        set x [expr {$scan_x + ($mux_x < $scan_x ? -$run : $run)}]
-        set y $mux_y
-    } else {
-        set x $scan_x
-        set y [expr {$scan_y + ($mux_y > $scan_y ? $leg : -$leg) / 2}]
-    }
+    set rise [expr {abs($mux_y - $scan_y)}]
+    set leg [expr {abs($mux_x - $scan_x) + $rise}]
+    set repeaters [expr {$leg <= $spacing ? 0 : int(ceil(double($leg) / $spacing))}]
     set name scan_clock_[string map {u_ {} _clock_mux.u_cell {}} [$mux getName]]
-    $iterm connect [clock_buffer $name $::env(SCAN_FEED_CELL) $scan_port_net $x $y]
+    set net $scan_port_net
+    for {set index 0} {$index < $repeaters} {incr index} {
+        set distance [expr {$leg * $index / $repeaters}]
+        if {$distance <= $rise} {
+            set x $scan_x
+            set y [expr {$scan_y + ($mux_y > $scan_y ? $distance : -$distance)}]
+        } else {
+            set x [expr {$scan_x + ($mux_x > $scan_x ? 1 : -1) * ($distance - $rise)}]
+            set y $mux_y
+        }
+        set net [clock_buffer ${name}_$index $::env(SCAN_FEED_CELL) $net $x $y]
+    }
+    $iterm connect $net
+    puts [format "scan_clk leg to %s: %.1f um, %d repeaters" [$mux getName] [ord::dbu_to_microns $leg] $repeaters]
 }
 
 # legal sites for the roots, the trunk and the scan_clk feed, which then stay
@@ -293,8 +307,8 @@ puts "macro clock buffers: $count"
 
 # region balance
 # Every region's mean register latency at the slow corner is brought up to the latest region's with delay
-# buffers at the head of its branch, and the dfe_clk tree to the same figure, so that scan_clk, which
-# reaches both roots in shift mode, sees one tree.
+# buffers at the head of its branch. The dfe_clk tree is matched to the same figure as seen from scan_clk,
+# which reaches both roots in shift mode, so it is shorter by the lag of the dfe_clk leg.
 proc sinks_of {root} {
     set pins {}
     foreach leaf [tree_of $root] {
@@ -333,14 +347,26 @@ set target [tcl::mathfunc::max {*}[lmap region [dict keys $latencies] {
     expr {$region eq "dfe" ? 0 : [dict get $latencies $region]}
 }]]
 
+# a clock on scan_clk for this measurement alone
+create_clock -name scan_feed -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_feed]
+set feed_arrivals {}
+foreach iterm $scan_loads {
+    dict set feed_arrivals [[$iterm getInst] getName] [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+delete_clock [get_clocks scan_feed]
+set feed_lag [expr {[dict get $feed_arrivals [$dfe_mux getName]] - [dict get $feed_arrivals [$core_mux getName]]}]
+puts [format "scan_clk reaches the dfe_clk mux %.1f ps after the core_clk mux" $feed_lag]
+
 # A gated or always-on region is delayed ahead of its branch driver, so each delay cell drives one input
 # pin at the centre. The dfe_clk tree is delayed just after its mux, where scan_clk joins it.
 dict for {region entry} $regions {
     lassign $entry root branch_driver
     set latency [dict get $latencies $region]
+    set goal [expr {$region eq "dfe" ? $target - $feed_lag : $target}]
     set step $::env(CTS_DELAY_STEP)
     set added 0
-    while {$target - $latency > $step / 2 && $added < $::env(CTS_MAX_DELAY_CELLS)} {
+    while {$goal - $latency > $step / 2 && $added < $::env(CTS_MAX_DELAY_CELLS)} {
         if {$branch_driver ne ""} {
             set prefix core_clock_${region}_delay
             set driver $branch_driver
@@ -365,7 +391,7 @@ dict for {region entry} $regions {
 }
 global_connect
 
-# trunk, branch and delay wires at double spacing, on M6
+# trunk, branch, delay and scan_clk feed wires at double spacing, the trunk on M6 and the feed on M6 and M7
 # The width tables of M4 to M7 allow no double width (M6 takes 32 nm, then 160 nm), and the router writes such
 # wires as taper at the least width and spacing, so the rule widens the spacing only.
 create_ndr -name clock_trunk -spacing *2
@@ -374,6 +400,8 @@ foreach net [$block getNets] {
     if {[string match core_clock_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         lappend trunk_net_names [$net getName]
+    } elseif {[string match scan_clock_*_out [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
 if {[info exists ::env(TRUNK_LAYER_HOOK)]} {

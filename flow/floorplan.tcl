@@ -149,12 +149,27 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endc
 set die_mid_y [expr {$die_height / 2}]
 place_pin -pin_name core_clk -layer $::env(PIN_LAYER_H) -location [list 0 $die_mid_y] -force_to_die_boundary
 place_pin -pin_name dfe_clk -layer $::env(PIN_LAYER_H) -location [list $die_width $die_mid_y] -force_to_die_boundary
+
+# scan_clk just east of the keep-out of the macro in the south-west corner
+# That is the nearest point of the south edge to the core_clk mux that has rows beside it for the pin's buffer.
+# The dfe_clk leg is the longer one, and the dfe_clk tree needs less delay to match.
+set corner_macro ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$corner_macro eq "" || [$box xMin] + [$box yMin] < [[$corner_macro getBBox] xMin] + [[$corner_macro getBBox] yMin]} {
+        set corner_macro $inst
+    }
+}
+set scan_clock_x [expr {[ord::dbu_to_microns [[$corner_macro getBBox] xMax]] + $halo + $::env(SCAN_CLOCK_PIN_GAP)}]
+place_pin -pin_name scan_clk -layer $::env(PIN_LAYER_V) -location [list $scan_clock_x 0] -force_to_die_boundary
+
 set west_ports {}
 set east_ports {}
 set south_ports {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name in {core_clk dfe_clk}} continue
+    if {$name in {core_clk dfe_clk scan_clk}} continue
     if {[string match s_axis_* $name]} {
         lappend west_ports $name
     } elseif {[string match m_dfe_* $name]} {

@@ -10,7 +10,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
 # repair on placement parasitics
+# scan_clk is no clock in func mode, and its feed is built with the clock tree, so repair leaves it alone.
 estimate_parasitics -placement
+set_dont_touch [get_nets scan_clk]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -15,6 +15,7 @@ export MAP_CHANNEL = 10.0
 export DELAY_CHANNEL = 8.0
 export PIN_LAYER_H = M4
 export PIN_LAYER_V = M5
+export SCAN_CLOCK_PIN_GAP = 1.0
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 export TAP_DISTANCE = 25
@@ -36,12 +37,12 @@ export PLACE_DENSITY = 0.62
 export SETUP_MARGIN = 0
 
 # clock tree
-export CTS_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
-export CTS_TRUNK_BUFFERS = 2
+export CTS_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_TRUNK_BUFFERS = 1
 export CTS_BRANCH_CELL = BUFx8_ASAP7_75t_SL
 export CTS_BRANCH_OFFSET = 3.0
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export CTS_MACRO_CELL = BUFx8_ASAP7_75t_SL
+export CTS_MACRO_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export HOLD_MARGIN = 10
 # Shift mode times every scan path, where a margin of 10 ps asked for over 6,000 buffers.
@@ -49,9 +50,9 @@ export SHIFT_HOLD_MARGIN = 0
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export CTS_MAX_DELAY_CELLS = 16
 export CTS_DELAY_STEP = 16
-# scan_clk gets a buffer at its pin, and a repeater on any leg to a clock mux longer than this
-export SCAN_FEED_CELL = BUFx12f_ASAP7_75t_SL
-export SCAN_FEED_LEG = 150
+# scan_clk gets a buffer at its pin, and repeaters at this spacing on any longer leg to a clock mux
+export SCAN_FEED_CELL = BUFx16f_ASAP7_75t_SL
+export SCAN_FEED_SPACING = 110
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25
