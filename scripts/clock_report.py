@@ -20,15 +20,20 @@ MEASURE_TCL = r"""
 foreach lef $lef_files { read_lef $lef }
 foreach lib $lib_files { read_liberty $lib }
 read_def $def_file
+
+# the technology LEF gives the cuts no resistance, so they take the kit's figures, in ohms
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform/setRC.tcl
-if {$spef_file ne "" && [file exists $spef_file]} {
-    read_spef $spef_file
-} else {
+# the first session extracts, and every session times from the file, so that all corners see the same wires
+if {![file exists $spef_file]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    if {$spef_file ne ""} { write_spef $spef_file }
+    write_spef $spef_file
 }
+read_spef $spef_file
 set_propagated_clock [all_clocks]
 
 # region of a clock pin: the gate, branch or root above it
@@ -70,13 +75,30 @@ puts "DONE"
 """
 
 
-def liberty_files(process):
+def gate_arcs_unconditional(path, work):
+    # The kit conditions the clock gates' CLK to GCLK arcs on ENA or SE, and the timer then passes no edge
+    # through a gate whose test enable is held at 1, so every gated register would go untimed in shift mode.
+    copy = os.path.join(work, "liberty", os.path.basename(path))
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(path) as handle:
+        text = handle.read()
+    condition = 'when : "(ENA) + (!ENA * SE)";'
+    if text.count("cell (ICG") and not text.count(condition):
+        raise RuntimeError(f"{path}: no conditioned clock gate arc was found")
+    with open(copy, "w") as handle:
+        handle.write(text.replace(condition, ""))
+    return copy
+
+
+def liberty_files(process, work=None):
     files = []
     for flavour in ["RVT", "LVT", "SLVT"]:
         for group in ["INVBUF_{f}_{p}_nldm_220122.lib.gz", "SIMPLE_{f}_{p}_nldm_211120.lib.gz",
                       "AO_{f}_{p}_nldm_211120.lib.gz", "OA_{f}_{p}_nldm_211120.lib.gz", "SEQ_{f}_{p}_nldm_220123.lib"]:
             files.append(os.path.join(PLATFORM, "lib", "NLDM", "asap7sc7p5t_" + group.format(f=flavour, p=process)))
     files += [os.path.join(PLATFORM, "lib", "NLDM", macro + ".lib") for macro in MACROS]
+    if work:
+        files = [gate_arcs_unconditional(path, work) if "_SEQ_" in path else path for path in files]
     return files
 
 
@@ -96,7 +118,7 @@ def measure_session(def_file, spef_file, mode, corner, work, timeout):
     script = os.path.join(work, f"{mode}_{corner}.tcl")
     with open(script, "w") as handle:
         handle.write(f"set lef_files {tcl_list(lef_files())}\n")
-        handle.write(f"set lib_files {tcl_list(liberty_files(CORNERS[corner]))}\n")
+        handle.write(f"set lib_files {tcl_list(liberty_files(CORNERS[corner], work))}\n")
         handle.write(f"set def_file {{{def_file}}}\nset sdc_file {{{sdc}}}\nset spef_file {{{spef_file}}}\n")
         handle.write(f"set platform {{{PLATFORM}}}\nset gates {tcl_list(GATES)}\n")
         handle.write(MEASURE_TCL)
@@ -180,9 +202,7 @@ def judge(rows, insertion_limit, skew_limit):
                 names = {row["name"] for row in regions}
                 if names - set(REGIONS):
                     failures.append(f"{mode}/{corner}/{clock}: sinks outside every region: {sorted(names - set(REGIONS))}")
-                # The timer passes no edge through a clock gate whose test enable is held at 1, so in shift mode
-                # only the ungated regions are timed here.
-                expected = {"core_clk": set(GATES + ["always_on"]), "dfe_clk": {"dfe"}, "scan_clk": {"always_on", "dfe"}}[clock]
+                expected = {"core_clk": set(GATES + ["always_on"]), "dfe_clk": {"dfe"}, "scan_clk": set(REGIONS)}[clock]
                 if names != expected:
                     failures.append(f"{mode}/{corner}/{clock}: regions {sorted(names)}, expected {sorted(expected)}")
                 insertion = max(row["late_ps"] for row in regions)
