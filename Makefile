@@ -103,7 +103,9 @@ clock-report: $(FLOW_BUILD)/final.def
 
 # the report must reject a region that arrives late
 clock-report-fails:
-	! python3 scripts/clock_report.py --measurements tests/cases/clock/late_region.tsv
+	! python3 scripts/clock_report.py --measurements tests/cases/clock/late_region.tsv > $(BUILD)/clock_report_fails.txt
+	cat $(BUILD)/clock_report_fails.txt
+	grep -q '^func/slow/core_clk: insertion .* over 350' $(BUILD)/clock_report_fails.txt
 
 # the whole sign-off on the routed layout, then the project's own checks; one run at a time
 signoff: $(GDS_FILE) $(SYNTH_NETLIST)

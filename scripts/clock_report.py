@@ -172,7 +172,7 @@ def measure(args):
 def read_measurements(path):
     rows = []
     with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
+        reader = csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t")
         if reader.fieldnames != FIELDS:
             raise ValueError(f"{path}: the header is not {' '.join(FIELDS)}")
         for number, row in enumerate(reader, start=2):
