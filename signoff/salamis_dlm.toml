@@ -28,6 +28,11 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# the project's model of the regional clock gate cell, in the RTL and both netlists: the kit's function,
+# and a probe that reports each gate's enable and edges to the bench (tb/cells/ICGx1_ASAP7_75t.v)
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t.v"]
+
 [files]
 synth = "build/synth/synth.v"
 def = "build/layout/final.def"
