@@ -128,9 +128,27 @@ flow-ci: $(FLOW_BUILD)/ci.stamp
 clean-layout:
 	rm -rf $(FLOW_BUILD)
 
+# the bench's region gate checks must reject a top whose output gate enable is tied to 1: the bench is built
+# with Verilator as the sign-off command builds it, on that copy of the RTL, with the project's clock gate
+# model and the kit's models of the clock mux cells, and the gating run must fail on the stop rule
+GATING_DIR := $(BUILD)/gating_fails
+
+.PHONY: gating-probe-fails
+
+gating-probe-fails:
+	mkdir -p $(GATING_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique -Itb --top-module salamis_dlm_tb --Mdir $(GATING_DIR)/obj -o bench \
+	  tb/cells/ICGx1_ASAP7_75t.v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(MACRO_MODELS) $(filter-out rtl/salamis_dlm.v,$(RTL_SOURCES)) \
+	  tests/cases/gating/salamis_dlm.v tb/salamis_dlm_tb.sv > $(GATING_DIR)/build.log 2>&1 || { tail -20 $(GATING_DIR)/build.log; exit 1; }
+	$(GATING_DIR)/obj/bench +test=gating +period_ns=1 > $(GATING_DIR)/gating.log 2>&1 || true
+	grep -m 1 'the output region still runs' $(GATING_DIR)/gating.log
+	grep '^BENCH FAIL' $(GATING_DIR)/gating.log
+
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails power-ratio-fails
+  own-checks own-checks-fails clock-report-fails power-ratio-fails gating-probe-fails
 
 .PHONY: ci bench-check model-check
 
