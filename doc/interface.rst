@@ -357,7 +357,9 @@ stops when it is idle and restarts on demand, which is seen at the ports only
 in TREADY: the header of a data symbol that arrives in the uplink while the
 map region is stopped and the input buffer is empty is held for exactly one
 cycle, and a table load is not held. Packets may arrive in either subframe and
-are processed alike.
+are processed alike. When each region stops and wakes, counted in cycles from
+the events at these ports, is stated in the control unit chapter (Region
+gating at the ports).
 
 Resets
 ------

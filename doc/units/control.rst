@@ -220,6 +220,94 @@ keeps TREADY low for one cycle, and a table load for a stopped region for
 none, because the table state raises the wake request a cycle before the
 first word is loaded.
 
+Region gating at the ports
+--------------------------
+
+The enables are not ports, but every rule above follows from events at the
+ports. This section states those rules with their cycle counts. It is the
+specification that the top-level testbench checks at the four gates. Edges
+are rising edges of ``core_clk``. Edge h is the edge that takes a beat at the
+input, with TVALID and TREADY both high. The enable of a region is the level
+at its gate's ENA pin. The wake decision of a region is the edge at which
+its enable rises.
+
+================== ==========================================================
+Rule               Statement
+================== ==========================================================
+gate               A region receives edge c + 1 if and only if its enable was
+                   high in cycle c. A stopped region is therefore clocked
+                   again at the edge after its wake decision, and at no other
+                   edge.
+downlink           Every enable is high in every cycle of the downlink, as
+                   the interface chapter's Frame timing defines it, including
+                   the time before the first frame after a reset and while
+                   DOWNLINK_LENGTH is 0.
+core reset         Every enable is high from the second edge with
+                   ``core_rst_n`` low through the second edge after it rises.
+wake on a packet   A packet whose header arrives while the block is idle in
+                   the uplink (the stop rule below holds) wakes its region at
+                   edge h + 2 exactly: the map region for a data or preamble
+                   symbol, the region of the table for a load of table 0, 1
+                   or 2. A symbol wakes the other three regions at edge
+                   h + 4 exactly. A configuration write wakes no region.
+packet             The enables that a packet raised stay high until its last
+                   beat is taken.
+symbol in flight   From edge h + 4 after such a symbol's header until its
+                   first beat leaves at the DFE port, the output region's
+                   enable is high.
+stop               In the uplink, every enable is low once the block is idle
+                   at its ports. It is low from the third edge after the last
+                   beat taken or offered at the input. A packet still waiting
+                   for its TLAST keeps the block busy. The enable is also low
+                   from the fourth edge after the last beat of the last
+                   accepted symbol leaves at the DFE port. A region that is
+                   idle when the downlink ends has its enable low from the
+                   first edge of the uplink.
+reset flush        A reset of either domain may keep the output region's
+                   enable high for 10 ``dfe_clk`` cycles plus 13 ``core_clk``
+                   cycles after its pin rises.
+================== ==========================================================
+
+The numbers follow from the timing above.
+
+* A header that arrives while the block is idle finds the input buffer
+  empty. Nothing waits in the buffer, and no busy region can stall the
+  parser. The buffer takes the header at edge h and the parser decodes it at
+  edge h + 1. From that cycle on, the data or table state raises
+  ``wake_request``. A symbol open is held for the enable, so it also raises
+  ``wake_request``. The enable register takes it at edge h + 2, and the gate
+  passes edge h + 3. This is the one-cycle hold of the interface chapter.
+  The open is issued in cycle h + 2 and the map writer takes it at edge
+  h + 3. The writer's busy flag is then high, and the scheduler raises the
+  enables of every region downstream of the map region at edge h + 4.
+* The busy flags hand a symbol from region to region without a gap. The
+  output region runs while any region is busy, so its enable stays high
+  from edge h + 4 until the symbol reaches the output FIFO. The FIFO is
+  short against a symbol, so most of the symbol is still in the
+  cyclic-prefix buffer when its first beat leaves.
+* The parser decodes the last beat of a packet at edge h + 1. Its transfer
+  is held in cycle h + 1 and keeps ``wake_request`` high, so the region
+  takes it at edge h + 2. The enable falls at edge h + 3, and the region's
+  last edge is h + 3. The output region's busy flag falls when the
+  cyclic-prefix buffer writes the last entry into the FIFO. That entry
+  crosses two synchronizer stages before it can leave, so every enable is
+  already low when the last beat leaves at the DFE port.
+* ``downlink`` in cycle c enters the enable of cycle c. A region that was
+  idle in the last cycle of the downlink therefore has its enable low from
+  the first edge of the uplink.
+* After a reset, the flush handshake ends after these steps: the DFE reset
+  synchronizer releases (two ``dfe_clk`` edges), the hold crosses to the
+  DFE side (two) and the acknowledge is set (one); the acknowledge crosses
+  back (two ``core_clk`` edges), the write side clears its pointer and
+  releases its hold (three), the release crosses (two ``dfe_clk``) and the
+  acknowledge falls (one); the fall crosses back (two ``core_clk``),
+  ``write_stopped`` clears (one), and the enable falls (one). That makes 8
+  ``dfe_clk`` and 9 ``core_clk`` edges. One cycle is added for the pin's
+  phase and for the phase at each of the three crossings, and two
+  ``core_clk`` cycles are kept as margin. The sum is 10 ``dfe_clk`` and 13
+  ``core_clk`` cycles. The resets run measures 28 ``core_clk`` cycles at the
+  nominal ``dfe_clk``, against the 41 that the sum allows.
+
 Clock and reset wrappers
 ------------------------
 
