@@ -158,8 +158,9 @@ from a symbol's first beat to its last. The checker also fails on
 ``status_event[2]``, on TREADY high while ``core_rst_n`` is low, on TVALID
 high while ``dfe_rst_n`` is low, on unknown control outputs after reset, on
 a run that goes 30 us without a transfer on either port while symbols are
-still due, and on the run's watchdog. The last line is ``BENCH PASS`` or
-``BENCH FAIL``.
+still due, and on the run's watchdog. It also checks the four regional
+clock gates in every cycle, as described under Region gates below. The last
+line is ``BENCH PASS`` or ``BENCH FAIL``.
 
 Each beat that the model marks as discarded or aborting is queued with the
 cycle of its handshake. Each ``status_event[0]`` or ``[1]`` pulse takes the
@@ -186,6 +187,137 @@ Resets are checked as follows.
   in progress at the DFE port may go on for 8 dfe_clk cycles and then stop,
   with or without TLAST. After those 8 cycles no beat of an earlier symbol
   may appear.
+
+Region gates
+------------
+
+In every run, the testbench checks each of the four regional clock gates in
+every cycle. It checks the enable at the gate and the edges that the gate
+passes. The rules are those of the control unit chapter (Region gating at
+the ports), and the gate probe below delivers the values. The gates are
+sampled once a cycle, at the core side's sampling point, 0.95 of the period
+after the edge. At that point the sample holds the enable that the gate's
+latch takes for the next edge.
+
+The testbench follows the frames from the ports. A rising ``frame_strobe``
+starts a frame two cycles later, and the frame's length comes from the
+DOWNLINK_LENGTH writes that the testbench itself sends. A core reset clears
+both. A write acts within two cycles after its beat leaves the input buffer,
+which the testbench cannot see. So the frame is not judged in the 8 cycles
+after the handshake of such a write.
+
+Activity at the ports is any of the following:
+
+* a beat offered or taken at the input,
+* a data or table packet between its header and its beat with TLAST,
+* an accepted symbol whose last beat has not yet left and was not lost to
+  a reset,
+* a beat at the DFE port,
+* either reset pin low.
+
+============== ===============================================================
+Check          Fails when
+============== ===============================================================
+gate           a region takes an edge after a cycle with its enable low,
+               misses one after a cycle with its enable high, or takes two
+               edges in one cycle
+downlink       an enable is low in a cycle of the downlink
+core reset     an enable is low from the second edge with ``core_rst_n`` low
+               through the second edge after it rises
+wake           a header finds the block idle in the uplink, and the enable
+               of its packet's region is not low through edge h + 1 and
+               high from edge h + 2; or, for a symbol, the enables of the
+               other three regions are not low through edge h + 3 and high
+               from edge h + 4. Cycles of a downlink that starts in the
+               meantime are left out.
+packet         an enable that such a packet raised falls before the
+               packet's last beat is taken
+symbol         the output region's enable is low between edge h + 4 of such
+               a symbol's header and the first beat of the symbol at the DFE
+               port
+stop           an enable is high in the uplink once four samples have
+               passed since the last activity at the ports, and 10
+               ``dfe_clk`` plus 13 ``core_clk`` cycles have passed since
+               either reset pin rose
+============== ===============================================================
+
+Counted from the sample of the last beat taken, the fourth sample is the
+cycle after edge h + 3, so the stop check is the specification's "from the
+third edge". For the DFE port, the count starts at the first core sample
+after the beat's own sample, so the check can be one cycle later than the
+rule. Packets are followed from the header to the beat with TLAST. The
+malformed packets that run late are sent only in runs without an uplink,
+where the downlink rule governs.
+
+Each run prints one line on its gating. The line gives the cycles that each
+region spent stopped, the cycles judged with work, the cycles in the uplink
+and those of them judged idle, and the headers that found the block idle. A
+run that reaches the uplink and never finds the block idle there fails, so
+the stop check cannot pass by never applying. In the gating run the regions
+are stopped for 6,975, 6,048, 5,601 and 2,677 cycles, and 2,287 of 10,398
+uplink cycles are judged idle.
+
+Gate probe
+----------
+
+The testbench may not reach inside ``dut``, so the gates report themselves.
+The sign-off configuration names ``tb/cells/ICGx1_ASAP7_75t.v`` in its
+``[sim]`` table as ``models``. Those are the modules that replace the cells
+of their names in the RTL and in netlists, in the bench, coverage, mutant
+and gate-level runs alike. The file holds the package ``dlm_gate_probe`` and
+the model of ``ICGx1_ASAP7_75t_R``, which the RTL and the synthesized
+netlist use. It also holds ``ICGx1_ASAP7_75t_SL``, the flavour in the routed
+netlist, which instantiates the same model.
+
+The model is the kit's Liberty function and nothing more. IQ follows ENA |
+SE while CLK is low and holds while CLK is high, and GCLK = CLK & IQ. The
+model writes them as one ``always_latch`` and one assignment. That is the
+sign-off command's own model, derived from the Liberty statetable when no
+model is named, with its four rows merged into one. So the gates behave as
+before in every flow.
+
+Beside that function, each instance finds its region in its own instance
+name (``%m``), by the name of its wrapper: ``u_map_gate``,
+``u_ifft_front_gate``, ``u_ifft_back_gate`` or ``u_output_gate``. That name
+appears in every form of the design:
+
+* in the RTL's hierarchy (``salamis_dlm_tb.dut.u_map_gate.u_cell``),
+* in the flattened, escaped names of both netlists
+  (``\u_map_gate.u_cell``),
+* in the instances that the gate-level flow renames
+  (``u_u_map_gate.u_cell``).
+
+The instance copies its ENA level into the package, counts the rising edges
+of GCLK there, and counts itself among the gates of its region. The
+testbench fails unless each region has exactly one gate, so a renamed
+instance cannot switch the checks off. The counts are declared with initial
+values of 0, which the random and all-ones starts of the gate-level and
+mutant runs leave alone. In any case, the testbench works only on
+differences between counts.
+
+The package sits in the model's own file because every other place fails
+somewhere:
+
+* The sign-off command also builds the RTL alone with the models, to list
+  the ports and to find code that constants switch off. An upward reference
+  from the model to a testbench signal does not elaborate there. Verilator
+  stops with "Can't find definition of scope/variable" for the bench's top.
+* A package in a testbench file would be missing from those builds as well,
+  so the model's reference to it would not elaborate either.
+
+In the model's file, the package comes with the model into every build,
+ahead of the design and the bench. The bench reads it as
+``dlm_gate_probe::``, which is no reference into ``dut``: the design check's
+``bench/inside`` item passes. No DPI, file or parameter override is used.
+
+``make gating-probe-fails`` shows that the checks reject a bad design. It
+builds the bench with Verilator on ``tests/cases/gating/salamis_dlm.v``,
+the RTL's top with the output gate's enable tied to 1. The build uses the
+probe model, the kit's Verilog models of the clock mux cells and the
+project's macro models, and the target expects the gating run to fail with
+"the output region still runs". On the current RTL the run fails at 9,851
+ns, 4 cycles after the block goes idle in the uplink. The uplink, resets
+and workload runs fail the same way.
 
 Runs
 ----
@@ -215,10 +347,13 @@ malformed    beats before any header, early and missing TLAST, a header inside a
              on a data header, a table load cut by a header, then three truncated symbols
              followed by 12 symbols, with random TVALID gaps; exact pulse counts
 gating       a frame with a 6,144-cycle downlink, a packet across its end, a data packet, a
-             configuration write and a table load in the uplink; TREADY low at most two
-             cycles at a time once every region is idle, exactly one cycle for the data
-             packet that finds the map region stopped, none for the table load in the
-             uplink and none for a data packet in the downlink of the next frame
+             configuration write, a table load and a preamble in the uplink; TREADY low at
+             most two cycles at a time once every region is idle, exactly one cycle for the
+             data packet that finds the map region stopped, none for the table load in the
+             uplink and none for a data packet in the downlink of the next frame; at the
+             gates, the data packet, the table load of table 0 and the preamble find the
+             block idle and wake their regions at exactly the edges of the control
+             chapter, and every region stops each time the block goes idle
 uplink       an uplink with every region idle and no traffic for 8 us between two frames;
              ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, the idle window for power
 resets       random start (300 garbage beats, each shown for one cycle whether taken
@@ -296,13 +431,15 @@ Coverage
 --------
 
 Line and branch coverage is collected over all eleven runs, with the
-instances of a module counted as one.
+instances of a module counted as one. The figures are from the coverage
+check of the mutant command below. The gate checks add nothing to the RTL's
+points, and the commit before them gives the same counts with signoff 1.6d.
 
 ========= ================ =========
 Measure   Covered          Share
 ========= ================ =========
-lines     1,064 of 1,064   100 %
-branches  652 of 653       99.8 %
+lines     1,066 of 1,066   100 %
+branches  653 of 654       99.8 %
 ========= ================ =========
 
 The branch that is not reached is the scan side of the reset synchronizer,
@@ -315,18 +452,21 @@ Mutants
 
 Both draws of mutants are run on the RTL as synthesis reads it. A mutant
 that a proof shows to change no output is replaced by another, and is
-counted under "proved" below.
+counted under "proved" below. The figures come from ``signoff run
+signoff/salamis_dlm.toml --only coverage,mutants -j 4 --out
+build/signoff/mutants``, with the region gate checks in the testbench.
 
 ============ ======= ====== ====== =========
 Draw         Caught  Total  Proved Survivors
 ============ ======= ====== ====== =========
-all modules  28      30     2      2
+all modules  29      30     2      1
 control      20      20     0      0
 ============ ======= ====== ====== =========
 
-The two survivors of the current draw are the output scaling constant and
-the output region's clock gate enable below. Every survivor seen so far was
-answered as follows.
+The one survivor of the current draw is the output scaling constant below.
+The output region's clock gate enable survived the draws before the gate
+checks and is now caught. Every survivor seen so far was answered as
+follows.
 
 ``frame_start`` stuck at 0 in the frame scheduler
   Frames never start, so the block never enters the uplink. The only sign
@@ -343,15 +483,17 @@ Bit 0 of the constant -32,768 inverted in the imaginary limit of the output scal
   equivalent.
 
 Enable of the output region's clock gate stuck at 1
-  The output region then also runs while it is idle in the uplink. The
-  region stops only when every region reports idle, and in that state the
-  cyclic-prefix buffer has no slot in use, nothing in flight and its count
-  of remaining samples at 0, and the FIFO's write side has no write and no
-  flush. The extra edges
-  only reload data registers whose valid flags are low, which are reloaded
-  before any use. The interface chapter makes the output region's gating
-  invisible at the ports, since it never holds TREADY, so the mutant is
-  equivalent at the ports.
+  The output region then also runs while it is idle in the uplink. Its
+  extra edges only reload data registers whose valid flags are low, so
+  no data port shows the mutant. It was once argued equivalent at the
+  ports for that reason. That argument missed the requirement that the
+  scheduler stops every idle region in the uplink. The gate checks now
+  test that requirement at the gates. The mutant (``region_enable_q[3]``
+  stuck at 1 at pin ENA of ``u_output_gate.u_cell``) is caught by the
+  uplink run, which fails with "the output region still runs ... after the
+  block went idle in the uplink". The gating, resets and workload runs
+  fail on it in the same way (``make gating-probe-fails`` and its copy of
+  the RTL).
 
 Lost reset of ``valid_b`` in the generator's address pipeline
   Without its own reset, ``valid_b`` still takes ``valid_a``, which the
@@ -374,7 +516,12 @@ the testbench may not override parameters. The model covers 2 and 3.
 Symbol drops at the cyclic-prefix buffer (``status_event[2]``) are never
 provoked, because the window of START_LEAD is derived in the output unit
 chapter and every run keeps R inside it. Scan and ``test_mode`` are not
-exercised. The regional clock gating is seen only through TREADY, as the
-interface chapter allows, so the gating of the IFFT and output regions is
-not checked. Carrier 1 in FUSC at 2,048 points beside carrier 0 in FUSC is
+exercised, so the gates' SE pins stay at 0. The wake of a region is judged
+only for packets that find the block idle in the uplink: three in the
+gating run and one in the resets run. The uplink run's one such header
+follows a frame strobe, so the new frame's downlink leaves its cycles out.
+Packets that arrive while the block
+is busy in the uplink are judged by the packet, symbol and stop checks
+alone. Packets that run late or end early, and DFE resets while symbols are
+still due, are not sent in the uplink. Carrier 1 in FUSC at 2,048 points beside carrier 0 in FUSC is
 excluded by the interface chapter and not run.
