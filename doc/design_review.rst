@@ -52,7 +52,9 @@ verification chapter.
      - medium
      - Each region stops on its own idle condition, checked every cycle, and
        wakes on demand; the parser holds a beat for a stopped region.
-     - bench runs gating and uplink; control unit test
+     - the bench's region gate checks in every run: stops judged in the
+       gating, uplink, resets and workload runs, wakes in the gating and
+       resets runs; control unit test
    * - DR-5
      - After a core reset in mid-packet the parser took a payload beat for a
        header.
