@@ -15,6 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 GDS_FILE := $(FLOW_BUILD)/salamis_dlm.gds
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 CLOCK_DIR := $(BUILD)/clock
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_HOME
 
@@ -39,7 +40,8 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
+.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff \
+  signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
 floorplan: $(call stage_stamp,power)
@@ -48,7 +50,6 @@ cts: $(call stage_stamp,cts)
 route: $(call stage_stamp,route)
 eco: $(call stage_stamp,eco)
 gds: $(GDS_FILE)
-handoff: $(HANDOFF_DIR)/handoff.stamp
 
 # constraints and taps of the placed layout, in every mode and corner
 early: $(call stage_stamp,detail)
@@ -85,6 +86,47 @@ own-checks-fails: scan-shift-fails reset-known-fails check-slvt-fails
 $(GDS_FILE): flow/gds.py $(FLOW_BUILD)/final.def
 	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ > $(FLOW_BUILD)/gds.log 2>&1 || \
 	  { tail -5 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+
+# hand-off views of the routed layout
+# The layout tool writes the abstract, netlist and parasitics once, and a timing model for each mode and corner
+# (tools/tools.mk). There is no shift view at TT, because shift mode is judged at SS and FF only.
+HANDOFF_VIEWS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_CORNERS_func := ss tt ff
+HANDOFF_CORNERS_shift := ss ff
+
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/model_$(view).stamp) $(HANDOFF_DIR)/salamis_dlm_func.sdc \
+  $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report
+	cp $(CLOCK_DIR)/report.txt $(HANDOFF_DIR)/salamis_dlm_clock_tree.rpt
+	cp $(CLOCK_DIR)/measurements.tsv $(HANDOFF_DIR)/salamis_dlm_clock_tree.tsv
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/salamis_dlm.gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# standalone SDCs
+# Each clock's reference register is found by the timer with the mode's corners loaded, and the project SDC is
+# written out with the port budgets tied to it. The layout tool's own at_mean_arrival picked other registers
+# than the sign-off timer does on the same parasitics, so this step runs in OpenSTA.
+reference_command = VIEW_CORNERS="$(HANDOFF_CORNERS_$(1))" VIEW_SDC=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+  REFERENCE_FILE=$(HANDOFF_WORK)/reference_$(1).txt \
+  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_reference.tcl > $(HANDOFF_WORK)/reference_$(1).log 2>&1
+
+$(HANDOFF_WORK)/reference_func.stamp: flow/handoff_reference.tcl flow/handoff_libraries.tcl $(HANDOFF_WORK)/layout.stamp $(SDC_FUNC)
+	$(call run_stamped,$@,$(call reference_command,func,$(SDC_FUNC)),$(HANDOFF_WORK)/reference_func.txt)
+
+$(HANDOFF_WORK)/reference_shift.stamp: flow/handoff_reference.tcl flow/handoff_libraries.tcl $(HANDOFF_WORK)/layout.stamp $(SDC_SHIFT)
+	$(call run_stamped,$@,$(call reference_command,shift,$(SDC_SHIFT)),$(HANDOFF_WORK)/reference_shift.txt)
+
+$(HANDOFF_DIR)/salamis_dlm_func.sdc: scripts/handoff_sdc.py $(SDC_FUNC) $(HANDOFF_WORK)/reference_func.stamp
+	python3 scripts/handoff_sdc.py --sdc $(SDC_FUNC) --references $(HANDOFF_WORK)/reference_func.txt --out $@
+
+$(HANDOFF_DIR)/salamis_dlm_shift.sdc: scripts/handoff_sdc.py $(SDC_SHIFT) $(HANDOFF_WORK)/reference_shift.stamp
+	python3 scripts/handoff_sdc.py --sdc $(SDC_SHIFT) --references $(HANDOFF_WORK)/reference_shift.txt --out $@
+
+# the timing models take the standalone SDCs without the driving cell, which would count into every arc
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/salamis_dlm_%.sdc
+	sed '/set_driving_cell/d' $< > $@
 
 # picture of the routed layout
 picture: $(GDS_FILE) flow/picture.py
