@@ -44,16 +44,23 @@ $(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tool
 $(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/route.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,eco),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
 
-# hand-off views, one session a corner, from an SDC without the slow library's driving cells
-HANDOFF_SDC = $(HANDOFF_DIR)/views.sdc
-handoff_command = VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
-  $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1
+# hand-off views: the abstract, netlist and parasitics in one session, then one session for each mode and corner
+handoff_command = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/layout.log 2>&1
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/salamis_dlm.,lef v spef)
 
-$(HANDOFF_DIR)/handoff.stamp: flow/handoff.tcl $(FLOW_BUILD)/final.odb $(GDS_FILE) $(SDC_FUNC)
-	@mkdir -p $(HANDOFF_DIR)
-	sed '/set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_SDC)
-	$(call run_stamped,$@,$(call handoff_command,slow) && $(call handoff_command,typical) && \
-	  $(call handoff_command,fast) && cp $(GDS_FILE) $(HANDOFF_DIR)/salamis_dlm.gds)
+$(HANDOFF_WORK)/layout.stamp: flow/handoff.tcl $(FLOW_BUILD)/final.odb
+	$(call run_stamped,$@,$(handoff_command),$(HANDOFF_LAYOUT_VIEWS))
+
+$(HANDOFF_LAYOUT_VIEWS): $(HANDOFF_WORK)/layout.stamp ;
+
+# $(1) is the view, such as func_ss
+model_command = VIEW_MODE=$(word 1,$(subst _, ,$(1))) VIEW_CORNER=$(word 2,$(subst _, ,$(1))) \
+  VIEW_SDC=$(HANDOFF_WORK)/views_$(word 1,$(subst _, ,$(1))).sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+  $(LAYPNR) -threads $(THREADS) -exit flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1
+
+$(HANDOFF_WORK)/model_%.stamp: flow/handoff_model.tcl flow/handoff_libraries.tcl $(HANDOFF_WORK)/layout.stamp \
+  $(HANDOFF_WORK)/views_func.sdc $(HANDOFF_WORK)/views_shift.sdc
+	$(call run_stamped,$@,$(call model_command,$*),$(HANDOFF_DIR)/salamis_dlm_$*.lib)
 
 $(FLOW_BUILD)/ci.stamp: flow/ci_checks.tcl flow/libraries.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stamped,$@,$(CI_COMMAND))
