@@ -40,7 +40,7 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff \
+.PHONY: synth floorplan place cts route eco gds handoff check-lef check-lef-fails picture clock-report clock-report-fails signoff \
   signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
@@ -128,6 +128,20 @@ $(HANDOFF_DIR)/salamis_dlm_shift.sdc: scripts/handoff_sdc.py $(SDC_SHIFT) $(HAND
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/salamis_dlm_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
+# M7 bands open and M7 supply pins in the abstract
+check-lef: $(HANDOFF_DIR)/salamis_dlm.lef
+	python3 scripts/check_lef.py --settings flow/settings.mk $(HANDOFF_DIR)/salamis_dlm.lef
+
+# the check must reject an obstruction across a band and a missing VSS pin; exit 2 would be a LEF it can't read
+check-lef-fails:
+	mkdir -p $(BUILD)/check_lef
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/band_obstruction.lef \
+	  > $(BUILD)/check_lef/band.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/band.txt; exit 1; }
+	grep '^M7 band 2 (60.000 to 70.000 um): obstruction' $(BUILD)/check_lef/band.txt
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/no_vss_pin.lef \
+	  > $(BUILD)/check_lef/vss.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/vss.txt; exit 1; }
+	grep '^no VSS pin of USE GROUND on M7' $(BUILD)/check_lef/vss.txt
+
 # picture of the routed layout
 picture: $(GDS_FILE) flow/picture.py
 	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png > $(FLOW_BUILD)/picture.log 2>&1
@@ -142,11 +156,11 @@ clock-report: $(FLOW_BUILD)/final.def
 clock-report-fails:
 	! python3 scripts/clock_report.py --measurements tests/cases/clock/late_region.tsv
 
-# the whole sign-off on the routed layout, then the project's own checks; one run at a time
+# the whole sign-off on the routed layout, then the project's own checks and the hand-off views; one run at a time
 signoff: $(GDS_FILE) $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -172,7 +186,7 @@ clean-layout:
 
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails power-ratio-fails
+  own-checks own-checks-fails clock-report-fails power-ratio-fails check-lef-fails
 
 .PHONY: ci bench-check model-check
 

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Hold the block's abstract LEF to the M7 bands kept for the top level, and to its M7 supply pins."""
+
+import argparse
+import re
+import sys
+
+EPSILON = 1e-6
+SUPPLIES = (("VDD", "POWER"), ("VSS", "GROUND"))
+
+
+class LefError(Exception):
+    pass
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    values = []
+    for name in ("M7_BAND_PITCH", "M7_BAND_WIDTH"):
+        try:
+            values.append(float(settings[name]))
+        except (KeyError, ValueError):
+            raise LefError(f"{path}: no number for {name}")
+    pitch, width = values
+    if not 0 < width < pitch:
+        raise LefError(f"{path}: bands of {width} um at {pitch} um pitch")
+    return pitch, width
+
+
+def statements(path):
+    pending = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].replace(";", " ; ").split()
+            if not words:
+                continue
+            if not pending and words[0] in ("MACRO", "PIN", "PORT", "OBS", "END"):
+                yield number, words
+                continue
+            pending += words
+            while ";" in pending:
+                cut = pending.index(";")
+                yield number, pending[:cut]
+                pending = pending[cut + 1:]
+    if pending:
+        raise LefError(f"{path}: the last statement has no end")
+
+
+def numbers(words, number):
+    if words and words[0] == "MASK":
+        words = words[2:]
+    try:
+        return [float(word) for word in words]
+    except ValueError:
+        raise LefError(f"line {number}: unparsed coordinates {' '.join(words)}")
+
+
+def read_abstract(path):
+    """The macro's size and its shapes as (owner, use, layer, box); owner is a pin name or None for OBS."""
+    macro = None
+    size = None
+    shapes = []
+    pins = {}
+    pin = None
+    section = None
+    layer = None
+    for number, words in statements(path):
+        keyword = words[0]
+        if keyword == "MACRO":
+            if macro is not None:
+                raise LefError(f"line {number}: a second macro, {words[1]}")
+            macro = words[1]
+        elif macro is None:
+            continue
+        elif keyword == "SIZE":
+            if len(words) != 4 or words[2] != "BY":
+                raise LefError(f"line {number}: unparsed size")
+            size = numbers([words[1], words[3]], number)
+        elif keyword == "PIN":
+            pin = words[1]
+            pins[pin] = None
+        elif keyword == "USE" and pin is not None and section is None:
+            pins[pin] = words[1]
+        elif keyword in ("PORT", "OBS"):
+            section = keyword
+            layer = None
+        elif keyword == "LAYER" and section is not None:
+            layer = words[1]
+        elif keyword in ("RECT", "POLYGON") and section is not None:
+            if layer is None:
+                raise LefError(f"line {number}: a shape before any layer")
+            values = numbers(words[1:], number)
+            if len(values) < 4 or len(values) % 2 or (keyword == "RECT" and len(values) != 4):
+                raise LefError(f"line {number}: unparsed {keyword.lower()}")
+            xs, ys = values[0::2], values[1::2]
+            owner = pin if section == "PORT" else None
+            shapes.append((owner, layer, (min(xs), min(ys), max(xs), max(ys))))
+        elif keyword == "VIA" and section is not None:
+            raise LefError(f"line {number}: a via in a pin or obstruction, whose layers this check does not read")
+        elif keyword == "END":
+            if section is not None and len(words) == 1:
+                section = None
+            elif pin is not None and words[1:] == [pin]:
+                pin = None
+            elif words[1:] == [macro]:
+                break
+    if macro is None:
+        raise LefError(f"{path}: no macro")
+    if size is None:
+        raise LefError(f"{path}: macro {macro} has no size")
+    return macro, size, pins, shapes
+
+
+def bands(width, pitch, band_width):
+    found = []
+    x = 0.0
+    while x + band_width <= width + EPSILON:
+        found.append((x, x + band_width))
+        x += pitch
+    return found
+
+
+def check(size, pins, shapes, pitch, band_width):
+    findings = []
+    reserved = bands(size[0], pitch, band_width)
+    for owner, layer, box in shapes:
+        if layer != "M7":
+            continue
+        for index, (left, right) in enumerate(reserved):
+            if box[0] < right - EPSILON and box[2] > left + EPSILON:
+                what = "obstruction" if owner is None else f"pin {owner}"
+                findings.append(f"M7 band {index} ({left:.3f} to {right:.3f} um): {what} "
+                                + " ".join(f"{value:.3f}" for value in box))
+    for name, use in SUPPLIES:
+        if pins.get(name) != use or not any(owner == name and layer == "M7" for owner, layer, _ in shapes):
+            findings.append(f"no {name} pin of USE {use} on M7")
+    return reserved, findings
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef", help="abstract LEF of the block")
+    parser.add_argument("--settings", required=True, help="layout settings with M7_BAND_PITCH and M7_BAND_WIDTH")
+    arguments = parser.parse_args()
+    try:
+        pitch, band_width = read_settings(arguments.settings)
+        macro, size, pins, shapes = read_abstract(arguments.lef)
+    except (OSError, UnicodeDecodeError, LefError) as error:
+        print(f"check lef: can't read the input: {error}")
+        return 2
+
+    reserved, findings = check(size, pins, shapes, pitch, band_width)
+    if not reserved:
+        print(f"check lef: {macro} is {size[0]:.3f} um wide, too narrow for a band")
+        return 2
+    for finding in findings:
+        print(finding)
+    m7_shapes = sum(1 for _, layer, _ in shapes if layer == "M7")
+    print(f"check lef: {macro}, {len(reserved)} M7 bands of {band_width:g} um at {pitch:g} um pitch, "
+          f"{m7_shapes} M7 shapes, {len(findings)} findings")
+    return 1 if findings else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
