@@ -2,16 +2,16 @@ Integration notes
 =================
 
 ``salamis_dlm`` is a hard macro for the top level of the radio SoC. It is
-delivered as GDS, an abstract LEF, Liberty timing views at the slow and fast
-corners, the gate-level netlist, SPEF, the constraints by mode and the
-clock-tree report, all written by ``make handoff`` from one routed database.
+delivered as GDS, an abstract LEF, the routed netlist, SPEF, Liberty timing
+models by mode and corner, standalone constraints by mode and the clock-tree
+report, all written by ``make handoff`` from one routed database.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. Each Liberty view
-is written in a session that has only its own corner loaded, so no view
-carries another corner's delays. The views were last written from the second
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+database of the release run, and ``make signoff`` runs it after the sign-off
+command on the same database. The views were last written from the second
 routed layout (record "Second routed layout").
 
 =============================== ==============================================
@@ -19,20 +19,77 @@ File                            Content
 =============================== ==============================================
 ``salamis_dlm.gds``             the routed layout merged with the cells'
                                 layouts; the 20 macros are empty cells
-``salamis_dlm.lef``             abstract: outline, pins, obstructions by layer
-``salamis_dlm_slow.lib``,       timing views at SS, TT and FF, from the
-``salamis_dlm_typical.lib``,    extracted wires
-``salamis_dlm_fast.lib``
-``salamis_dlm.v``               the routed netlist
+``salamis_dlm.lef``             abstract: outline, signal pins, VDD and VSS
+                                pins on M7, obstructions by layer, with the
+                                M7 bands open
+``salamis_dlm.v``               the routed netlist, fill and tap cells
+                                included
 ``salamis_dlm.spef``            parasitics extracted from the routed layout
-``salamis_dlm.sdc``             the func constraints as the views were timed
-``salamis_dlm_clock_tree.rpt``  insertion and skew of ``core_clk`` and
-                                ``dfe_clk`` at the slow corner
+``salamis_dlm_MODE_CORNER.lib`` a timing model for each mode and corner listed
+                                under Timing models
+``salamis_dlm_func.sdc``        standalone constraints of func mode
+``salamis_dlm_shift.sdc``       standalone constraints of shift mode
+``salamis_dlm_clock_tree.rpt``  insertion and skew by region at every mode
+                                and corner, as printed by
+                                ``make clock-report``
+``salamis_dlm_clock_tree.tsv``  the same measurements, one row for each
+                                mode, corner, clock and region
 =============================== ==============================================
 
-The timing views are written from the func SDC without its driving cells.
-They leave out the exceptions that end at the asynchronous clears and at the
-other clock (the reset and crossing bounds), which lie inside the block.
+The parasitics are extracted once, with the kit's via resistances on the cut
+layers, because the technology LEF has none and the clock latencies would
+come out 60 to 80 ps short. Every timing model and SDC is timed on that SPEF.
+
+The abstract is written without the block's M7 routing obstructions, which
+only kept its own routes out of the bands left to the top level.
+``make check-lef`` fails if an M7 obstruction or pin shape of the abstract
+lies inside a band, or if the VDD or VSS pin has no shape on M7.
+
+Timing models
+~~~~~~~~~~~~~
+
+=============================== ============ ==========
+Model                           Mode         Corner
+=============================== ============ ==========
+``salamis_dlm_func_ss.lib``     func         SS
+``salamis_dlm_func_tt.lib``     func         TT
+``salamis_dlm_func_ff.lib``     func         FF
+``salamis_dlm_shift_ss.lib``    shift        SS
+``salamis_dlm_shift_ff.lib``    shift        FF
+=============================== ============ ==========
+
+Each library is named as its file and holds the one cell ``salamis_dlm``.
+There is no shift model at TT, because shift mode is judged at SS and FF
+only. Each model is written in a session of its own with only its corner's
+libraries loaded, because with several corners loaded the fast model got the
+slow clock-to-output. The macros have typical views only, which stand in at
+every corner with the SDC's 10% derate.
+
+The models are timed with their mode's standalone SDC less its
+``set_driving_cell`` line, because the clock port's driving cell would
+otherwise count into every arc. They leave out the exceptions that end at the
+asynchronous clears and at the other clock (the reset and crossing bounds),
+which lie inside the block.
+
+Constraints
+~~~~~~~~~~~
+
+``salamis_dlm_func.sdc`` and ``salamis_dlm_shift.sdc`` are the project's
+constraint files of the two modes, in ps and fF, made readable without the
+sign-off procedures. In the project every port delay counts from the mean
+clock arrival at the block's registers through ``at_mean_arrival``. In the
+hand-off SDCs each such delay names its clock and a reference pin instead
+(``-clock core_clk -reference_pin [get_pins {...}]``). The pin is the clock
+pin of the register nearest the mean arrival at every corner of the mode (SS,
+TT and FF in func, SS and FF in shift), as the timer finds it on the hand-off
+netlist and SPEF. ``make handoff`` prints the pins it chose. Each clock is
+declared propagated.
+
+Everything else stands as in the project SDC: clocks and uncertainties, case
+analysis, drivers and loads, derates, port budgets and every exception with
+the comment that gives its reason. The files source no other file and define
+no procedure, so OpenSTA reads each one with the netlist, the SPEF and the
+cell libraries alone.
 
 Placement and pins
 ------------------
