@@ -61,7 +61,7 @@ def numbers(words, number):
 
 
 def read_abstract(path):
-    """The macro's size and its shapes as (owner, use, layer, box); owner is a pin name or None for OBS."""
+    # shapes are (pin, layer, box), with no pin for an obstruction
     macro = None
     size = None
     shapes = []
@@ -69,6 +69,7 @@ def read_abstract(path):
     pin = None
     section = None
     layer = None
+    ended = False
     for number, words in statements(path):
         keyword = words[0]
         if keyword == "MACRO":
@@ -108,9 +109,12 @@ def read_abstract(path):
             elif pin is not None and words[1:] == [pin]:
                 pin = None
             elif words[1:] == [macro]:
+                ended = True
                 break
     if macro is None:
         raise LefError(f"{path}: no macro")
+    if not ended:
+        raise LefError(f"{path}: macro {macro} has no end")
     if size is None:
         raise LefError(f"{path}: macro {macro} has no size")
     return macro, size, pins, shapes
