@@ -15,6 +15,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 GDS_FILE := $(FLOW_BUILD)/salamis_dlm.gds
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 CLOCK_DIR := $(BUILD)/clock
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_HOME
 
@@ -39,7 +40,8 @@ endef
 LAYOUT_STAGES := floorplan power scan_swap scan_stitch place detail
 stage_stamp = $(FLOW_BUILD)/$(1).stamp
 
-.PHONY: synth floorplan place cts route eco gds handoff picture clock-report clock-report-fails signoff signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
+.PHONY: synth floorplan place cts route eco gds handoff check-lef check-lef-fails picture clock-report clock-report-fails signoff \
+  signoff-timing early equivalence check-floorplan check-floorplan-fails flow-ci clean-layout
 
 synth: $(SYNTH_DIR)/synth.stamp
 floorplan: $(call stage_stamp,power)
@@ -48,7 +50,6 @@ cts: $(call stage_stamp,cts)
 route: $(call stage_stamp,route)
 eco: $(call stage_stamp,eco)
 gds: $(GDS_FILE)
-handoff: $(HANDOFF_DIR)/handoff.stamp
 
 # constraints and taps of the placed layout, in every mode and corner
 early: $(call stage_stamp,detail)
@@ -91,6 +92,61 @@ $(GDS_FILE): flow/gds.py $(FLOW_BUILD)/final.def
 	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ > $(FLOW_BUILD)/gds.log 2>&1 || \
 	  { tail -5 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
 
+# hand-off views of the routed layout
+# The layout tool writes the abstract, netlist and parasitics once, and a timing model for each mode and corner
+# (tools/tools.mk). There is no shift view at TT, because shift mode is judged at SS and FF only.
+HANDOFF_VIEWS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_CORNERS_func := ss tt ff
+HANDOFF_CORNERS_shift := ss ff
+
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/model_$(view).stamp) $(HANDOFF_DIR)/salamis_dlm_func.sdc \
+  $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report
+	cp $(CLOCK_DIR)/report.txt $(HANDOFF_DIR)/salamis_dlm_clock_tree.rpt
+	cp $(CLOCK_DIR)/measurements.tsv $(HANDOFF_DIR)/salamis_dlm_clock_tree.tsv
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/salamis_dlm.gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# standalone SDCs
+# Each clock's reference register is found by the timer with the mode's corners loaded, and the project SDC is
+# written out with the port budgets tied to it. The layout tool's own at_mean_arrival picked other registers
+# than the sign-off timer does on the same parasitics, so this step runs in OpenSTA.
+reference_command = VIEW_CORNERS="$(HANDOFF_CORNERS_$(1))" VIEW_SDC=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+  REFERENCE_FILE=$(HANDOFF_WORK)/reference_$(1).txt \
+  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_reference.tcl > $(HANDOFF_WORK)/reference_$(1).log 2>&1
+
+$(HANDOFF_WORK)/reference_func.stamp: flow/handoff_reference.tcl flow/handoff_libraries.tcl $(HANDOFF_WORK)/layout.stamp $(SDC_FUNC)
+	$(call run_stamped,$@,$(call reference_command,func,$(SDC_FUNC)),$(HANDOFF_WORK)/reference_func.txt)
+
+$(HANDOFF_WORK)/reference_shift.stamp: flow/handoff_reference.tcl flow/handoff_libraries.tcl $(HANDOFF_WORK)/layout.stamp $(SDC_SHIFT)
+	$(call run_stamped,$@,$(call reference_command,shift,$(SDC_SHIFT)),$(HANDOFF_WORK)/reference_shift.txt)
+
+$(HANDOFF_DIR)/salamis_dlm_func.sdc: scripts/handoff_sdc.py $(SDC_FUNC) $(HANDOFF_WORK)/reference_func.stamp
+	python3 scripts/handoff_sdc.py --sdc $(SDC_FUNC) --references $(HANDOFF_WORK)/reference_func.txt --out $@
+
+$(HANDOFF_DIR)/salamis_dlm_shift.sdc: scripts/handoff_sdc.py $(SDC_SHIFT) $(HANDOFF_WORK)/reference_shift.stamp
+	python3 scripts/handoff_sdc.py --sdc $(SDC_SHIFT) --references $(HANDOFF_WORK)/reference_shift.txt --out $@
+
+# the timing models take the standalone SDCs without the driving cell, which would count into every arc
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/salamis_dlm_%.sdc
+	sed '/set_driving_cell/d' $< > $@
+
+# M7 bands open and M7 supply pins in the abstract
+check-lef: $(HANDOFF_DIR)/salamis_dlm.lef
+	python3 scripts/check_lef.py --settings flow/settings.mk $(HANDOFF_DIR)/salamis_dlm.lef
+
+# the check must reject an obstruction across a band and a missing VSS pin; exit 2 would be a LEF it can't read
+check-lef-fails:
+	mkdir -p $(BUILD)/check_lef
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/band_obstruction.lef \
+	  > $(BUILD)/check_lef/band.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/band.txt; exit 1; }
+	grep '^M7 band 2 (60.000 to 70.000 um): obstruction' $(BUILD)/check_lef/band.txt
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/no_vss_pin.lef \
+	  > $(BUILD)/check_lef/vss.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/vss.txt; exit 1; }
+	grep '^no VSS pin of USE GROUND on M7' $(BUILD)/check_lef/vss.txt
+
 # picture of the routed layout
 picture: $(GDS_FILE) flow/picture.py
 	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png > $(FLOW_BUILD)/picture.log 2>&1
@@ -107,11 +163,13 @@ clock-report-fails:
 	cat $(BUILD)/clock_report_fails.txt
 	grep -q '^func/slow/core_clk: insertion .* over 350' $(BUILD)/clock_report_fails.txt
 
-# the whole sign-off on the routed layout, then the project's own checks; one run at a time
+# the whole sign-off on the routed layout, then the project's own checks, the hand-off views and the picture;
+# one run at a time, with SIGNOFF_ARGS=--record after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 signoff: $(GDS_FILE) $(SYNTH_NETLIST)
-	status=0; signoff run $(SIGNOFF_CONFIG) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails picture SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -172,7 +230,8 @@ gating-probe-fails:
 
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails
+  own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails \
+  check-lef-fails
 
 .PHONY: ci bench-check model-check
 
