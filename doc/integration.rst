@@ -37,8 +37,9 @@ File                            Content
 =============================== ==============================================
 
 The parasitics are extracted once, with the kit's via resistances on the cut
-layers, because the technology LEF has none and the clock latencies would
-come out 60 to 80 ps short. Every timing model and SDC is timed on that SPEF.
+layers as in the sign-off extraction, and every timing model and SDC is timed
+on that SPEF after it is read back. The timer does not use wires extracted in
+the same session until they are read from a SPEF.
 
 The abstract is written without the block's M7 routing obstructions, which
 only kept its own routes out of the bands left to the top level.

@@ -13,8 +13,8 @@ write_abstract_lef $views/salamis_dlm.lef
 write_verilog $views/salamis_dlm.v
 
 # via resistances
-# The technology LEF gives the cut layers none. These are the kit's values from its RC settings, in ohms;
-# without them the clock latencies came out 60 to 80 ps short of the sign-off extraction.
+# The technology LEF gives the top cut layer none. These are the kit's values from its RC settings, in ohms,
+# as the sign-off extraction sets them.
 set tech [ord::get_db_tech]
 foreach {layers ohms} {{V1 V2 V3} 17.2 {V4 V5} 11.8 {V6 V7} 8.2 {V8 V9} 6.3} {
     foreach name $layers {
