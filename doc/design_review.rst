@@ -28,11 +28,11 @@ verification chapter.
      - bench run back_to_back (``FIGURE symbol_overhead_cycles``) at 2,048
        points and a smaller size
    * - DR-2
-     - With the exponent taken from max(|I|, |Q|), a full-scale QPSK
+     - With the exponent taken from max(\|I\|, \|Q\|), a full-scale QPSK
        butterfly output rotated by W8 reached 34,754, and a 64-QAM pattern
        with 4/3 pilots 34,365; a rounding of 32,767 + 32,768 wrapped.
      - medium
-     - The shift comes from the peak of |I| + |Q|, including the pilot and
+     - The shift comes from the peak of \|I\| + \|Q\|, including the pilot and
        preamble amplitudes, and every butterfly, rotation, rounding and the
        output scaling saturate, in the model too.
      - bench run bfp, bit-exact; the IFFT unit test's full-scale cases
@@ -77,8 +77,9 @@ verification chapter.
      - No tap stage, every clock cell SLVT, double-width M6 and M7 for the
        trunk and the top two levels of each local tree, a stage-by-stage
        insertion budget.
-     - per-region insertion and skew script on every clock tree and routed
-       database
+     - the clock report on every routed database at every corner and mode;
+       release run: at most 307.4 ps for core_clk and 339.8 ps for scan_clk
+       at SS
    * - DR-8
      - With the grid ending at M6 and all of M7 given to signals the supply
        could only enter from the edges, dropping 10%.
@@ -125,3 +126,15 @@ verification chapter.
        cleared.
      - bench run malformed (a truncated packet followed by many symbols);
        map unit test
+   * - R3-1
+     - In shift mode scan_clk runs from its south pin to the core_clk mux at
+       mid-west and the dfe_clk mux at mid-east, about 400 um of wire in
+       all. Fed from a pin near the middle of the south edge, the 260 um
+       west leg put the registers at 428 ps at SS, over the 350 ps limit.
+     - high
+     - The pin stands at the south-west, 95 um from the core_clk mux. The
+       long leg to the dfe_clk mux is repeated at the spacing of least delay
+       on M6, and the dfe_clk tree is matched to the core regions as
+       scan_clk sees them, which takes delay cells out of it.
+     - the clock report in shift mode on every routed database; release
+       run: 339.8 ps at SS

@@ -241,7 +241,7 @@ GRp    9      21     41     85     171
 Block floating point
 --------------------
 
-Each symbol has a peak P: for a data symbol the largest |I| + |Q| over its D
+Each symbol has a peak P: for a data symbol the largest \|I\| + \|Q\| over its D
 payload samples and the pilot amplitude A, for a preamble symbol the preamble
 amplitude B. Its shift s is the largest integer from 0 to 15 with P × 2^s at
 most 32,767, or −1 when P exceeds 32,767. Every IFFT input value v (data,

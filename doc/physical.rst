@@ -24,12 +24,31 @@ core area                       (5,784 + 14,724) / 0.52 = 39,439 um2, rounded
                                 to rows and sites 39,485 um2
 core                            235.116 x 167.940 um
 die                             239.436 x 172.260 um, a margin of 2.16 um
-utilization after placement     53.0%, taps and buffers included
 =============================== ================================================
 
 The height is rounded to an even number of 0.27 um rows and the width to the
 0.054 um site. The outline is smaller than the first estimate of 260 x 186 um
 because the synthesized cell area is about half of the 10,000 um2 planned.
+
+Utilization is the area of the standard cells, taps included and fill
+cells left out, plus the macro area, over the core area. The floorplan check
+prints it for every stage that has a layout and holds the placed layout to
+52% within 2 points. The core is sized for exactly 52% with the flip-flops
+counted as scan flip-flops, the taps add half a point, and placement adds the
+port buffers and its repair, so a placed figure outside that band means that
+the netlist no longer fits the outline that was frozen for it.
+
+The macros take 14,724 um2 of the 39,485 um2 core at every stage.
+
+=============================== ============ ====== ======= =============
+Stage (run release-1.0)         Cells (um2)  Taps   Fill    Utilization
+=============================== ============ ====== ======= =============
+floorplan, synthesized cells    5,217        193    0       51.0%
+scan flip-flops swapped in      5,799        193    0       52.5%
+placed                          5,976        193    0       52.9%
+clock tree and repair           6,195        193    0       53.5%
+routed, after the ECO round     6,327        193    12,552  53.8%
+=============================== ============ ====== ======= =============
 
 Macros
 ------
@@ -81,7 +100,9 @@ by the clock-tree stage: 50 inputs and 86 outputs. The clock inputs have
 none, nor do ``test_mode`` and ``scan_en``, which the func SDC holds by case
 analysis and which drive buffers of their own already. ``scan_clk`` is held
 out of that buffering, because the func SDC does not declare it a clock, and
-gets a feed of its own instead (see Clock plan).
+gets a feed of its own instead (see Clock plan). Its pin stands at
+x = 15.516 um, just east of the permutation table's keep-out, and the other
+south pins are spread by the pin placer.
 
 Routing layers
 --------------
@@ -149,7 +170,64 @@ the always-on branch. The budget at the slow corner is the specification's:
 31 ps for the root mux, 41 ps for the trunk, 78 ps for the branch driver and
 wire (150 ps at the gate pins) and 150 ps for the gate and its local tree, so
 registers are reached at 300 ps, 315 ps with the late derate, against the limit
-of 350 ps.
+of 350 ps. In shift mode ``scan_clk`` reaches both roots from its south pin
+and sees the same trees, so its feed has to fit in what the trees leave of the
+same limit.
+
+Repeated clock wires
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk and the ``scan_clk`` feed are long wires driven by single buffers.
+A buffer that drives a length L of wire into the next buffer's input takes
+
+::
+
+    d(L) = d0 + R (c L + C) + r L (c L / 2 + C)
+
+with the wire's resistance r and capacitance c per micron, the buffer's
+intrinsic delay d0, drive resistance R and input capacitance C. The delay per
+micron, d(L) / L, is least at
+
+::
+
+    L = sqrt(2 (d0 + R C) / (r c))
+
+The figures at the slow corner are the kit's M6 values, r = 11.86 ohm/um and
+c = 0.176 fF/um, and the BUFx16f SLVT buffer's, read from its delay table at a
+5 ps input slew: d0 = 14.4 ps, R = 0.31 kohm (0.31 ps per fF of load) and
+C = 2.34 fF. That gives L = 120 um and 0.33 ps/um. The BUFx12f gives 110 um
+and the same delay per micron within 2%. The BUFx16f is used, because its
+lower drive resistance makes a stage less sensitive to where the legalizer
+puts a buffer and to extra load at the pin. The double spacing of the clock rule lowers c, which lengthens the
+best span, so the feed's spacing of 110 um (``SCAN_FEED_SPACING``) is on the
+short side of a flat minimum: at 101 um the delay per micron is 1% above it.
+
+=============================== ===================================================
+Wire                            Design
+=============================== ===================================================
+trunk, 133 um                   one BUFx16f beside the root mux drives it all to
+                                the centre driver; the mux is a weak AO22x2 and
+                                drives only the 3 um to that buffer
+``scan_clk`` to the             95 um, unrepeated, from the pin buffer (BUFx16f);
+``core_clk`` mux                about 31 ps from the pin buffer's input
+``scan_clk`` to the             304 um, three BUFx16f about 101 um apart, the first
+``dfe_clk`` mux                 at the pin, so the pin buffer drives the short leg
+                                alone
+=============================== ===================================================
+
+The ``scan_clk`` pin stands just east of the keep-out of the permutation
+table, the macro in the south-west corner. That is the point of the south edge
+nearest to the ``core_clk`` mux at which rows reach the edge, so the pin
+buffer can stand at the pin. The two legs add up to about 400 um wherever the
+pin lies between the muxes, so shortening the ``core_clk`` leg lengthens the
+``dfe_clk`` leg by as much. The ``dfe_clk`` leg can take it: the ``dfe_clk``
+tree is small, and it needs delay cells anyway to match the core regions in
+shift mode. With the long leg it needs fewer, and its own insertion in func
+mode drops with them.
+
+The feed's nets are clock nets. They take the trunk's double-spacing rule and
+are kept to M6 and M7, the leg's horizontal and vertical layers. The pin and
+its buffer sit between M7 bands.
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
@@ -166,9 +244,8 @@ Part                            As built
 =============================== ================================================
 root                            ``u_core_clock_mux`` at the core's west edge,
                                 ``u_dfe_clock_mux`` at its east edge
-trunk                           two BUFx12f at a third and two thirds of the
-                                way, then the centre driver (BUFx12f) at
-                                136.09, 89.37 um
+trunk                           one BUFx16f 3 um from the mux, then the centre
+                                driver (BUFx16f) at 136.01, 89.37 um
 branch drivers                  five BUFx8, 3 um from the centre driver towards
                                 their gate or, for the always-on branch, towards
                                 the centroid of its registers
@@ -176,25 +253,25 @@ branch lengths                  34 to 74 um (Manhattan) from the centre to the
                                 gates
 wires                           double spacing on M6 for the trunk, the
                                 branches and the delay cells, at the least
-                                width
+                                width, and on M6 and M7 for the ``scan_clk``
+                                feed
 local trees                     built by the tree builder below each gate, the
                                 always-on branch and ``dfe_clk``'s mux, from
                                 BUFx4, BUFx6f, BUFx8 and BUFx12f
-macro clock pins                one BUFx8 each, fed from the net that feeds the
+macro clock pins                one BUFx12f each, fed from the net that feeds the
                                 nearest leaf buffer of the macro's own region
-``scan_clk`` feed               a BUFx12f at the south pin, which drives the
-                                ``dfe_clk`` mux and a BUFx12f halfway along the
-                                260 um leg to the ``core_clk`` mux
+``scan_clk`` feed               see the table above
 =============================== ================================================
 
 The centre driver stands where the longest Manhattan distance to the four
 gate clock pins is least. The branches can't be of equal length from one
 point, because the gates lie at their sinks' centroids, so the regions are
 balanced by delay instead. After the local trees are built, each region's
-mean register latency at the slow corner is brought up to that of the latest
-region with BUFx2 delay cells ahead of its branch driver, where each drives a
-single pin. The ``dfe_clk`` tree gets delay cells after its mux up to the same
-figure, because ``scan_clk`` reaches both roots in shift mode.
+mean latency at the slow corner is brought up to that of the latest region
+with BUFx2 delay cells ahead of its branch driver, where each drives a single
+pin. The ``dfe_clk`` tree gets delay cells after its mux until its registers
+meet the core regions as ``scan_clk`` sees them: the stage times the feed to
+both muxes and takes the lag of the ``dfe_clk`` mux off the figure.
 
 The double width that the plan asks for can't be drawn in this kit: the
 width tables of M4 to M7 allow the least width (24 or 32 nm) and then 120 or
@@ -204,47 +281,53 @@ trunk's rule therefore doubles the spacing only.
 The tree builder would clock the 20 macros from a tree of their own, well
 ahead of the registers. Their clock pins are taken off before the tree is
 built and each gets a buffer at the depth of the register leaves, so a
-macro's 25 fF pin does not load a register leaf.
+macro's 25 fF pin does not load a register leaf. The macros are still the
+latest sinks of every region, by 15 to 30 ps.
 
 =============================== ============ ============ ===================
 Region                          Delay cells  Mean (ps)    Mean before (ps)
 =============================== ============ ============ ===================
-``u_output_gate``               0            318.4        318.4
-``u_ifft_back_gate``            1            323.8        307.9
-``u_map_gate``                  1            313.2        296.8
-``u_ifft_front_gate``           3            322.7        275.6
-always-on branch                4            317.2        255.0
-``dfe_clk``                     14           316.2        99.8
+``u_output_gate``               1            300.7        284.3
+``u_map_gate``                  2            307.4        275.7
+``u_ifft_front_gate``           0            302.7        302.7
+``u_ifft_back_gate``            0            301.2        301.2
+always-on branch                4            295.3        232.7
+``dfe_clk``                     7            202.5        94.7
 =============================== ============ ============ ===================
 
 These means are the late arrivals at the slow corner on placement parasitics,
-as the clock-tree stage balances them. Insertion and skew on the routed
-layout are measured by ``scripts/clock_report.py`` at every corner and mode,
-against 350 ps and 80 ps a clock over all its regions. Its shift-mode figures
-cover the always-on and ``dfe_clk`` regions only, because the timer passes no
-edge through a clock gate whose test enable is held at 1.
+as the clock-tree stage balances them. The stage timed ``scan_clk`` at the
+``dfe_clk`` mux 104.9 ps after the ``core_clk`` mux, so the ``dfe_clk`` tree
+was brought to 197.8 ps. Insertion and skew on the routed layout are measured
+by ``scripts/clock_report.py`` at every corner and mode, against 350 ps and
+80 ps a clock over all its regions. It reads the SPEF that it extracts, and
+in shift mode a copy of the sequential libraries whose clock gate arcs carry
+no enable condition, so the gated regions are timed there too.
 
-On the third routed layout the latest arrivals, late derate included, are
-these (first to last register or macro clock pin, in ps):
+On the routed layout of the release run (run release-1.0) the latest
+arrivals, late derate included, are these (first to last register or macro
+clock pin, in ps):
 
 =============================== ================ ================ ================
 Region                          SS               TT               FF
 =============================== ================ ================ ================
-always-on branch                201.1 to 212.8   224.4 to 228.4   186.7 to 191.1
-``u_ifft_back_gate``            213.1 to 236.8   225.9 to 247.6   186.2 to 205.2
-``u_ifft_front_gate``           222.9 to 245.9   230.2 to 248.4   190.3 to 205.3
-``u_map_gate``                  198.9 to 228.2   223.8 to 248.9   186.4 to 208.3
-``u_output_gate``               190.9 to 215.5   222.7 to 254.1   185.6 to 213.7
-``core_clk``, all regions       190.9 to 245.9   222.7 to 254.1   185.6 to 213.7
-``dfe_clk``                     277.2 to 280.0   232.5 to 233.8   188.0 to 189.3
-``scan_clk`` (shift mode)       366.2 to 396.0   276.4 to 310.6   227.1 to 264.7
+always-on branch                270.1 to 276.8   209.2 to 216.3   176.7 to 184.1
+``u_ifft_back_gate``            272.7 to 280.8   207.6 to 215.2   172.5 to 180.8
+``u_ifft_front_gate``           273.5 to 289.3   207.0 to 220.5   171.0 to 183.2
+``u_map_gate``                  281.9 to 298.5   216.6 to 232.1   182.1 to 197.6
+``u_output_gate``               274.1 to 307.4   211.8 to 242.2   178.5 to 208.7
+``core_clk``, all regions       270.1 to 307.4   207.0 to 242.2   171.0 to 208.7
+``dfe_clk``                     196.9 to 199.6   146.2 to 148.9   118.2 to 121.0
+``scan_clk``, shift, all six    302.5 to 339.8   232.1 to 267.3   192.4 to 230.0
+regions
 =============================== ================ ================ ================
 
-``core_clk`` keeps within 254.1 ps of insertion and 55.1 ps of skew, and
-``dfe_clk`` within 280.0 ps. In shift mode ``scan_clk`` misses the 350 ps
-limit at the slow corner by 46 ps on the always-on registers, because the
-west leg of its feed is two 130 um wires, each of which takes more time than
-the buffer that drives it.
+The largest insertion is 339.8 ps, in shift mode at the ``u_cp_buffer``
+banks, and the largest skew 37.7 ps. In shift mode every region arrives
+32.4 ps later than in func mode at the slow corner, which is the ``scan_clk``
+feed to the ``core_clk`` mux, and the ``dfe_clk`` registers arrive 327.4 ps
+after the pin. The ``region_enable`` group has at least 641.0 ps of setup
+slack at SS and 122.3 ps of hold slack at FF.
 
 Routing
 -------
@@ -266,8 +349,8 @@ round times the hold of ``scan_in`` and ``scan_en`` in shift mode against a
 budget 8 ps tighter (``SCAN_INPUT_HOLD_MARGIN``). The sign-off timer takes the
 mean ``scan_clk`` arrival behind those budgets about 2 ps later than the
 flow, and found ``scan_in[4]`` 1.3 ps short of hold at the fast corner
-without it. On the third routed layout the round raised every hold slack to
-12.9 ps or more, with 856 hold buffers.
+without it. On the routed layout of the release run the round inserted 829
+hold buffers, and the sign-off timer's least hold slack is 12.4 ps.
 
 Macro pin edges
 ~~~~~~~~~~~~~~~
@@ -286,12 +369,12 @@ placement, and the ``region_enable_q`` flip-flop that drives its enable is
 fixed on the next sites, so each enable path is one short wire.
 
 =============================== ======================= ================
-Gate                            Position (um)           Sinks
+Gate                            Position (um)           Clock sinks
 =============================== ======================= ================
-``u_map_gate``                  70.47, 96.93            1,055
-``u_ifft_front_gate``           131.49, 49.14           1,391
-``u_ifft_back_gate``            106.33, 75.60           3,267
-``u_output_gate``               197.64, 80.73           1,640
+``u_map_gate``                  70.47, 98.01            1,055
+``u_ifft_front_gate``           124.96, 48.33           1,213
+``u_ifft_back_gate``            116.86, 72.36           3,448
+``u_output_gate``               200.56, 80.46           1,655
 =============================== ======================= ================
 
 The map gate lands in the pin channel between map banks 2 and 3, because the

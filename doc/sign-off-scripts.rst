@@ -1,26 +1,117 @@
 Own sign-off scripts
 ====================
 
-Three checks of the layout are not made by the sign-off command and are run
-by the project's own scripts: a scan shift through every chain of the
-stitched netlist, a four-state reset simulation of the RTL and the
-synthesized netlist, and the SLVT share of the placed cells. ``make
-own-checks`` runs all three, and ``make own-checks-fails`` runs each on an
-input that must fail it. Both are part of ``make ci``.
+The project's own scripts measure what the sign-off command does not. ``make
+signoff`` runs every one of them on the routed database of its run, after
+the sign-off command, and each has an input in ``tests/cases/`` that must
+fail it. ``make ci`` runs the placement-stage ones and every failing case.
 
-========================= ==================================== ===================================
-Target                    Input                                Make variable
-========================= ==================================== ===================================
-``scan-shift``            stitched netlist, stitching log      ``SCAN_NETLIST``, ``SCAN_RECORD``
-``reset-known``           RTL and synthesized netlist          ``RESET_NETLIST``
-``check-slvt``            placed DEF                           ``SLVT_DEF``
-========================= ==================================== ===================================
+========================= ==================================== =========================================
+Target                    Input                                Judges
+========================= ==================================== =========================================
+``clock-report``          routed DEF                           insertion and skew of every clock by
+                                                               region, corner and mode, and the
+                                                               ``region_enable`` group
+``power-ratio``           two power runs of the sign-off       standard-cell power with every region
+                          command                              stopped against the full load
+``scan-shift``            routed netlist, stitching log        a shift through every chain
+``reset-known``           RTL and synthesized netlist          known control outputs after reset
+``check-slvt``            routed DEF (placed DEF in CI)        SLVT share of the cells
+``check-floorplan``       placed DEF and the flow's settings   utilization, outline, keep-outs, pin
+                                                               sides, macro orientation, M7 bands,
+                                                               routing layers and chains
+``check-lef``             hand-off abstract                    the M7 bands open, M7 supply pins
+``tools-present``         the path                             every tool that a step calls
+========================= ==================================== =========================================
 
 The netlist defaults are the placed netlist (``build/layout/placed.v``) and
-the synthesized netlist (``build/synth/synth.v``). The routed netlist can be
-given in ``SCAN_NETLIST`` once it exists. A check that can't run fails: a
-missing input, a netlist or DEF line that can't be parsed, a chain that
-can't be traced or a simulator error all stop the target.
+the synthesized netlist (``build/synth/synth.v``), and ``make signoff``
+gives the routed ones in ``SCAN_NETLIST`` and ``SLVT_DEF``. A check that
+can't run fails: a missing input, a netlist or DEF line that can't be
+parsed, a chain that can't be traced, a timing session that stops or a
+simulator error all stop the target.
+
+Results below are from the release run (run release-1.0), unless another
+run is named.
+
+Clock report
+------------
+
+``scripts/clock_report.py`` times the routed DEF in six OpenROAD sessions,
+func and shift at SS, TT and FF, one corner each. The first session extracts
+the parasitics with the kit's rules and via resistances and writes a SPEF,
+and every session times from that file, because the timer does not use wires
+extracted in the same session until they are read back. Every register and
+macro clock pin is a sink. Its region is found by walking the clock net up
+through buffers to a regional gate, the always-on branch or the ``dfe_clk``
+mux. In shift mode the sessions read a run-time copy of the sequential
+libraries in which the clock gates' CLK to GCLK arcs carry no enable
+condition, since the kit's condition stops every edge at a gate whose test
+enable is held at 1.
+
+For each clock the insertion is the latest late arrival over its sinks, with
+the 5% derate, and the skew is that minus the earliest late arrival. Both
+are judged against the specification's 350 ps and 80 ps at every corner and
+mode, and every region must be found. The ``region_enable`` group is judged
+at the enable pins of the four gates, setup and hold at SS and FF. The
+results are in the physical chapter (Clock plan): 339.8 ps of insertion at
+most, in shift mode at SS, 37.7 ps of skew at most, and at least 641.0 ps
+of setup and 122.3 ps of hold slack in the group. The failing case,
+``clock/late_region.tsv``, is a measured table with the IFFT back region
+150 ps late (written by ``make_late_region.py`` beside it).
+
+Power ratio
+-----------
+
+``make power-ratio`` runs the sign-off command's power check twice on the
+routed layout: on the workload run's downlink burst (full load) and on the
+uplink run's window with every region stopped (idle). Standard-cell power
+is each run's total less the macros' power. The idle figure must be at most
+15% of the full one.
+
+=============== ========================= ===============
+Window          Standard cells            All, macros in
+=============== ========================= ===============
+full load       22.903 mW                 182.769 mW
+idle            1.028 mW                  82.606 mW
+ratio           4.49%
+=============== ========================= ===============
+
+The macro powers are estimates, because the macro views are typical only.
+The failing case is a pair of reports whose idle cell power is over 15%.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF and the flow's settings.
+Utilization is the area of the standard cells, taps included and fill left
+out, plus the macros, over the core area. The placed figure must be within
+2 points of the planned 52%, since the core is sized for exactly 52% before
+taps and placement's buffers. The check prints the figure of every other
+stage that has a layout, which is 51.0% at the floorplan, 52.9% placed and
+53.8% routed in the release run (physical chapter, Outline). It also checks
+the outline's aspect ratio, the macros' orientation, that no cell lies in a
+macro keep-out, the pins' edges, the eight M7 bands, the signal layers and
+the scan chains' ends and domains. The failing case
+``floorplan/bad_placed.def`` breaks each of these.
+
+LEF check
+---------
+
+``scripts/check_lef.py`` reads the hand-off abstract. No M7 obstruction or
+pin shape of the block may lie inside a reserved band, and the VDD and VSS
+pins must have M7 shapes. In the release run it found 0 shapes in the eight
+bands. The failing cases are an abstract with an obstruction across band 2
+and one whose VSS pin has no M7 shape.
+
+Tools
+-----
+
+``make tools-present`` looks for the synthesis, layout, simulation and
+equivalence tools (the list is in ``tools/``), the sign-off command,
+Verilator, OpenROAD, KLayout and Python, and names the step that needs each
+one that is missing. CI runs it first and stops when it fails, and its
+failing case runs it without ``/usr/local/bin`` on the path.
 
 Gate-level simulation
 ---------------------
@@ -65,7 +156,7 @@ bit j − L, inverted on an inverting chain. Every pattern bit is compared,
 or longer than traced gets about half its bits wrong, and so does a
 flip-flop that does not shift.
 
-Results on the current placement, 7,783 scan flip-flops in 2,260 shifts:
+Results on the routed netlist, 7,783 scan flip-flops in 2,260 shifts:
 
 ===== ======== ========= ========== ==========
 Chain Length   Inverts   Clock      Result
@@ -80,9 +171,7 @@ Chain Length   Inverts   Clock      Result
 7     98       no        dfe_clk    pass
 ===== ======== ========= ========== ==========
 
-Each chain's length equals the stitching log. Chains 0 to 6 hold 1,097 or
-1,098 core flip-flops on this placement, four more than the scan table of
-the physical design chapter gives.
+Each chain's length equals the stitching log.
 
 Reset
 -----
@@ -130,19 +219,20 @@ the section header, an unplaced cell or a master that is neither a standard
 cell nor one of the four macros stops the check with exit code 2, and a
 share over the limit fails it with exit code 1.
 
-Results on the current placement:
+Results on the routed layout:
 
 ======== ======= =======
 Flavour  Cells   Share
 ======== ======= =======
-RVT      28,142  72.7%
-LVT      7,231   18.7%
-SLVT     3,356   8.7%
-total    38,729
+RVT      32,130  75.6%
+LVT      7,324   17.2%
+SLVT     3,061   7.2%
+total    42,515
 ======== ======= =======
 
-The check leaves out 6,628 tap cells and 20 macros. The SLVT cells used most
-are FAx1 (777), INVx1 (705), INVx2 (217), AO32x1 (166) and AO21x1 (115).
+The check leaves out 6,628 tap cells, the fill and 20 macros. The SLVT cells
+used most are INVx1 (531), FAx1 (515), AO32x1 (169), BUFx6f (166) and INVx2
+(155).
 
 Failing inputs
 --------------
@@ -170,7 +260,6 @@ Not covered
   Nothing is captured: ``scan_en`` stays at 1, and no test pattern or fault
   coverage is derived.
 - The reset synchronizer flip-flops are not on any chain and are not shifted.
-- The routed netlist has not been run yet. Only the placed netlist has.
 - The reset run covers one order and phase: both resets together, one
   dfe_clk phase and idle inputs. Resets during traffic are covered by the
   output unit testbench. ``m_dfe_tdata`` has no reset and
