@@ -10,9 +10,9 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
-database of the release run, and ``make signoff`` runs it after the sign-off
-command on the same database. The views were last written from the second
-routed layout (record "Second routed layout").
+database, and ``make signoff`` runs it after the sign-off command on the same
+database. The views of release 1.0 were written by the release run,
+release-1.0, from commit 3f75dc4 (record "Release 1.0" in runs/).
 
 =============================== ==============================================
 File                            Content
@@ -95,62 +95,123 @@ cell libraries alone.
 Placement and pins
 ------------------
 
-The beamformer interface (``s_axis_*``) and ``core_clk`` are on the west
-edge, with ``core_clk`` at its centre. The DFE interface (``m_dfe_*``) and
-``dfe_clk`` are on the east edge, with ``dfe_clk`` at its centre. The frame
-strobe, both resets, ``status_event`` and the test pins are on the south
-edge. Pins are on M4 and M5 tracks at the die boundary.
+The die is 239.436 x 172.260 um. Pins are 24 nm wide at the die boundary, on
+M4 on the west and east edges and on M5 on the south edge. The north edge has
+no pin.
+
+=============================================== ======= ===== ============================
+Ports                                           Edge    Layer Place
+=============================================== ======= ===== ============================
+``core_clk``                                    west    M4    middle of the edge
+``s_axis_tdata``, ``tuser``, ``tvalid``,         west    M4    spread along the edge
+``tlast``, ``tready`` (43)
+``dfe_clk``                                     east    M4    middle of the edge
+``m_dfe_tdata``, ``tuser``, ``tvalid``,          east    M4    spread along the edge
+``tlast`` (74)
+``scan_clk``                                    south   M5    x = 15.516 um
+``frame_strobe``, ``core_rst_n``,               south   M5    spread along the edge
+``dfe_rst_n``, ``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``, ``status_event``
+(24)
+=============================================== ======= ===== ============================
 
 Signal routing inside the block uses M2 to M7, and M1 carries the cells' own
-pins and rails. A third of the M7 tracks, in
-evenly spaced bands across the block, are kept free for top-level routes that
-cross the block; the LEF abstract leaves those bands open. M8 and above are
-free over the block.
+pins and rails. Eight bands of M7, each 10 um wide, from x = 30 k to
+30 k + 10 um for k = 0 to 7, hold no wire or obstruction of the block and are
+left to top-level routes that cross it (a third of the M7 tracks). The
+abstract leaves them open. M8 and above are free over the block.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M7 at about 30 um
-pitch, which take about 4% of the M7 tracks. The top level must connect every
-strap from M8. The static IR drop limit of 3% per rail is judged inside the
-block with the supply fed only at those pins, so the top level's own drop
-comes on top and must be budgeted there. The macro powers used for the
-analysis are 6 mW for each 256x128 RAM, 3 mW for each 128x64 register file,
-2 mW for each 64x64 register file and 2 mW for each 256x32 RAM.
+The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide and
+running the full height of the core: in each 30 um step one VDD strap 15 um
+and one VSS strap 25 um after the start of the band. They take about 4% of
+the M7 tracks. The top level must connect every strap from M8.
+
+The static IR drop limit of 3% per rail is judged inside the block with the
+supply fed only at those pins: 1.94% on VDD and 1.69% on VSS in the release
+run, both at the south register files. The top level's own drop comes on top
+and must be budgeted there. The macro powers of that analysis are the
+requirements' figures: 6 mW for each 256x128 RAM, 3 mW for each 128x64
+register file, 2 mW for each 64x64 register file and 2 mW for each 256x32 RAM,
+79 mW in all.
+
+=================================== ============ ===============================
+Figure (release run, TT)            Power        Rests on
+=================================== ============ ===============================
+full load, standard cells           22.90 mW     the workload run's downlink
+                                                 burst, 716.85 Msps
+idle, standard cells                1.03 mW      the uplink run's window with
+                                                 every region stopped
+full load, all                      182.8 mW     the standard cells and the
+                                                 macros' typical-only views
+                                                 (159.9 mW), an estimate
+=================================== ============ ===============================
 
 Clocks and timing
 -----------------
 
-``core_clk`` and ``dfe_clk`` are asynchronous. The top level must balance
-the beamformer's clock to the block's core_clk insertion, which is at most
-350 ps at the slow corner and is reported per region in the clock-tree
-report. The port budgets are counted from the mean clock arrival at the
-block's registers.
+``core_clk`` and ``dfe_clk`` are asynchronous, and ``scan_clk`` runs in
+shift mode alone. The top level must balance the beamformer's clock to the
+block's ``core_clk`` arrival. The port budgets count from the mean clock
+arrival at the block's registers, which is this (sign-off timer, late and
+early averaged):
 
-=================================== =========================================
-Interface                           Budget
-=================================== =========================================
-``s_axis_tdata``, ``tuser``,        input delay 0 to 400 ps of core_clk
+=================== ======= ========= ========= =========
+Clock               Mode    SS        TT        FF
+=================== ======= ========= ========= =========
+``core_clk``        func    258.5 ps  199.0 ps  167.2 ps
+``dfe_clk``         func    184.3 ps  137.8 ps  112.0 ps
+``scan_clk``        shift   289.0 ps  222.8 ps  187.6 ps
+=================== ======= ========= ========= =========
+
+The latest arrivals, late derate included, by region and corner are in the
+clock-tree report and in the physical chapter (Clock plan). At most they are
+307.4 ps for ``core_clk``, 199.6 ps for ``dfe_clk`` and 339.8 ps for
+``scan_clk``, all at SS, with a skew of at most 37.7 ps.
+
+=================================== ========= =========================================
+Interface                           Mode      Budget
+=================================== ========= =========================================
+``s_axis_tdata``, ``tuser``,        func      input delay 0 to 400 ps of core_clk
 ``tvalid``, ``tlast``
-``s_axis_tready``                   output delay 0 to 450 ps of core_clk
-``frame_strobe``                    input delay 0 to 500 ps of core_clk
-``status_event``                    output delay 0 to 450 ps of core_clk
-``m_dfe_*``                         output delay 0 to 1.50 ns of dfe_clk
-``scan_in``, ``scan_en``,           3.0 ns of scan_clk, shift mode only
-``scan_out``
-=================================== =========================================
+``s_axis_tready``                   func      output delay 0 to 450 ps of core_clk
+``frame_strobe``                    func      input delay 0 to 500 ps of core_clk
+``status_event``                    func      output delay 0 to 450 ps of core_clk
+``m_dfe_*``                         func      output delay 0 to 1.50 ns of dfe_clk
+``core_rst_n``, ``dfe_rst_n``       func      input delay 0 to 100 ps of their own clock
+``scan_in``, ``scan_en``            shift     input delay 0 to 3.0 ns of scan_clk
+``scan_out``                        shift     output delay 0 to 3.0 ns of scan_clk
+every other port                    shift     0 to 3.0 ns of scan_clk
+=================================== ========= =========================================
 
 Inputs are characterized with a BUFx4_ASAP7_75t_R driver and outputs with a
-5 fF load.
+5 fF load. Paths through a macro are estimates, because the macros' timing
+views are typical only and stand in at every corner with a 10% derate.
 
 Resets and test
 ---------------
 
-Both resets are asynchronous and active low, with the minimum lengths of the
-interface chapter. They may be asserted in any order and at any time. In
-scan shift ``test_mode`` must be 1, which selects ``scan_clk`` at both clock
-roots, opens every regional clock gate and hands both reset outputs to the
-reset pins. Chain 7 holds the dfe_clk flip-flops.
+Both resets are asynchronous and active low, asserted at any time and in any
+order, and released through the synchronizer of their own domain.
+
+=============== ===================== =====================================
+Reset           Minimum length        In the other clock
+=============== ===================== =====================================
+``core_rst_n``  16 core_clk cycles    6 dfe_clk cycles at 358.4 MHz
+``dfe_rst_n``   8 dfe_clk cycles      23 core_clk cycles at 1.0 GHz
+=============== ===================== =====================================
+
+A reset of either domain also flushes the output FIFO through a handshake of
+its own, so the other clock must run, but the other reset pin need not be
+asserted. In scan shift ``test_mode`` must be 1, which selects ``scan_clk`` at
+both clock roots, opens every regional clock gate and hands both reset
+outputs to the reset pins. There are eight chains, from ``scan_in[k]`` to
+``scan_out[k]``: chains 0 to 6 hold 1,097 or 1,098 core_clk flip-flops each,
+and chain 7 the 98 dfe_clk flip-flops. Chain 6 inverts, because the ASAP7
+scan flip-flop has only an inverted output. ``scan_en`` is 1 for shift and 0
+for capture, and is 0 with ``test_mode`` 0 in functional operation.
 
 Status
 ------

@@ -8,3 +8,5 @@ route-first,main 7503a9d,4,GDS with router violations,33.86,0,10.02,0 over full 
 route-channel12,main 7503a9d,4,detailed route with router violations,12.23,0,10.00,0 over full capacity,872,,,runs/route_first.rst
 route-second,main 7f7dc74,4,GDS,25.04,0,10.00,0 over full capacity,0,21272,42744,runs/route_second.rst
 route-third,main 1744232,4,GDS,26.21,0,12.91,0 over full capacity,0,21340,43574,runs/route_third.rst
+route-fourth,main 70ed0f3,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 short,0,21244,42515,runs/route_fourth.rst
+release-1.0,main 3f75dc4,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 short,0,21244,42515,runs/release_1_0.rst

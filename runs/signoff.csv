@@ -5,16 +5,16 @@ salamis_dlm,bench_idle_end_ns,13500
 salamis_dlm,bench_idle_start_ns,5500
 salamis_dlm,bench_output_msps,716.85
 salamis_dlm,bench_symbol_overhead_cycles,20
-salamis_dlm,cell_area_um2,6422.71
+salamis_dlm,cell_area_um2,6327.09
 salamis_dlm,core_area_um2,39485.4
 salamis_dlm,die_area_um2,41245.2
 salamis_dlm,excepted_endpoints,180
 salamis_dlm,exceptions,9
-salamis_dlm,hold_slack_ns,0.012619
+salamis_dlm,hold_slack_ns,0.012425
 salamis_dlm,max_delays_ns,1
 salamis_dlm,period_ns,1
-salamis_dlm,power_mw,182.779
-salamis_dlm,setup_slack_ns,0.036052
+salamis_dlm,power_mw,182.769
+salamis_dlm,setup_slack_ns,0.029642
 salamis_dlm,synth_cells,36230
 salamis_dlm,timed_endpoints,42967
-salamis_dlm,wire_length_um,293993
+salamis_dlm,wire_length_um,290479
