@@ -199,7 +199,8 @@ clean-layout:
 tools-present:
 	@status=0; $(MAKE) --no-print-directory team-tools-present || status=1; \
 	for entry in "signoff:the sign-off runs" "verilator:the sign-off command's testbench runs" \
-	    "openroad:the clock report" "klayout:the GDS merge and the layout picture" "python3:the model and own checks"; do \
+	    "openroad:the clock report" "sta:the hand-off constraints" "klayout:the GDS merge and the layout picture" \
+	    "python3:the model and own checks"; do \
 	  tool=$${entry%%:*}; \
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool, needed for $${entry#*:}"; status=1; fi; \
 	done; exit $$status

@@ -109,7 +109,7 @@ Tools
 
 ``make tools-present`` looks for the synthesis, layout, simulation and
 equivalence tools (the list is in ``tools/``), the sign-off command,
-Verilator, OpenROAD, KLayout and Python, and names the step that needs each
+Verilator, OpenROAD, OpenSTA, KLayout and Python, and names the step that needs each
 one that is missing. CI runs it first and stops when it fails, and its
 failing case runs it without ``/usr/local/bin`` on the path.
 
