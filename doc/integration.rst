@@ -84,7 +84,10 @@ hand-off SDCs each such delay names its clock and a reference pin instead
 pin of the register nearest the mean arrival at every corner of the mode (SS,
 TT and FF in func, SS and FF in shift), as the timer finds it on the hand-off
 netlist and SPEF. ``make handoff`` prints the pins it chose. Each clock is
-declared propagated.
+declared propagated. In release 1.0 the reference registers are
+``u_ifft_front.u_stage1.active$_DFF_P_`` for ``core_clk``,
+``u_dfe_tx.tdata[51]$_DFF_P_`` for ``dfe_clk`` and
+``u_config.lead_q[1]$_DFFE_PP_`` for ``scan_clk``.
 
 Everything else stands as in the project SDC: clocks and uncertainties, case
 analysis, drivers and loads, derates, port budgets and every exception with
