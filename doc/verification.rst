@@ -454,7 +454,10 @@ Both draws of mutants are run on the RTL as synthesis reads it. A mutant
 that a proof shows to change no output is replaced by another, and is
 counted under "proved" below. The figures come from ``signoff run
 signoff/salamis_dlm.toml --only coverage,mutants -j 4 --out
-build/signoff/mutants``, with the region gate checks in the testbench.
+build/signoff/mutants``, with the region gate checks in the testbench. The
+whole sign-off run of release 1.0 (run release-1.0) drew the same mutants and
+gave the same figures: 29 of 30 and 20 of 20 caught, 100% of the lines and
+653 of 654 branches.
 
 ============ ======= ====== ====== =========
 Draw         Caught  Total  Proved Survivors
