@@ -105,6 +105,10 @@ EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
 
 equivalence: $(EQ_DIR)/eqcheck.stamp
 
+# flat reference netlist of the clock gate model for its proof, with {top}, {output} and {sources} filled in by
+# the proof script; the probe drives no pin and is left out
+GATE_MODEL_REFERENCE = $(GATESYN) ref --top {top} -o {output} {sources}
+
 # unit testbenches of the regions, in the simulator
 .PHONY: unit-tests
 
