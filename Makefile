@@ -200,7 +200,7 @@ tools-present:
 	@status=0; $(MAKE) --no-print-directory team-tools-present || status=1; \
 	for entry in "signoff:the sign-off runs" "verilator:the sign-off command's testbench runs" \
 	    "openroad:the clock report" "sta:the hand-off constraints" "klayout:the GDS merge and the layout picture" \
-	    "python3:the model and own checks"; do \
+	    "python3:the model and own checks" "sby:the clock gate model proof" "yices-smt2:the clock gate model proof"; do \
 	  tool=$${entry%%:*}; \
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool, needed for $${entry#*:}"; status=1; fi; \
 	done; exit $$status
@@ -229,10 +229,35 @@ gating-probe-fails:
 	grep -m 1 'the output region still runs' $(GATING_DIR)/gating.log
 	grep '^BENCH FAIL' $(GATING_DIR)/gating.log
 
+# the clock gate model against the kit's cell, whose function is read from the Liberty statetable
+# Each cell is proved under a plain instance name and under each name that the probe gives a region to,
+# because synthesis fixes the probe's region from the name before the proof reads the model.
+GATE_MODEL_DIR := $(BUILD)/gate_model
+GATE_MODEL_INSTANCES := u_cell u_map_gate u_ifft_front_gate u_ifft_back_gate u_output_gate
+GATE_MODEL_CELLS = ICGx1_ASAP7_75t_R=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  ICGx1_ASAP7_75t_SL=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib
+
+# $(1) model file, $(2) work folder
+gate_model_proof = python3 scripts/gate_model_check.py --model $(1) --work $(2) --reference '$(GATE_MODEL_REFERENCE)' \
+  $(addprefix --cell ,$(GATE_MODEL_CELLS)) $(addprefix --instance ,$(GATE_MODEL_INSTANCES))
+
+.PHONY: gate-model-check gate-model-check-fails
+
+gate-model-check:
+	$(call gate_model_proof,tb/cells/ICGx1_ASAP7_75t.v,$(GATE_MODEL_DIR)/model)
+
+# the proof must reject a model whose latch ignores SE; exit 2 would be a proof that did not decide
+gate-model-check-fails:
+	mkdir -p $(GATE_MODEL_DIR)
+	$(call gate_model_proof,tests/cases/gate_model/ICGx1_ASAP7_75t.v,$(GATE_MODEL_DIR)/no_se) \
+	  > $(GATE_MODEL_DIR)/no_se.txt; test $$? -eq 1 || { cat $(GATE_MODEL_DIR)/no_se.txt; exit 1; }
+	grep "^FAIL ICGx1_ASAP7_75t_R as u_map_gate: GCLK differs from the kit's cell after" $(GATE_MODEL_DIR)/no_se.txt
+	grep "^FAIL ICGx1_ASAP7_75t_SL as u_output_gate: GCLK differs from the kit's cell after" $(GATE_MODEL_DIR)/no_se.txt
+
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
   own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails \
-  check-lef-fails
+  gate-model-check gate-model-check-fails check-lef-fails
 
 .PHONY: ci bench-check model-check
 

@@ -138,3 +138,14 @@ verification chapter.
        scan_clk sees them, which takes delay cells out of it.
      - the clock report in shift mode on every routed database; release
        run: 339.8 ps at SS
+   * - R4-1
+     - The gate-level runs simulate the project's model of the clock gate
+       cell in place of the kit's cell, and nothing showed that the two
+       agree.
+     - medium
+     - A proof compares the model's GCLK with the kit's Liberty function of
+       ``ICGx1_ASAP7_75t_R`` and ``ICGx1_ASAP7_75t_SL`` for every input
+       sequence from every start value of the latch, under the plain and the
+       four region instance names.
+     - ``make gate-model-check``; ``make gate-model-check-fails`` on the
+       model whose latch ignores SE

@@ -109,9 +109,10 @@ Tools
 
 ``make tools-present`` looks for the synthesis, layout, simulation and
 equivalence tools (the list is in ``tools/``), the sign-off command,
-Verilator, OpenROAD, OpenSTA, KLayout and Python, and names the step that needs each
-one that is missing. CI runs it first and stops when it fails, and its
-failing case runs it without ``/usr/local/bin`` on the path.
+Verilator, OpenROAD, OpenSTA, KLayout, SBY with Yices and Python, and names
+the step that needs each one that is missing. CI runs it first and stops
+when it fails, and its failing case runs it without ``/usr/local/bin`` on
+the path.
 
 Gate-level simulation
 ---------------------

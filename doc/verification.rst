@@ -319,6 +319,57 @@ project's macro models, and the target expects the gating run to fail with
 ns, 4 cycles after the block goes idle in the uplink. The uplink, resets
 and workload runs fail the same way.
 
+Gate model proof
+----------------
+
+``make gate-model-check`` proves that the model computes the kit's cell. The
+kit's function is read from its sequential Liberty files where they lie, the
+statetable and the GCLK function of each cell (table below). Both cells say
+that IQ takes ENA | SE while CLK is low and holds while CLK is high, and
+that GCLK = CLK & IQ. ``scripts/gate_model_check.py`` writes each statetable
+as a reference module into the build folder. It refuses a table with a
+combination that no row covers or that two rows give different values. The
+kit's Verilog model is no alternative, because it is a table primitive on
+timing-check nets that neither synthesis nor the prover reads.
+
+======================== ========================================= ==============================
+Model cell               Kit's cell and library                    Instance names
+======================== ========================================= ==============================
+``ICGx1_ASAP7_75t_R``    ``ICGx1_ASAP7_75t_R``, SEQ RVT at TT      ``u_cell``, ``u_map_gate``,
+                                                                   ``u_ifft_front_gate``,
+                                                                   ``u_ifft_back_gate``,
+                                                                   ``u_output_gate``
+``ICGx1_ASAP7_75t_SL``   ``ICGx1_ASAP7_75t_SL``, SEQ SLVT at TT    the same
+======================== ========================================= ==============================
+
+The prover cannot read the probe package either. So synthesis elaborates the
+model file as it is into a flat reference netlist, in which the probe drives
+no pin and is left out. Synthesis also runs the probe's initial block and
+fixes the region from the instance name. Each cell is therefore elaborated
+under the plain name ``u_cell`` and under each of the four region names, ten
+proofs in all, so that a GCLK that depended on the region would be caught.
+
+Each proof is a miter in SBY with the k-induction engine on Yices. A step of
+the proof is an instant at which any input may change, and a latch passes
+its input in a step with its enable high and holds otherwise. The two
+latches start from one free value, the inputs are free at every step, and
+GCLK is the only output compared. Induction at depth 4 closes every proof,
+so GCLK is equal for every input sequence from every start value of the
+latch. A proof that differs exits 1 and prints the input sequence that
+shows it. One that ends undecided, with a tool error, or with other than
+one latch in the model exits 2. Either fails the target.
+
+The equivalence checker was tried first. It pairs no register with the
+kit's clock gate and passes only with free registers and its control rule
+off, under which glitches on clocks are not looked for.
+
+``make gate-model-check-fails`` runs the same proofs on
+``tests/cases/gate_model/ICGx1_ASAP7_75t.v``, a copy of the model whose
+latch takes ENA alone. Every proof finds the difference, and the target
+expects the line for each cell, such as "FAIL ICGx1_ASAP7_75t_R as
+u_map_gate: GCLK differs from the kit's cell after CLK ENA SE = 001, 100:
+the model gives 0 and the kit 1".
+
 Runs
 ----
 
