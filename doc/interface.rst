@@ -123,6 +123,8 @@ Address  Register           Bits   Reset   Function
 0x00     CARRIER_CONTROL    2:0    4       FFT size: 0 = 128, 1 = 256, 2 = 512,
                                            3 = 1,024, 4 = 2,048; 5 to 7 read as 4
 \        \                  4      0       mode: 0 = PUSC, 1 = FUSC
+\        \                  5      0       CONJUGATE: 1 = the symbol leaves
+                                           conjugated (release 1.1)
 0x01     PERMUTATION_OFFSET 7:0    0       logical unit offset
 0x02     PREAMBLE_SEGMENT   1:0    0       preamble carrier set; 3 reads as 0
 0x03     PILOT_AMPLITUDE    14:0   0x5555  pilot amplitude
@@ -309,6 +311,22 @@ Output scaling
 Each time sample y is scaled by d = G − s, with G the carrier's OUTPUT_SHIFT
 and s the symbol's shift: sat(y × 2^d) for d ≥ 0 and
 sat((y + 2^(−d − 1)) >> −d) for d < 0, in both parts.
+
+Conjugation
+-----------
+
+From release 1.1, a data or preamble symbol taken with CONJUGATE = 1 leaves
+as the complex conjugate of its scaled samples. Every output sample of the
+symbol, cyclic prefix included, carries (I, −Q), where I and Q are the parts
+after the output scaling and −(−32,768) gives 32,767. A scaled Q that was
+limited to 32,767 therefore leaves as −32,767, and one limited to −32,768
+leaves as 32,767. I, and the timing, order and framing of the output, are
+unchanged. A symbol taken with CONJUGATE = 0 leaves exactly as in release 1.0.
+
+Like the carrier's other settings, CONJUGATE is taken when the symbol's
+header is accepted, so a write between symbols changes only the symbols whose
+headers come after it. A core reset returns it to 0. Release 1.0 ignores bit 5
+of CARRIER_CONTROL, and sends every symbol as with CONJUGATE = 0.
 
 Output stream
 -------------
