@@ -8,11 +8,25 @@ BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/layout
 EQ_DIR := $(BUILD)/equivalence
-RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/salamis_dlm.sdc
 SDC_SHIFT := constraints/salamis_dlm_shift.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+
+# levels
+# Release 1.0 is built from rtl/ in BUILD. A functional ECO (ECO=conjugate, release 1.1) is built by a second
+# make in its own BUILD, from a patched copy of the RTL, bench and model, on the routed database of the
+# release in RELEASE_BUILD.
+ECO ?=
+RELEASE_BUILD ?= $(BUILD)
+ifeq ($(ECO),)
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
+else
+RTL_SOURCES ?= $(addprefix $(BUILD)/source/,$(sort $(wildcard rtl/*.v)))
+SIGNOFF_CONFIG := signoff/salamis_dlm-$(ECO).toml
+# the ECO keeps the release's scan chains
+SCAN_RECORD ?= $(RELEASE_BUILD)/layout/scan_stitch.log
+endif
 GDS_FILE := $(FLOW_BUILD)/salamis_dlm.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -57,9 +71,11 @@ early: $(call stage_stamp,detail)
 
 # the project's floorplan and scan targets on the placed layout
 # with the utilization of every other stage that has a layout
+# An ECO level has no placement stage of its own, so its routed layout stands in for the placed one.
 UTILIZATION_STAGES = floorplan scan cts final
-check-floorplan: $(call stage_stamp,detail)
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --settings flow/settings.mk \
+PLACED_DEF := $(FLOW_BUILD)/$(if $(ECO),final,placed).def
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
@@ -147,9 +163,17 @@ check-lef-fails:
 	  > $(BUILD)/check_lef/vss.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/vss.txt; exit 1; }
 	grep '^no VSS pin of USE GROUND on M7' $(BUILD)/check_lef/vss.txt
 
-# picture of the routed layout
-picture: $(GDS_FILE) flow/picture.py
-	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png > $(FLOW_BUILD)/picture.log 2>&1
+# picture of the routed layout, with the cells that an ECO added marked
+picture: $(GDS_FILE) flow/picture.py $(if $(ECO),clock-routing)
+	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png \
+	  $(if $(ECO),-rd marks_file=$(FLOW_BUILD)/marks.txt) > $(FLOW_BUILD)/picture.log 2>&1
+
+# the ECO's clock nets against the release's: new sinks and what the router moved
+.PHONY: clock-routing
+
+clock-routing: $(FLOW_BUILD)/final.def
+	python3 scripts/clock_routing.py --before $(RELEASE_BUILD)/layout/final.def --after $(FLOW_BUILD)/final.def \
+	  --marks $(FLOW_BUILD)/marks.txt > $(FLOW_BUILD)/clock_routing.txt; status=$$?; cat $(FLOW_BUILD)/clock_routing.txt; exit $$status
 
 # insertion and skew by region at every corner and mode, and the region_enable group
 clock-report: $(FLOW_BUILD)/final.def
@@ -165,11 +189,22 @@ clock-report-fails:
 
 # the whole sign-off on the routed layout, then the project's own checks, the hand-off views and the picture;
 # one run at a time, with SIGNOFF_ARGS=--record after a change that moves the recorded figures
+# Each level runs in turn: the release, then the ECO on the release's routed database, in its own build
+# folder.
 SIGNOFF_ARGS ?=
-signoff: $(GDS_FILE) $(SYNTH_NETLIST)
+ECO_NAME := conjugate
+ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
+
+.PHONY: signoff-level eco-source eco-cones eco-ci
+
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
+	$(ECO_MAKE) signoff-level || status=1; exit $$status
+
+signoff-level: $(GDS_FILE) $(SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  handoff check-lef check-lef-fails picture SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -264,8 +299,44 @@ CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check
 ci:
 	scripts/ci.sh $(CI_TARGETS)
 
+# ECO sources and cones
+# The copy holds the RTL, bench, model and cases with every patch in eco/ applied. The patched generator then
+# writes the cases that the patches change. The cones of the new and changed registers are found in the
+# patched netlist, against the release's, and become the edit script of the first ECO stage.
+ifneq ($(ECO),)
+ECO_SOURCE := $(BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CASES := sizes conjugate
+ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
+  cp -r tests/cases $(ECO_SOURCE)/tests/ && \
+  for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+  python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases --only $(ECO_CASES) > $(BUILD)/cases.log 2>&1
+
+$(BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f)
+	$(call run_stamped,$@,$(ECO_SOURCE_COMMAND),$(RTL_SOURCES))
+
+$(RTL_SOURCES): $(BUILD)/source.stamp ;
+
+eco-source: $(BUILD)/source.stamp
+
+CONE_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+CONES_COMMAND = python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/synth/synth.v --patched $(SYNTH_NETLIST) \
+  --lef $(PLATFORM_DIR)/lef --liberty $(CONE_LIBERTY) --tcl $(FLOW_BUILD)/cones.tcl --report $(FLOW_BUILD)/cones.txt
+
+$(FLOW_BUILD)/cones.stamp: scripts/eco_cones.py $(RELEASE_BUILD)/synth/synth.v $(SYNTH_NETLIST)
+	$(call run_stamped,$@,$(CONES_COMMAND),$(FLOW_BUILD)/cones.tcl)
+
+eco-cones: $(FLOW_BUILD)/cones.stamp
+endif
+
+# the ECO's sources, bench and cones, for CI: the release's synthesis must be built first
+eco-ci: synth
+	$(ECO_MAKE) bench-check eco-cones
+
 # the sign-off command's lock, design, bench, coverage and mutant checks
-bench-check:
+bench-check: $(if $(ECO),$(BUILD)/source.stamp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 model-check:

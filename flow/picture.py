@@ -1,4 +1,4 @@
-# run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd png_file=PNG
+# run as: klayout -zz -r flow/picture.py -rd gds_file=GDS -rd png_file=PNG [-rd marks_file=MARKS]
 import os
 import re
 
@@ -22,18 +22,27 @@ for instance in top.each_inst():
         box = pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
         top.shapes(outline).insert(box.transformed(instance.cplx_trans))
 
-# M4 to M7 in their own colours, the macros framed in white
+# cells to mark, such as those that an ECO added: a square of 3 um around each, in um from the die origin
+marks = layout.layer(pya.LayerInfo(1001, 0))
+if "marks_file" in globals() and marks_file:
+    half = round(1.5 / layout.dbu)
+    with open(marks_file) as lines:
+        for line in lines:
+            x, y = (round(float(value) / layout.dbu) for value in line.split()[:2])
+            top.shapes(marks).insert(pya.Box(x - half, y - half, x + half, y + half))
+
+# M4 to M7 in their own colours, the macros framed in white, marked cells in cyan
 view.clear_layers()
 shown = [("40/0", 0x4a7dff, "M4"), ("50/0", 0x3fbf5f, "M5"), ("60/0", 0xe8493f, "M6"), ("70/0", 0xf2c230, "M7"),
-         ("1000/0", 0xffffff, "macros")]
+         ("1000/0", 0xffffff, "macros"), ("1001/0", 0x00ffff, "marks")]
 for source, colour, name in shown:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{source}@1"
     properties.name = name
     properties.frame_color = colour
     properties.fill_color = colour
-    properties.dither_pattern = 1 if name == "macros" else 0
-    properties.width = 3 if name == "macros" else 0
+    properties.dither_pattern = 1 if name in ("macros", "marks") else 0
+    properties.width = 3 if name in ("macros", "marks") else 0
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#000000")
 view.set_config("cell-box-visible", "false")
