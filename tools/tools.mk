@@ -17,6 +17,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp ;
 # layout stages, one session each, each reading the database of the stage before
 layout_command = $(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1
 
+ifeq ($(ECO),)
 $(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl flow/libraries.tcl flow/settings.mk $(SYNTH_NETLIST) $(SDC_FUNC)
 	$(call run_stamped,$@,$(call layout_command,floorplan),$(FLOW_BUILD)/floorplan.odb)
 
@@ -44,6 +45,24 @@ $(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tool
 $(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/route.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,eco),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
 
+else
+# ECO stages on the release's routed database: edits and placement, routing, fill
+eco_layout_command = ECO_START=$(RELEASE_BUILD)/layout/final.odb ECO_BUILD=$(FLOW_BUILD) ECO_EDITS=$(FLOW_BUILD)/cones.tcl \
+  TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
+
+$(FLOW_BUILD)/eco_place.stamp: flow/eco_place.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl \
+  $(RELEASE_BUILD)/layout/final.odb $(FLOW_BUILD)/cones.stamp $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stamped,$@,$(call eco_layout_command,eco_place),$(FLOW_BUILD)/eco_placed.odb)
+
+$(FLOW_BUILD)/eco_route.stamp: flow/eco_route.tcl flow/corners.tcl tools/trunk_layers.tcl $(FLOW_BUILD)/eco_place.stamp
+	$(call run_stamped,$@,$(call eco_layout_command,eco_route),$(FLOW_BUILD)/eco_routed.odb)
+
+$(FLOW_BUILD)/eco_finish.stamp: flow/eco_finish.tcl flow/corners.tcl flow/settings.mk $(FLOW_BUILD)/eco_route.stamp
+	$(call run_stamped,$@,$(call eco_layout_command,eco_finish),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco_finish.stamp ;
+endif
+
 # hand-off views: the abstract, netlist and parasitics in one session, then one session for each mode and corner
 handoff_command = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/layout.log 2>&1
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/salamis_dlm.,lef v spef)
@@ -68,6 +87,7 @@ $(FLOW_BUILD)/ci.stamp: flow/ci_checks.tcl flow/libraries.tcl $(FLOW_BUILD)/plac
 CI_COMMAND = CHECK_SDC=$(SDC_SHIFT) $(call layout_command,ci_checks) && \
   CHECK_SDC=$(SDC_FUNC) $(LAYPNR) -threads $(THREADS) -exit flow/ci_checks.tcl >> $(FLOW_BUILD)/ci_checks.log 2>&1
 
+ifeq ($(ECO),)
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp ;
 $(FLOW_BUILD)/power.odb: $(FLOW_BUILD)/power.stamp ;
 $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.stamp ;
@@ -77,6 +97,7 @@ $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v: $(FLOW
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def: $(FLOW_BUILD)/cts.stamp ;
 $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v: $(FLOW_BUILD)/route.stamp ;
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco.stamp ;
+endif
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
