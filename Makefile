@@ -264,6 +264,28 @@ gating-probe-fails:
 	grep -m 1 'the output region still runs' $(GATING_DIR)/gating.log
 	grep '^BENCH FAIL' $(GATING_DIR)/gating.log
 
+# mutants of the release 1.1 logic, planted only in lines that eco/rtl.patch adds or changes
+# The sign-off command's draws over the whole patched RTL found none there. Each mutant is a copy of the
+# patched RTL built with the bench as gating-probe-fails builds it, and the unmutated copy must pass the
+# same runs. Exit 1 is a survivor, 2 a copy that could not be built or run.
+ECO_MUTANT_CHECK = python3 scripts/eco_mutants.py --source $(BUILD)/eco/source --patch eco/rtl.patch --jobs 8 \
+  --models tb/cells/ICGx1_ASAP7_75t.v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(MACRO_MODELS)
+
+.PHONY: eco-mutants eco-mutants-fails
+
+eco-mutants:
+	$(ECO_MAKE) eco-source
+	$(ECO_MUTANT_CHECK) --work $(BUILD)/eco_mutants
+
+# the check must report a survivor for a rewrite of the negation that changes nothing
+eco-mutants-fails:
+	$(ECO_MAKE) eco-source
+	mkdir -p $(BUILD)/eco_mutants_fails
+	$(ECO_MUTANT_CHECK) --work $(BUILD)/eco_mutants_fails --no-op > $(BUILD)/eco_mutants_fails/report.txt; \
+	  status=$$?; cat $(BUILD)/eco_mutants_fails/report.txt; test $$status -eq 1
+	grep -q '^output_no_op  survived' $(BUILD)/eco_mutants_fails/report.txt
+
 # the clock gate model against the kit's cell, whose function is read from the Liberty statetable
 # Each cell is proved under a plain instance name and under each name that the probe gives a region to,
 # because synthesis fixes the probe's region from the name before the proof reads the model.
@@ -292,7 +314,7 @@ gate-model-check-fails:
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
   own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails \
-  gate-model-check gate-model-check-fails check-lef-fails
+  gate-model-check gate-model-check-fails check-lef-fails eco-mutants eco-mutants-fails
 
 .PHONY: ci bench-check model-check
 

@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+"""Plant mutants in the lines that the release 1.1 RTL patch adds or changes, and run the patched bench on each."""
+
+import argparse
+import concurrent.futures
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+BUILD_TIMEOUT = 900
+RUN_TIMEOUT = 60
+REPORT_PREFIX = "- "
+
+# name, file, text, replacement, runs in the order tried
+MUTANTS = [
+    ("config_lost_reset", "dlm_config.v",
+     "conjugate_q <= 1'b0;", "",
+     ("conjugate", "resets")),
+    ("config_bit_4", "dlm_config.v",
+     "conjugate_q <= config_data[5];", "conjugate_q <= config_data[4];",
+     ("conjugate", "sizes")),
+    ("writer_carrier_0", "dlm_map_writer.v",
+     "open_conjugate    = carrier_conjugate[carrier];", "open_conjugate    = carrier_conjugate[0];",
+     ("conjugate",)),
+    ("generator_bit_held", "dlm_perm_gen.v",
+     "walk_fields <= descriptor[47:14];", "walk_fields <= {1'b0, descriptor[46:14]};",
+     ("conjugate",)),
+    ("pilot_wrong_bit", "dlm_pilot.v",
+     "conjugate <= walk_descriptor[33];", "conjugate <= walk_descriptor[32];",
+     ("conjugate",)),
+    ("front_stuck", "dlm_ifft_front.v",
+     "conjugate <= in_conjugate;", "conjugate <= conjugate;",
+     ("conjugate",)),
+    ("back_queue_held", "dlm_ifft_back.v",
+     "queue_conjugate[write_pointer] <= in_conjugate;", "queue_conjugate[write_pointer] <= 1'b0;",
+     ("conjugate",)),
+    ("back_write_pointer", "dlm_ifft_back.v",
+     "scale_conjugate <= queue_conjugate[read_pointer];", "scale_conjugate <= queue_conjugate[write_pointer];",
+     ("conjugate",)),
+    ("back_output_held", "dlm_ifft_back.v",
+     "out_conjugate <= scale_conjugate;", "out_conjugate <= out_conjugate;",
+     ("conjugate",)),
+    ("output_unlimited", "dlm_cp_buffer.v",
+     "negated = (in_quadrature == 16'h8000) ? 16'h7fff : 16'd0 - in_quadrature;",
+     "negated = 16'd0 - in_quadrature;",
+     ("conjugate",)),
+    ("output_ignored", "dlm_cp_buffer.v",
+     "{in_conjugate ? negated : in_quadrature, in_data[15:0]}",
+     "{in_quadrature, in_data[15:0]}",
+     ("conjugate",)),
+    ("output_negates_i", "dlm_cp_buffer.v",
+     "{in_conjugate ? negated : in_quadrature, in_data[15:0]}",
+     "{in_quadrature, in_conjugate ? 16'd0 - in_data[15:0] : in_data[15:0]}",
+     ("conjugate",)),
+]
+
+# the same negation written another way: the check must report it as a survivor
+NO_OP = [
+    ("output_no_op", "dlm_cp_buffer.v",
+     "16'h7fff : 16'd0 - in_quadrature;", "16'h7fff : ~in_quadrature + 16'd1;",
+     ("conjugate",)),
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def added_lines(patch_path):
+    """Lines that the patch adds or changes, by file name."""
+    added = {}
+    current = None
+    with open(patch_path) as handle:
+        for line in handle:
+            if line.startswith("+++ "):
+                current = os.path.basename(line[4:].split()[0])
+                added.setdefault(current, set())
+            elif line.startswith("+") and current is not None:
+                added[current].add(line[1:].rstrip())
+    return added
+
+
+def mutate(text, file_name, old, new, added):
+    count = text.count(old)
+    if count != 1:
+        raise CheckError(f"{file_name}: '{old}' matches {count} times, not once")
+    start = text.index(old)
+    first = text.rfind("\n", 0, start) + 1
+    last = text.find("\n", start + len(old))
+    last = len(text) if last < 0 else last
+    for line in text[first:last].split("\n"):
+        if line.rstrip() not in added.get(file_name, ()):
+            raise CheckError(f"{file_name}: '{line.strip()}' is not a line that the patch adds or changes")
+    return text.replace(old, new)
+
+
+def build(work, rtl_dir, args):
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(args.build_threads),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "-I" + os.path.join(args.source, "tb"), "--top-module", "salamis_dlm_tb",
+               "--Mdir", os.path.join(work, "obj"), "-o", "bench"]
+    command += args.models
+    command += sorted(os.path.join(rtl_dir, name) for name in os.listdir(rtl_dir) if name.endswith(".v"))
+    command.append(os.path.join(args.source, "tb", "salamis_dlm_tb.sv"))
+    with open(os.path.join(work, "build.log"), "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            return False
+    return result.returncode == 0 and os.path.exists(os.path.join(work, "obj", "bench"))
+
+
+def run(work, name):
+    """Run the bench once; returns None on a pass, else the reason it failed."""
+    # The bench runs in the caller's folder, which must be the project root, because the patched bench
+    # reads its cases by a path from there.
+    log_path = os.path.join(work, name + ".log")
+    command = [os.path.join(work, "obj", "bench"), "+test=" + name, "+period_ns=1"]
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT)
+    except subprocess.TimeoutExpired as hang:
+        with open(log_path, "wb") as log:
+            log.write(hang.stdout or b"")
+        return f"no end after {RUN_TIMEOUT} s"
+    output = result.stdout.decode(errors="replace")
+    with open(log_path, "w") as log:
+        log.write(output)
+    lines = [line.strip() for line in output.splitlines() if line.strip() and not line.startswith(REPORT_PREFIX)]
+    for line in lines:
+        if line.startswith("ERROR") or line.startswith("%Error"):
+            return line.split(": got")[0]
+    for line in lines:
+        if line.startswith("BENCH FAIL"):
+            return line
+    if result.returncode != 0:
+        return f"exit code {result.returncode}"
+    if not lines or lines[-1] != "BENCH PASS":
+        return "last line is not BENCH PASS"
+    return None
+
+
+def check(name, replacements, runs, args):
+    """Build one copy of the patched RTL and try its runs in turn until one fails."""
+    work = os.path.join(args.work, name)
+    rtl_dir = os.path.join(work, "rtl")
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(os.path.join(args.source, "rtl"), rtl_dir)
+    for file_name, text in replacements.items():
+        with open(os.path.join(rtl_dir, file_name), "w") as handle:
+            handle.write(text)
+    if not build(work, rtl_dir, args):
+        return {"built": False, "log": os.path.join(work, "build.log")}
+    failures = []
+    for run_name in runs:
+        reason = run(work, run_name)
+        if reason is not None:
+            failures.append((run_name, reason))
+            if name != "unmutated":
+                break
+    return {"built": True, "failures": failures}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--source", required=True, help="patched copy, with rtl/, tb/ and tests/cases/")
+    parser.add_argument("--patch", required=True, help="the RTL patch whose added lines may be mutated")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the bench")
+    parser.add_argument("--no-op", action="store_true", help="plant only a rewrite that changes nothing")
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--build-threads", type=int, default=2)
+    args = parser.parse_args()
+
+    started = time.time()
+    mutants = NO_OP if args.no_op else MUTANTS
+    try:
+        if shutil.which("verilator") is None:
+            raise CheckError("verilator is not on the path")
+        for path in [args.patch, os.path.join(args.source, "tb", "salamis_dlm_tb.sv")] + args.models:
+            if not os.path.isfile(path):
+                raise CheckError(f"{path} is missing")
+        added = added_lines(args.patch)
+        rtl_dir = os.path.join(args.source, "rtl")
+        planted = {}
+        for name, file_name, old, new, runs in mutants:
+            with open(os.path.join(rtl_dir, file_name)) as handle:
+                planted[name] = ({file_name: mutate(handle.read(), file_name, old, new, added)}, runs)
+    except (CheckError, OSError) as error:
+        print(f"ERROR {error}")
+        return 2
+
+    all_runs = []
+    for _, _, _, _, runs in mutants:
+        all_runs += [name for name in runs if name not in all_runs]
+    planted["unmutated"] = ({}, tuple(all_runs))
+
+    os.makedirs(args.work, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {name: pool.submit(check, name, replacements, runs, args)
+                   for name, (replacements, runs) in planted.items()}
+        results = {name: future.result() for name, future in futures.items()}
+
+    # the unmutated copy first: mutants are judged only against a bench that passes
+    baseline = results.pop("unmutated")
+    if not baseline["built"]:
+        print(f"ERROR the unmutated copy does not build, see {baseline['log']}")
+        return 2
+    if baseline["failures"]:
+        for run_name, reason in baseline["failures"]:
+            print(f"ERROR the unmutated copy fails run {run_name}: {reason}")
+        return 2
+    print(f"unmutated copy passes {', '.join(all_runs)}")
+
+    survivors = 0
+    broken = 0
+    width = max(len(name) for name in results)
+    for name, _, _, _, runs in mutants:
+        result = results[name]
+        if not result["built"]:
+            broken += 1
+            print(f"{name:<{width}}  not built  see {result['log']}")
+        elif result["failures"]:
+            run_name, reason = result["failures"][0]
+            print(f"{name:<{width}}  caught     {run_name:<9}  {reason[:100]}")
+        else:
+            survivors += 1
+            print(f"{name:<{width}}  survived   {', '.join(runs)} pass")
+    caught = len(mutants) - survivors - broken
+    print(f"{caught} of {len(mutants)} mutants caught, {survivors} survived, {broken} not built, "
+          f"in {time.time() - started:.0f} s")
+    if broken:
+        return 2
+    return 1 if survivors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
