@@ -24,9 +24,14 @@ SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 else
 RTL_SOURCES ?= $(addprefix $(BUILD)/source/,$(sort $(wildcard rtl/*.v)))
 SIGNOFF_CONFIG := signoff/salamis_dlm-$(ECO).toml
-# the ECO keeps the release's scan chains
+# the ECO keeps the release's scan chains, and its reset check runs on its routed netlist
 SCAN_RECORD ?= $(RELEASE_BUILD)/layout/scan_stitch.log
+RESET_NETLIST ?= $(BUILD)/layout/final.v
+RESET_PLUSARGS ?= +stitched
 endif
+
+# the netlist proved equal to the RTL: the placed one in CI, the ECO's routed one at its level
+EQ_NETLIST ?= $(FLOW_BUILD)/$(if $(ECO),final,placed).v
 GDS_FILE := $(FLOW_BUILD)/salamis_dlm.gds
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -189,9 +194,10 @@ clock-report-fails:
 
 # the whole sign-off on the routed layout, then the project's own checks, the hand-off views and the picture;
 # one run at a time, with SIGNOFF_ARGS=--record after a change that moves the recorded figures
-# Each level runs in turn: the release, then the ECO on the release's routed database, in its own build
-# folder.
+# Each level runs in turn, the release and then the ECO on the release's routed database in its own build
+# folder. ECO_SIGNOFF_ARGS=--record records the ECO level alone.
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 
@@ -199,9 +205,9 @@ ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEA
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
-	$(ECO_MAKE) signoff-level || status=1; exit $$status
+	$(ECO_MAKE) signoff-level SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; exit $$status
 
-signoff-level: $(GDS_FILE) $(SYNTH_NETLIST)
+signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
 	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
@@ -345,10 +351,13 @@ CONE_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)_
   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
   SEQ_$(flavour)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 CONES_COMMAND = python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/synth/synth.v --patched $(SYNTH_NETLIST) \
-  --lef $(PLATFORM_DIR)/lef --liberty $(CONE_LIBERTY) --tcl $(FLOW_BUILD)/cones.tcl --report $(FLOW_BUILD)/cones.txt
+  --lef $(PLATFORM_DIR)/lef --liberty $(CONE_LIBERTY) --tcl $(FLOW_BUILD)/cones.tcl --report $(FLOW_BUILD)/cones.txt \
+  --netlist $(SYNTH_DIR)/edited.v
 
 $(FLOW_BUILD)/cones.stamp: scripts/eco_cones.py $(RELEASE_BUILD)/synth/synth.v $(SYNTH_NETLIST)
-	$(call run_stamped,$@,$(CONES_COMMAND),$(FLOW_BUILD)/cones.tcl)
+	$(call run_stamped,$@,$(CONES_COMMAND),$(FLOW_BUILD)/cones.tcl $(SYNTH_DIR)/edited.v)
+
+$(SYNTH_DIR)/edited.v: $(FLOW_BUILD)/cones.stamp ;
 
 eco-cones: $(FLOW_BUILD)/cones.stamp
 endif

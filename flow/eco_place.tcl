@@ -64,13 +64,15 @@ proc eco_port_net {name port} {
     dict set net_map $name [$bterm getNet]
 }
 
+# Bus brackets in a flat name are escaped, as in the release's own names, or the netlist, DEF and SPEF that
+# are written later disagree on the name and its pins lose their parasitics.
 proc eco_cell {name master_name} {
     global block db new_cells
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
         error "$name exists already"
     }

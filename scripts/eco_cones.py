@@ -213,6 +213,81 @@ def cone(netlist, net, stop):
     return cells
 
 
+def verilog_name(name, netlist):
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) or name in netlist.inputs or name in netlist.outputs:
+        return name
+    return "\\" + name + " "
+
+
+def write_patched_netlist(path, start, patched, created, new_names, new_registers, changed_registers, inside,
+                          boundary):
+    """The release's synthesized netlist with the edits of the layout's edit script, and its dead cells swept, so
+    that the ECO's netlist is compared with a synthesis of its own structure."""
+    text = open(start.path).read()
+
+    def net_of(net):
+        if net in inside:
+            return inside[net]
+        driver = boundary[net]
+        if driver is None:
+            return net
+        return start.instances[driver[0]][1][driver[1]]
+
+    # changed registers take the new cones, and their old input logic is swept when nothing else reads it
+    loads = {net: list(pins) for net, pins in start.loads.items()}
+    dead_nets = []
+    for name in changed_registers:
+        old = start.instances[name][1]["D"]
+        pattern = re.compile(r"(^\s*\w+\s+" + re.escape(verilog_name(name, start).rstrip()) +
+                             r"\s*\((?:(?!\);).)*?\.D\()([^)]*)(\))", re.S | re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + verilog_name(inside[patched.instances[name][1]["D"]],
+                                                                               start) + match.group(3), text)
+        if count != 1:
+            sys.exit("input of %s not found in %s" % (name, start.path))
+        loads[old] = [load for load in loads.get(old, []) if load[0] != name]
+        dead_nets.append(old)
+    removed = []
+    while dead_nets:
+        net = dead_nets.pop()
+        if loads.get(net) or net in start.outputs or net not in start.driver:
+            continue
+        driver = start.driver[net][0]
+        cell = start.instances[driver][0]
+        if REGISTER.match(cell) or CLOCK_GATE.match(cell) or not FUNCTION.match(cell):
+            continue
+        removed.append(driver)
+        for pin, input_net in start.input_pins[driver]:
+            loads[input_net] = [load for load in loads.get(input_net, []) if load[0] != driver]
+            dead_nets.append(input_net)
+        pattern = re.compile(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(verilog_name(driver, start).rstrip()) +
+                             r"\s*\(.*?\);\n", re.S | re.M)
+        text, count = pattern.subn("", text)
+        if count != 1:
+            sys.exit("cell %s not found in %s" % (driver, start.path))
+
+    # new nets and cells
+    added = ["  // release 1.1 edits, written by scripts/eco_cones.py"]
+    for net in sorted(inside.values(), key=lambda name: int(name.rsplit("_", 1)[1])):
+        added.append("  wire %s;" % net)
+    for name in created:
+        cell, connections = patched.instances[name]
+        pins = []
+        for pin, net in sorted(connections.items()):
+            if name in new_registers and pin == "CLK":
+                sibling = sorted(register for register in start.registers()
+                                 if patched.instances[register][1].get("CLK") == net)[0]
+                target = start.instances[sibling][1]["CLK"]
+            else:
+                target = net_of(net)
+            pins.append("    .%s(%s)" % (pin, verilog_name(target, start)))
+        added.append("  %s %s (\n%s\n  );" % (cell, verilog_name(new_names[name], start), ",\n".join(pins)))
+    position = text.rindex("endmodule")
+    text = text[:position] + "\n".join(added) + "\n" + text[position:]
+    with open(path, "w") as out:
+        out.write(text)
+    print("patched netlist: %d cells added, %d removed (%s)" % (len(created), len(removed), ", ".join(sorted(removed)[:4])))
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -225,6 +300,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--tcl", required=True, help="edit script for the layout tool")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", help="the release's synthesized netlist with the same edits")
     args = parser.parse_args()
 
     lef_files = []
@@ -372,6 +448,10 @@ def main():
     with open(args.tcl, "w") as out:
         out.write("# written by scripts/eco_cones.py from %s\n" % os.path.basename(args.patched))
         out.write("\n".join(lines) + "\n")
+
+    if args.netlist:
+        write_patched_netlist(args.netlist, start, patched, created, new_names, new_registers, changed_registers,
+                              inside, boundary)
 
     # estimate: the cells that synthesis made for the cones
     combinational = [name for name in cells if not TIE.match(patched.instances[name][0])]

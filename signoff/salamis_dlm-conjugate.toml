@@ -2,8 +2,11 @@ include = ["signoff/salamis_dlm.limits.toml", "signoff/salamis_dlm.common.toml"]
 name = "salamis_dlm-conjugate"
 design = "eco/design.json"
 
+# The patched RTL's own synthesis restructures the multipliers, so the ECO's netlist is compared with the
+# release's synthesis carrying the same edits; the rtl check and the equivalence checker compare it with the
+# patched RTL.
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/eco/synth/edited.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/salamis_dlm.gds"
 
