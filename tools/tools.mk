@@ -113,13 +113,13 @@ comma := ,
 space := $(subst x, ,x)
 LIBERTY_YAML = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(LIBERTY_FILES),'$(file)')))
 
-$(EQ_DIR)/eqcheck.stamp: $(FLOW_BUILD)/placed.v $(RTL_SOURCES) tools/eqcheck.yaml
+$(EQ_DIR)/eqcheck.stamp: $(EQ_NETLIST) $(RTL_SOURCES) tools/eqcheck.yaml
 	$(call run_stamped,$@,$(EQCHECK_COMMAND))
 
 EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
   $(GATESYN) ref --top salamis_dlm -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) $(addprefix --lib ,$(LIBERTY_FILES)) \
     --remove-port scan_out -o $(EQ_REAL)/inputs/ref.v $(RTL_SOURCES) > $(EQ_REAL)/ref.log 2>&1 && \
-  sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(FLOW_BUILD)/placed.v > $(EQ_REAL)/inputs/net.v && \
+  sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(EQ_NETLIST) > $(EQ_REAL)/inputs/net.v && \
   rm -rf $(EQ_REAL)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/inputs/stages && \
   sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck.yaml > $(EQ_REAL)/job.yaml && \
   ( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 )
@@ -197,7 +197,7 @@ $(RESET_DIR)/netlist.log: $(RESET_NETLIST) $(MACRO_MODELS) tb/reset/reset_known_
 	mkdir -p $(RESET_DIR)
 	$(call write_wrappers,$(RESET_NETLIST),$(RESET_DIR))
 	$(GATE_SIM) tb/reset/reset_known_tb.sv $(RESET_NETLIST) $(RESET_DIR)/cell_wrappers.v $(CELL_MODELS) $(CELL_STUBS) \
-	  $(MACRO_MODELS) --top reset_known_tb > $@.new 2>&1 || { cat $@.new; exit 1; }
+	  $(MACRO_MODELS) --top reset_known_tb $(RESET_PLUSARGS) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 reset-known: $(RESET_DIR)/rtl.log $(RESET_DIR)/netlist.log
