@@ -562,6 +562,60 @@ Lost reset of ``valid_b`` in the generator's address pipeline
   the design's, so no port can show the mutant, and it is equivalent in
   functional operation.
 
+Mutants of the release 1.1 logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's two draws over the patched RTL of release 1.1 placed
+none of their 50 mutants in the conjugation logic, so that logic has mutants
+of its own. ``make eco-mutants`` plants each one as a text substitution in a
+copy of the patched RTL. A substitution must match exactly once, and only in
+a line that the RTL patch adds or changes, or the target stops. Each copy is
+built in Verilator with the patched testbench and the models that ``make
+gating-probe-fails`` uses. The runs listed for the mutant are then tried in
+turn until one fails. A mutant is caught when a run prints BENCH FAIL,
+crashes, ends without BENCH PASS as its last line or runs longer than 60 s.
+The unmutated copy must first pass the conjugate, resets and sizes runs. The
+target exits with 1 when a mutant survives and with 2 when a copy cannot be
+built or the unmutated copy fails.
+
+All twelve mutants are caught by the conjugate run (``make eco-mutants`` on
+commit a3bff70, 60 s with eight copies built at a time). The last column
+gives the first output beat that differed from the model.
+
+=================== ============================================================= ============================
+Mutant              Change                                                        First wrong beat
+=================== ============================================================= ============================
+config_lost_reset   ``conjugate_q`` loses its reset                               symbol 41, after the core
+                                                                                  reset, at 14,294 ns
+config_bit_4        ``conjugate_q`` takes ``config_data[4]`` (MODE)               symbol 0 at 1,137 ns
+writer_carrier_0    ``open_conjugate`` always takes carrier 0's bit               symbol 1 at 1,338 ns
+generator_bit_held  ``walk_fields[33]`` held at 0                                 symbol 0 at 1,137 ns
+pilot_wrong_bit     the pilot unit's ``conjugate`` takes ``walk_descriptor[32]``  symbol 0 at 1,137 ns
+front_stuck         the IFFT front's ``conjugate`` never loads at ``in_first``    symbol 0 at 1,137 ns
+back_queue_held     ``queue_conjugate`` always written with 0                     symbol 0 at 1,137 ns
+back_write_pointer  ``scale_conjugate`` read at ``write_pointer``                 symbol 1 at 1,338 ns
+back_output_held    ``out_conjugate`` never loads at ``scale_first``              symbol 0 at 1,137 ns
+output_unlimited    ``negated`` is ``16'd0 - in_quadrature``, without the limit   symbol 6, beat 42 (Q of
+                                                                                  -32,768), at 2,459 ns
+output_ignored      ``in_conjugate`` ignored                                      symbol 0 at 1,137 ns
+output_negates_i    I negated instead of Q                                        symbol 0 at 1,137 ns
+=================== ============================================================= ============================
+
+``make eco-mutants-fails`` shows that a survivor fails the check. It plants
+the negation rewritten as ``~in_quadrature + 16'd1``, which changes nothing,
+and expects the target to report it as surviving the conjugate run and to
+exit with 1. On the same commit it did so in 25 s. Both targets are part of
+``make ci``.
+
+A lost reset of the pilot unit's ``conjugate``, of the IFFT front's
+``conjugate`` or of ``out_conjugate`` in the IFFT back is not in the set,
+because each is equivalent in the same way as the lost reset of ``valid_b``
+above. Each register is loaded at its symbol's first sample on the edge that
+also loads the tag, so a value left from before a core reset is never read
+for a valid sample. The output region's input register does take a stale
+``out_conjugate`` while no sample is valid, but such words are never written
+into the FIFO.
+
 Not covered
 -----------
 
