@@ -210,7 +210,7 @@ signoff:
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -320,7 +320,7 @@ gate-model-check-fails:
 # the test command: every check below, one summary line
 CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
   own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails \
-  gate-model-check gate-model-check-fails check-lef-fails eco-mutants eco-mutants-fails
+  gate-model-check gate-model-check-fails check-lef-fails eco-mutants eco-mutants-fails eco-ci
 
 .PHONY: ci bench-check model-check
 

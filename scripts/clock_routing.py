@@ -122,7 +122,7 @@ def main():
                                                  wire_length(before_segments) / units,
                                                  wire_length(after_segments) / units, state))
         for inst, pin in sorted(new_pins):
-            print("    new sink %s/%s" % (inst, pin))
+            print("    new sink %s/%s" % (inst.replace("\\", ""), pin))
     print("clock nets: %d, rerouted: %d, cells added: %d" % (len(clock_nets), moved, len(added)))
     return 0
 
