@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone, for ordinary
 operation, for limits, errors and mode changes, and for its budgets. Each row
 gives a case that failed on the plan, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named as in the
-verification chapter.
+verification chapter. The rows ECO-1 to ECO-3 come from the review of the
+release 1.1 ECO plan against the released interface and unit chapters, RTL
+and model.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,40 @@ verification chapter.
        four region instance names.
      - ``make gate-model-check``; ``make gate-model-check-fails`` on the
        model whose latch ignores SE
+   * - R4-2
+     - The first routed layout's sign-off excerpt quoted absolute paths of
+       a build machine.
+     - low
+     - The excerpt quotes its report lines with paths relative to the
+       project.
+     - the excerpt as committed
+   * - ECO-1
+     - The sizes run writes 0xE7 to carrier 0's CARRIER_CONTROL to show
+       that bits 5 to 7 are ignored. On the ECO design the data symbol and
+       preamble after it would leave conjugated, against the run's expected
+       output.
+     - high
+     - The patched case generator writes 0xC7 there and the case is
+       regenerated. The interface chapter says that bit 5 is ignored before
+       release 1.1. No other case of release 1.0 changes.
+     - the sizes run on the ECO design; every other run of release 1.0 with
+       its expected output unchanged (the regenerated files compared)
+   * - ECO-2
+     - Negating Q inside the rounding adder, ahead of the limiter, gives
+       −32,768 for a scaled Q of 40,000 where the rule gives −32,767. Cases
+       at exactly −32,768 and +32,767 do not tell the two orders apart.
+     - high
+     - The negation is made after the limiter, and the conjugate run has
+       conjugated symbols whose scaled Q is limited high (it must leave as
+       −32,767) and low (it must leave as 32,767).
+     - bench run conjugate on the patched RTL and on the ECO's netlists
+   * - ECO-3
+     - A new flip-flop on a chain changes its length and, with the kit's
+       inverting scan flip-flop, its polarity, so a top-level test built
+       from the notes of release 1.0 would read the chain wrongly.
+     - high
+     - The new flip-flops stay off the chains, with their untested faults
+       listed in the ECO chapter. The integration notes give every chain's
+       length and polarity for release 1.1.
+     - the scan shift script on the ECO's routed netlist; the integration
+       notes

@@ -221,3 +221,56 @@ Status
 
 ``status_event`` gives one-cycle pulses for discarded beats, aborted packets
 and dropped symbols. The SoC's status logic is expected to count them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CONJUGATE, bit 5 of CARRIER_CONTROL (interface chapter,
+section Conjugation), as an ECO on the routed database of release 1.0 (ECO
+chapter). Its views have the file names above and are written by ``make
+signoff`` into ``build/eco/handoff/`` from the ECO's routed database. The top
+level changes the following:
+
+============================ ===================================================
+Item                         Change for release 1.1
+============================ ===================================================
+pins, outline, M7 bands      none: the pins, their order and the outline are
+                             those of release 1.0, and the abstract keeps the
+                             M7 bands open
+views                        replaced by those of release 1.1: GDS, LEF, routed
+                             netlist, SPEF, timing models, SDCs and clock-tree
+                             report
+scan chains                  none: the new flip-flops stay off the chains, so
+                             every chain keeps its length and polarity
+configuration software       bit 5 of CARRIER_CONTROL, written as 0 until now,
+                             must be 1 only for a carrier whose band inverts
+                             the spectrum; bits 3, 6 and 7 are still ignored
+============================ ===================================================
+
+The scan shift script traced and shifted these chains on the ECO's routed
+netlist:
+
+===== ========= ========== ======= ===========================================
+Chain Length    Inverts    Clock   First and last flip-flop
+===== ========= ========== ======= ===========================================
+0     1,098     no         core    ``u_ifft_front.u_delay_line1.hold_low[1]``,
+                                   ``u_map_writer.holding_data[125]``
+1     1,098     no         core    ``u_ifft_front.u_delay_line1.read_word[31]``,
+                                   ``u_map_writer.holding_data[110]``
+2     1,098     no         core    ``u_ifft_front.u_delay_line2.read_word[4]``,
+                                   ``u_map_writer.holding_data[212]``
+3     1,098     no         core    ``u_ifft_front.u_delay_line2.read_word[2]``,
+                                   ``u_map_writer.holding_data[232]``
+4     1,098     no         core    ``u_ifft_front.u_delay_line4.read_word[4]``,
+                                   ``u_cp_buffer.holding_word[18]``
+5     1,098     no         core    ``u_ifft_back.u_delay_line5.read_word[45]``,
+                                   ``u_cp_buffer.holding_word[59]``
+6     1,097     yes        core    ``u_out_fifo.entry[5][47]``,
+                                   ``u_out_fifo.entry[3][29]``
+7     98        no         dfe     ``u_dfe_tx.tdata[41]``,
+                                   ``u_out_fifo.u_write_pointer_sync.stage_2[1]``
+===== ========= ========== ======= ===========================================
+
+The eleven new flip-flops and the logic that only they control are not
+reached by scan, as the ECO chapter lists, so the top level's fault coverage
+of the block falls by their faults.

@@ -131,6 +131,19 @@ The output FIFO has 16 entries of 64 data bits, the tag and the last flag,
 with Gray-coded pointers. The DFE side reads one entry in every dfe_clk cycle
 while entries are there, so the output carries two samples on every beat.
 
+From release 1.1 a symbol can leave conjugated (CONJUGATE in CARRIER_CONTROL).
+The bit is taken into the symbol's descriptor with the carrier's other
+settings and travels with the output shift through the generator, the pilot
+unit and both IFFT regions, one register in each. The IFFT back region
+registers it beside the scaled sample, and the negation of Q is made on the
+path from the scaling register into the input register of the output region.
+That path is a plain register-to-register transfer between two core_clk
+regions with about 700 ps of setup slack in release 1.0, where the scaling
+stage itself has about 200 ps. The negation is therefore made after the
+limiter, in the output region, on core_clk, and never on the DFE side, where
+it would widen the FIFO and cross clocks. The change is an ECO on the routed
+database of release 1.0, described in the ECO chapter.
+
 Clocks, modes and resets
 ------------------------
 

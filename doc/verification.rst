@@ -423,7 +423,23 @@ bfp          full-scale QPSK with every \|I\| + \|Q\| at 32,767 in PUSC and FUSC
              and low in both parts and the half differences saturate in both parts
 symbols      32 antennas over symbol numbers 0 to 4, with antenna 7 of symbol 3 cut short;
              every later symbol keeps the pilot pattern of its own number
+conjugate    release 1.1 only: both carriers at once with different CONJUGATE settings,
+             writes of the bit between symbols while symbols of the old setting are in
+             flight, preambles with it set, a scaled Q of exactly -32,768 (leaves as
+             32,767), Q limited from 32,768 to 32,767 (leaves as -32,767), Q of 20,000
+             at one shift of gain limited high and low, a high-gain symbol at the limits
+             about 640 times, and a core reset in mid-traffic with the bit set, after
+             which symbols leave unconjugated
 ============ ==============================================================================
+
+Release 1.1 runs the twelve runs above on the patched RTL and its netlists,
+from the patched copy of the bench and cases. Its sizes case writes 0xC7 to
+carrier 0's CARRIER_CONTROL where release 1.0 writes 0xE7, because bit 5 is
+CONJUGATE from release 1.1. Every other case of release 1.0 is used byte for
+byte, with its expected output unchanged. An unlimited scaled Q of exactly
++32,767 can't occur: without gain the IFFT output stays below full scale by
+the share of used subcarriers, a negative gain halves it, and a positive gain
+makes it even. The value reached by limiting from 32,768 stands in for it.
 
 Figures
 -------
