@@ -119,6 +119,26 @@ Its goals hold the ECO to its own targets: no cell moved, no more cells removed
 than the except list holds (46), and at most 199 cells added, one and a half
 times the patch's estimate of 133.
 
+In the release run of 1.1, release-1.1 (record "Release 1.1" in runs/), the
+comparison gave:
+
+=============== ======= ===========================================
+Figure          Value   Goal
+=============== ======= ===========================================
+cells added     137     at most 199: the 133 cells of the cones and
+                        4 buffers of the repair
+cells removed   46      at most 46: 30 hold buffers, 16 inverters
+cells moved     0       0
+cells resized   0       none set
+nets rerouted   240     none set
+=============== ======= ===========================================
+
+The worst new paths end at ``u_cp_buffer.sample_data``: +182.7 ps of setup
+into bit 21 at SS, where the same register had +729.4 ps without the
+negation, and +19.7 ps of hold into bit 18, against +26.4 ps before. The
+sign-off slacks of the whole block are those of release 1.0 within 0.1 ps
+(+29.5 ps setup at SS, +12.4 ps hold at FF).
+
 Scan
 ----
 
@@ -134,5 +154,9 @@ Clock routing
 
 ``scripts/clock_routing.py`` compares every clock net's routing in the ECO's
 final DEF with the release's and lists each net that changed with its new
-sinks. The router moved no clock net other than the eight leaf nets that
-received a new register.
+sinks. In the release run the router moved no clock net other than the eight
+leaf nets, of 370 clock nets, that received a new register. Insertion and
+skew by region are those of release 1.0 to 0.3 ps at every mode and corner,
+with ``scan_clk`` in shift mode at 339.8 ps at SS. The clock report counts
+eleven more sinks: two in the ungated region, four in the map region, one in
+the IFFT front and four in the IFFT back.

@@ -274,3 +274,12 @@ Chain Length    Inverts    Clock   First and last flip-flop
 The eleven new flip-flops and the logic that only they control are not
 reached by scan, as the ECO chapter lists, so the top level's fault coverage
 of the block falls by their faults.
+
+The views of release 1.1 come from the release run of 1.1, release-1.1, from
+commit 8eb5cfa (record "Release 1.1" in runs/). Clock arrivals, skew, the
+port budgets and the supply figures are those of release 1.0 to within
+0.3 ps and 0.1 mW. The ``core_clk`` reference register of the standalone
+func SDC is ``u_ifft_front.u_stage1.out_first$_DFF_P_`` in place of
+``u_ifft_front.u_stage1.active$_DFF_P_``, because the new sinks moved the
+mean arrival that picks it. The ``dfe_clk`` and ``scan_clk`` references are
+unchanged.

@@ -248,7 +248,7 @@ payload samples and the pilot amplitude A, for a preamble symbol the preamble
 amplitude B. Its shift s is the largest integer from 0 to 15 with P × 2^s at
 most 32,767, or −1 when P exceeds 32,767. Every IFFT input value v (data,
 pilot, preamble or zero) enters as v × 2^s for s ≥ 0, and as floor(v / 2) for
-s = −1, in both parts. Since |I| + |Q| then stays below 32,768, no rotation can
+s = −1, in both parts. Since \|I\| + \|Q\| then stays below 32,768, no rotation can
 take a part out of range.
 
 IFFT

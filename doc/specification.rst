@@ -27,6 +27,7 @@ chapters give the detail of each part.
    verification
    sign-off-scripts
    integration
+   eco
    design_review
 
 Data flow
@@ -106,7 +107,7 @@ groups. The sizing parameter ``TWIDDLE_MULTIPLIERS`` (2, 3 or 4) sets the
 grouping, and throughput is the same for every setting.
 
 Block floating point uses one shift per symbol, taken from the peak of
-|I| + |Q|, which bounds the modulus, so no rotation can overflow. Every stage
+\|I\| + \|Q\|, which bounds the modulus, so no rotation can overflow. Every stage
 scales by one half with rounding, and the output scaling applies the gain G
 less the symbol's shift. The pipeline runs freely while its regions are
 clocked, and the output of a symbol leaves a fixed latency L(N) after its

@@ -509,6 +509,10 @@ lines     1,066 of 1,066   100 %
 branches  653 of 654       99.8 %
 ========= ================ =========
 
+On the patched RTL of release 1.1, with its twelve runs, the release run of
+1.1 (release-1.1) covered 1,077 of 1,077 lines and 655 of 656 branches. The
+branch that is not reached is the same as in release 1.0.
+
 The branch that is not reached is the scan side of the reset synchronizer,
 which takes the reset straight from the pin while ``test_mode`` is 1. The
 testbench holds ``test_mode`` at 0, as functional operation requires. Since
@@ -532,6 +536,11 @@ Draw         Caught  Total  Proved Survivors
 all modules  29      30     2      1
 control      20      20     0      0
 ============ ======= ====== ====== =========
+
+On the patched RTL of release 1.1 the release run of 1.1 drew 30 and 20
+mutants and caught 29 and 20; the survivor is the same output scaling
+constant, and no mutant of either draw fell in the new logic (see Mutants of
+the release 1.1 logic).
 
 The one survivor of the current draw is the output scaling constant below.
 The output region's clock gate enable survived the draws before the gate

@@ -71,20 +71,20 @@ the only clock nets that the router changed (``make clock-routing``).
 Results
 -------
 
-============================== ================ ================
+============================== ================ ====================
 Item                           Release 1.0      ECO, this run
-============================== ================ ================
+============================== ================ ====================
 cells added, removed           none             137, 46
 cells moved, resized           none             0, 0
 nets rerouted                  none             240
 flow WNS, hold (ps)            22.41, 12.68     22.13, 12.68
 worst new path, setup (ps)     +729.4           +182.7
-                               (``sample_data``) (``sample_data[21]``)
+                               (sample_data)    (sample_data[21])
 worst new path, hold (ps)      +26.4            +19.7
-                                                (``sample_data[18]``)
+                                                (sample_data[18])
 sign-off setup, hold (ps)      +29.6, +12.4     +29.5, +12.4
 area (um2)                     21,244           21,255
-============================== ================ ================
+============================== ================ ====================
 
 The new paths are those into the eleven new registers and the sixteen
 changed ones, from a timing session on the routed databases with their

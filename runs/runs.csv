@@ -10,3 +10,5 @@ route-second,main 7f7dc74,4,GDS,25.04,0,10.00,0 over full capacity,0,21272,42744
 route-third,main 1744232,4,GDS,26.21,0,12.91,0 over full capacity,0,21340,43574,runs/route_third.rst
 route-fourth,main 70ed0f3,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 short,0,21244,42515,runs/route_fourth.rst
 release-1.0,main 3f75dc4,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 short,0,21244,42515,runs/release_1_0.rst
+eco-first,main d9fe47f (patched),4,GDS (ECO on release-1.0),22.13,0,12.68,incremental,0,21255,42606,runs/eco_first.rst
+release-1.1,main 8eb5cfa (patched),4,GDS (ECO on release-1.0),22.13,0,12.68,incremental,0,21255,42606,runs/release_1_1.rst

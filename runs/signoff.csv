@@ -18,3 +18,22 @@ salamis_dlm,setup_slack_ns,0.029642
 salamis_dlm,synth_cells,36230
 salamis_dlm,timed_endpoints,42967
 salamis_dlm,wire_length_um,290479
+salamis_dlm-conjugate,bench_burst_end_ns,313519
+salamis_dlm-conjugate,bench_burst_start_ns,4967
+salamis_dlm-conjugate,bench_idle_end_ns,13500
+salamis_dlm-conjugate,bench_idle_start_ns,5500
+salamis_dlm-conjugate,bench_output_msps,716.85
+salamis_dlm-conjugate,bench_symbol_overhead_cycles,20
+salamis_dlm-conjugate,cell_area_um2,6338.04
+salamis_dlm-conjugate,core_area_um2,39485.4
+salamis_dlm-conjugate,die_area_um2,41245.2
+salamis_dlm-conjugate,excepted_endpoints,180
+salamis_dlm-conjugate,exceptions,9
+salamis_dlm-conjugate,hold_slack_ns,0.012425
+salamis_dlm-conjugate,max_delays_ns,1
+salamis_dlm-conjugate,period_ns,1
+salamis_dlm-conjugate,power_mw,182.791
+salamis_dlm-conjugate,setup_slack_ns,0.029476
+salamis_dlm-conjugate,synth_cells,36347
+salamis_dlm-conjugate,timed_endpoints,42989
+salamis_dlm-conjugate,wire_length_um,292362
