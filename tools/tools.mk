@@ -46,15 +46,27 @@ $(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/tr
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,eco),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
 
 else
-# ECO stages on the release's routed database: edits and placement, routing, fill
+# ECO stages on the routed database of the level before: edits or spares and placement, routing, fill
 eco_layout_command = ECO_START=$(RELEASE_BUILD)/layout/final.odb ECO_BUILD=$(FLOW_BUILD) ECO_EDITS=$(FLOW_BUILD)/cones.tcl \
-  TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
+  SPARE_SITES=$(FLOW_BUILD)/spare_sites.txt TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
+
+ifeq ($(ECO),spares)
+ECO_FIRST_STAGE := spares_place
+
+$(FLOW_BUILD)/spares_place.stamp: flow/spares_place.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl \
+  $(RELEASE_BUILD)/layout/final.odb $(FLOW_BUILD)/spare_sites.txt $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stamped,$@,$(call eco_layout_command,spares_place),$(FLOW_BUILD)/eco_placed.odb)
+
+$(FLOW_BUILD)/spares_place.log: $(FLOW_BUILD)/spares_place.stamp ;
+else
+ECO_FIRST_STAGE := eco_place
 
 $(FLOW_BUILD)/eco_place.stamp: flow/eco_place.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl \
   $(RELEASE_BUILD)/layout/final.odb $(FLOW_BUILD)/cones.stamp $(SDC_FUNC) $(SDC_SHIFT)
 	$(call run_stamped,$@,$(call eco_layout_command,eco_place),$(FLOW_BUILD)/eco_placed.odb)
+endif
 
-$(FLOW_BUILD)/eco_route.stamp: flow/eco_route.tcl flow/corners.tcl tools/trunk_layers.tcl $(FLOW_BUILD)/eco_place.stamp
+$(FLOW_BUILD)/eco_route.stamp: flow/eco_route.tcl flow/corners.tcl tools/trunk_layers.tcl $(FLOW_BUILD)/$(ECO_FIRST_STAGE).stamp
 	$(call run_stamped,$@,$(call eco_layout_command,eco_route),$(FLOW_BUILD)/eco_routed.odb)
 
 $(FLOW_BUILD)/eco_finish.stamp: flow/eco_finish.tcl flow/corners.tcl flow/settings.mk $(FLOW_BUILD)/eco_route.stamp
@@ -62,6 +74,11 @@ $(FLOW_BUILD)/eco_finish.stamp: flow/eco_finish.tcl flow/corners.tcl flow/settin
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco_finish.stamp ;
 endif
+
+# worst slack into and out of each register that release 1.2 swapped, on the routed database of $(1), written
+# to the report $(2)
+register_paths_command = PATHS_DB=$(1)/final.odb PATHS_SPEF=$(1)/final.spef PATHS_REGISTERS=$(FLOW_BUILD)/swapped_registers.txt \
+  PATHS_REPORT=$(2) $(LAYPNR) -threads $(THREADS) -exit flow/register_paths.tcl > $(basename $(2)).log 2>&1
 
 # hand-off views: the abstract, netlist and parasitics in one session, then one session for each mode and corner
 handoff_command = HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/layout.log 2>&1
