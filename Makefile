@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include flow/settings.mk
 
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR ?= $(BUILD)/synth
 FLOW_BUILD := $(BUILD)/layout
 EQ_DIR := $(BUILD)/equivalence
 SDC_FUNC := constraints/salamis_dlm.sdc
@@ -15,17 +15,20 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 # levels
 # Release 1.0 is built from rtl/ in BUILD. A functional ECO (ECO=conjugate, release 1.1) is built by a second
 # make in its own BUILD, from a patched copy of the RTL, bench and model, on the routed database of the
-# release in RELEASE_BUILD.
+# release in RELEASE_BUILD. Release 1.2 (ECO=spares) adds spare cells and scan on the routed database of 1.1,
+# with the sources and synthesis of 1.1 (ECO_SOURCE_BUILD and SYNTH_DIR).
 ECO ?=
 RELEASE_BUILD ?= $(BUILD)
 ifeq ($(ECO),)
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 else
-RTL_SOURCES ?= $(addprefix $(BUILD)/source/,$(sort $(wildcard rtl/*.v)))
+ECO_SOURCE_BUILD ?= $(BUILD)
+RTL_SOURCES ?= $(addprefix $(ECO_SOURCE_BUILD)/source/,$(sort $(wildcard rtl/*.v)))
 SIGNOFF_CONFIG := signoff/salamis_dlm-$(ECO).toml
-# the ECO keeps the release's scan chains, and its reset check runs on its routed netlist
-SCAN_RECORD ?= $(RELEASE_BUILD)/layout/scan_stitch.log
+# release 1.1 keeps the release's scan chains and release 1.2 records its own; the reset check runs on the
+# routed netlist
+SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(RELEASE_BUILD)/layout/scan_stitch.log)
 RESET_NETLIST ?= $(BUILD)/layout/final.v
 RESET_PLUSARGS ?= +stitched
 endif
@@ -79,9 +82,12 @@ early: $(call stage_stamp,detail)
 # An ECO level has no placement stage of its own, so its routed layout stands in for the placed one.
 UTILIZATION_STAGES = floorplan scan cts final
 PLACED_DEF := $(FLOW_BUILD)/$(if $(ECO),final,placed).def
+# Release 1.2 is also held to its spare plan, against the cell area of 1.1.
+SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_sites.txt --start-def $(RELEASE_BUILD)/layout/final.def)
+
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) \
 	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
 # the check must reject a layout that breaks the targets
@@ -90,6 +96,39 @@ check-floorplan-fails:
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(BUILD)/check_floorplan_fails.txt
 	cat $(BUILD)/check_floorplan_fails.txt
 	grep -q '^FAIL utilization 0.109 is not within' $(BUILD)/check_floorplan_fails.txt
+	$(MAKE) --no-print-directory spares-removed-fails spares-connected-fails spares-stitched-fails
+
+# the spare rules must reject a missing cluster, a connected spare output and a spare flip-flop on a chain
+SPARE_CASES := tests/cases/spares
+SPARE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --spare-sites $(SPARE_CASES)/sites.txt
+
+.PHONY: spares-removed-fails spares-connected-fails spares-stitched-fails spares-trace-fails
+
+spares-removed-fails:
+	mkdir -p $(BUILD)/spares_fails
+	$(SPARE_CHECK) --def $(SPARE_CASES)/removed_cluster.def > $(BUILD)/spares_fails/removed_cluster.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/removed_cluster.txt; exit 1; }
+	grep '^FAIL cluster spare_c02 is missing' $(BUILD)/spares_fails/removed_cluster.txt
+
+spares-connected-fails:
+	mkdir -p $(BUILD)/spares_fails
+	$(SPARE_CHECK) --def $(SPARE_CASES)/connected_output.def > $(BUILD)/spares_fails/connected_output.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/connected_output.txt; exit 1; }
+	grep '^FAIL spare_c00_nand0 output Y drives chain0_stage1 D' $(BUILD)/spares_fails/connected_output.txt
+
+spares-stitched-fails:
+	mkdir -p $(BUILD)/spares_fails
+	$(SPARE_CHECK) --def $(SPARE_CASES)/stitched_spare.def > $(BUILD)/spares_fails/stitched_spare.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/stitched_spare.txt; exit 1; }
+	grep '^FAIL spare_c01_flop0 is on chain 3' $(BUILD)/spares_fails/stitched_spare.txt
+
+# the scan chain tracer must reject a spare flip-flop on a chain
+spares-trace-fails:
+	mkdir -p $(BUILD)/spares_fails
+	python3 scripts/scan_chains.py $(SPARE_CASES)/stitched_spare.v > $(BUILD)/spares_fails/trace.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/trace.txt; exit 1; }
+	grep '^scan chains: spare_c00_flop0 is on chain 3' $(BUILD)/spares_fails/trace.txt
 
 # SLVT share of the placed cells
 SLVT_DEF ?= $(FLOW_BUILD)/placed.def
@@ -106,7 +145,7 @@ check-slvt-fails:
 # the project's own sign-off scripts: scan shift through every chain, known outputs after reset, SLVT share
 own-checks: scan-shift reset-known check-slvt
 
-own-checks-fails: scan-shift-fails reset-known-fails check-slvt-fails
+own-checks-fails: scan-shift-fails spares-trace-fails reset-known-fails check-slvt-fails
 
 # GDS: the routed DEF merged with the cells' layouts; the macros stay empty black boxes
 $(GDS_FILE): flow/gds.py $(FLOW_BUILD)/final.def
@@ -121,10 +160,18 @@ HANDOFF_CORNERS_func := ss tt ff
 HANDOFF_CORNERS_shift := ss ff
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/model_$(view).stamp) $(HANDOFF_DIR)/salamis_dlm_func.sdc \
-  $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report
+  $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report \
+  $(if $(filter spares,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_spares.txt)
 	cp $(CLOCK_DIR)/report.txt $(HANDOFF_DIR)/salamis_dlm_clock_tree.rpt
 	cp $(CLOCK_DIR)/measurements.tsv $(HANDOFF_DIR)/salamis_dlm_clock_tree.tsv
 	ls -l $(HANDOFF_DIR)
+
+# the spare cells for a later metal-only fix, listed by the floorplan check, which judges them in check-floorplan
+$(HANDOFF_DIR)/salamis_dlm_spares.txt: scripts/check_floorplan.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/spare_sites.txt
+	@mkdir -p $(@D)
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/settings.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) --spare-list $@ > $(FLOW_BUILD)/spare_list.log || true
+	test -s $@
 
 $(HANDOFF_DIR)/salamis_dlm.gds: $(GDS_FILE)
 	@mkdir -p $(@D)
@@ -196,21 +243,26 @@ clock-report-fails:
 # one run at a time, with SIGNOFF_ARGS=--record after a change that moves the recorded figures
 # Each level runs in turn, the release and then the ECO on the release's routed database in its own build
 # folder. ECO_SIGNOFF_ARGS=--record records the ECO level alone.
+# SPARES_SIGNOFF_ARGS does the same for release 1.2, which runs last on the routed database of 1.1.
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
+SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
+  ECO_SOURCE_BUILD=$(BUILD)/eco SYNTH_DIR=$(BUILD)/eco/synth
 
-.PHONY: signoff-level eco-source eco-cones eco-ci
+.PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
-	$(ECO_MAKE) signoff-level SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; exit $$status
+	$(ECO_MAKE) signoff-level SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+	$(SPARES_MAKE) signoff-level SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)" || status=1; exit $$status
 
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) $(if $(filter spares,$(ECO)),register-paths) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -332,20 +384,23 @@ ci:
 # writes the cases that the patches change. The cones of the new and changed registers are found in the
 # patched netlist, against the release's, and become the edit script of the first ECO stage.
 ifneq ($(ECO),)
-ECO_SOURCE := $(BUILD)/source
+ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CASES := sizes conjugate
 ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
   cp -r tests/cases $(ECO_SOURCE)/tests/ && \
   for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-  python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases --only $(ECO_CASES) > $(BUILD)/cases.log 2>&1
+  python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases --only $(ECO_CASES) > $(ECO_SOURCE_BUILD)/cases.log 2>&1
 
-$(BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f)
+$(ECO_SOURCE_BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f)
 	$(call run_stamped,$@,$(ECO_SOURCE_COMMAND),$(RTL_SOURCES))
 
-$(RTL_SOURCES): $(BUILD)/source.stamp ;
+$(RTL_SOURCES): $(ECO_SOURCE_BUILD)/source.stamp ;
 
-eco-source: $(BUILD)/source.stamp
+eco-source: $(ECO_SOURCE_BUILD)/source.stamp
+endif
+
+ifeq ($(ECO),conjugate)
 
 CONE_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
@@ -362,12 +417,45 @@ $(SYNTH_DIR)/edited.v: $(FLOW_BUILD)/cones.stamp ;
 eco-cones: $(FLOW_BUILD)/cones.stamp
 endif
 
+# spare cluster sites over the routed layout of 1.1
+ifeq ($(ECO),spares)
+$(FLOW_BUILD)/spare_sites.txt: scripts/spare_sites.py scripts/check_floorplan.py flow/settings.mk $(RELEASE_BUILD)/layout/final.def
+	@mkdir -p $(@D)
+	python3 scripts/spare_sites.py --def $(RELEASE_BUILD)/layout/final.def --settings flow/settings.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $@
+
+spare-sites: $(FLOW_BUILD)/spare_sites.txt
+
+# the swapped registers' paths in both modes, on the routed database of 1.1 and of 1.2
+.PHONY: register-paths
+
+register-paths: $(FLOW_BUILD)/final.odb
+	sed -n 's/^swap \(.*\): .*/\1/p' $(FLOW_BUILD)/spares_place.log > $(FLOW_BUILD)/swapped_registers.txt
+	test -s $(FLOW_BUILD)/swapped_registers.txt
+	$(call register_paths_command,$(RELEASE_BUILD)/layout,$(FLOW_BUILD)/register_paths_before.txt)
+	$(call register_paths_command,$(FLOW_BUILD),$(FLOW_BUILD)/register_paths_after.txt)
+	paste $(FLOW_BUILD)/register_paths_before.txt $(FLOW_BUILD)/register_paths_after.txt | \
+	  awk '{ printf "%-48s %-11s", $$1, $$2; for (i = 3; i <= 6; i++) printf " %8s %8s", $$i, $$(i + 6); print "" }' \
+	  > $(FLOW_BUILD)/register_paths.txt
+	cat $(FLOW_BUILD)/register_paths.txt
+endif
+
 # the ECO's sources, bench and cones, for CI: the release's synthesis must be built first
+# Both ECO levels then have their constraints judged early on the netlist that their sign-off compares with,
+# since CI does not lay them out. Release 1.2 shares the design description of 1.1, so its bench is not run twice.
 eco-ci: synth
 	$(ECO_MAKE) bench-check eco-cones
+	$(ECO_MAKE) early-netlist > $(BUILD)/eco_early.log 2>&1 & job=$$!; \
+	$(SPARES_MAKE) early-netlist; status=$$?; wait $$job || { tail -20 $(BUILD)/eco_early.log; exit 1; }; \
+	tail -3 $(BUILD)/eco_early.log; exit $$status
+
+.PHONY: early-netlist
+
+early-netlist: $(SYNTH_DIR)/edited.v
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/edited.v
 
 # the sign-off command's lock, design, bench, coverage and mutant checks
-bench-check: $(if $(ECO),$(BUILD)/source.stamp)
+bench-check: $(if $(ECO),$(ECO_SOURCE_BUILD)/source.stamp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 model-check:

@@ -31,6 +31,8 @@ export M7_STRAP_WIDTH = 0.544
 # scan
 export SCAN_CHAINS = 8
 export SCAN_EN_GROUP = 40
+# registers stitched into the chains by an ECO keep the core chains within this many flip-flops of each other
+export SCAN_CHAIN_SPREAD = 4
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -2,6 +2,7 @@
 """Hold a placed layout (DEF) and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -20,6 +21,29 @@ UTILIZATION_TARGET = 0.52
 UTILIZATION_TOLERANCE = 0.02
 FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_PREFIXES = ("TAPCELL",)
+
+# spare cells
+SPARE_KIT = {
+    "flop0": "SDFHx1_ASAP7_75t_R",
+    "flop1": "SDFHx1_ASAP7_75t_R",
+    "nand0": "NAND2xp33_ASAP7_75t_R",
+    "nand1": "NAND2xp33_ASAP7_75t_R",
+    "nor0": "NOR2xp33_ASAP7_75t_R",
+    "nor1": "NOR2xp33_ASAP7_75t_R",
+    "inv0": "INVxp33_ASAP7_75t_R",
+    "inv1": "INVxp33_ASAP7_75t_R",
+    "xor": "XOR2xp5_ASAP7_75t_R",
+    "aoi22": "AOI22xp33_ASAP7_75t_R",
+    "oai22": "OAI22xp33_ASAP7_75t_R",
+    "ao22": "AO22x1_ASAP7_75t_R",
+    "buf": "BUFx4_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+}
+SPARE_TIES = {"tiehi": ("high", "H"), "tielo": ("low", "L")}
+SPARE_NAME = re.compile(r"(spare_c\d{2})_(\w+)")
+SPARE_DISTANCE = 35.0
+SPARE_AREA_BUDGET = 60.0
 
 
 def read_settings(path):
@@ -58,7 +82,7 @@ def read_lef(paths):
     return cells
 
 
-def read_def(path):
+def read_def(path, until=None):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
     section = None
     statement = ""
@@ -76,6 +100,8 @@ def read_def(path):
                 design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
             elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
                 section = None
+                if words[1] == until:
+                    break
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES") and len(words) == 3:
                 section = words[0]
                 statement = ""
@@ -145,6 +171,38 @@ def utilization_areas(design, cells):
             area["cells"] += size
     area["figure"] = (area["cells"] + area["taps"] + area["macros"]) / area["core"]
     return area
+
+
+def macro_boxes(design, cells):
+    units = design["units"]
+    boxes = []
+    for name, component in design["components"].items():
+        master = cells.get(component["master"])
+        if not master or not master["block"] or component["place"] is None:
+            continue
+        width, height = master["size"]
+        x, y = component["place"][0] / units, component["place"][1] / units
+        boxes.append((name, x, y, x + width, y + height))
+    return boxes
+
+
+# A channel is the gap between two macros side by side that is narrower than CHANNEL_LIMIT, over the height
+# that both macros share. The map and delay-line channels are 10 and 8 um wide, and the open areas 30 um or more.
+CHANNEL_LIMIT = 20.0
+
+
+def macro_channels(boxes):
+    channels = []
+    for _, left_x0, left_y0, left_x1, left_y1 in boxes:
+        right = None
+        for _, x0, y0, x1, y1 in boxes:
+            if x0 <= left_x1 or x0 - left_x1 >= CHANNEL_LIMIT or min(left_y1, y1) <= max(left_y0, y0):
+                continue
+            if right is None or x0 < right[0]:
+                right = (x0, y0, x1, y1)
+        if right is not None:
+            channels.append((left_x1, max(left_y0, right[1]), right[0], min(left_y1, right[3])))
+    return channels
 
 
 def check(design, settings, cells):
@@ -257,6 +315,7 @@ def check_chains(design, cells):
                     dfe_nets.add(net)
                     pending.append(net)
     registers = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    spares = {name for name in registers if name.startswith("spare_")}
 
     def domain(register):
         return "dfe" if pin_net.get((register, "CLK")) in dfe_nets else "core"
@@ -317,6 +376,9 @@ def check_chains(design, cells):
                 break
             order.append(following[0])
             net = pin_net.get((following[0], "QN"))
+        for register in order:
+            if register in spares:
+                failures.append(f"{register} is on chain {chain}")
         if not order or f"scan_out[{chain}]" not in ending:
             failures.append(f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
             continue
@@ -328,9 +390,217 @@ def check_chains(design, cells):
         last = order[-1]
         if fan_in_domains(pin_net.get((last, "D")), 0) - {domain(last)}:
             failures.append(f"chain {chain} ends on the synchronizer stage {last}")
-    if registers - chained:
-        failures.append(f"{len(registers - chained)} scan flip-flops are on no chain")
+    # spare flip-flops stay off the chains
+    if registers - chained - spares:
+        failures.append(f"{len(registers - chained - spares)} scan flip-flops are on no chain")
     return failures
+
+
+def read_sites(path):
+    sites = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 4 or not re.fullmatch(r"spare_c\d{2}", words[0]) or words[3] not in ("open", "channel"):
+                raise ValueError(f"{path} line {number}: {line.strip()}")
+            if words[0] in sites:
+                raise ValueError(f"{path} line {number}: {words[0]} is listed twice")
+            sites[words[0]] = (float(words[1]), float(words[2]), words[3])
+    return sites
+
+
+def spare_clusters(design):
+    clusters = {}
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = name
+        else:
+            strays.append(name)
+    return clusters, strays
+
+
+def pin_nets(design):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    return pin_net
+
+
+def centre(component, cells, units):
+    master = cells.get(component["master"])
+    if master is None or component["place"] is None:
+        return None
+    width, height = master["size"]
+    return component["place"][0] / units + width / 2, component["place"][1] / units + height / 2
+
+
+def check_spares(design, cells, sites, start):
+    failures = []
+    report = []
+    units = design["units"]
+    components = design["components"]
+    pin_net = pin_nets(design)
+
+    def direction(component, pin):
+        master = components.get(component, {}).get("master")
+        return cells.get(master, {}).get("pins", {}).get(pin)
+
+    # kit and names
+    clusters, strays = spare_clusters(design)
+    for name in strays:
+        failures.append(f"{name} belongs to no spare cluster")
+    kit = collections.Counter(SPARE_KIT.values())
+    for cluster, members in sorted(clusters.items()):
+        masters = collections.Counter(components[name]["master"] for name in members.values())
+        for master in sorted(set(kit) | set(masters)):
+            if masters[master] != kit[master]:
+                failures.append(f"cluster {cluster} holds {masters[master]} {master}, its kit {kit[master]}")
+        for role, name in sorted(members.items()):
+            if role not in SPARE_KIT:
+                failures.append(f"{name} is not a cell of the spare kit")
+            elif components[name]["master"] != SPARE_KIT[role]:
+                failures.append(f"{name} is a {components[name]['master']}, not {SPARE_KIT[role]}")
+
+    # clusters against the plan
+    for cluster in sorted(set(sites) - set(clusters)):
+        failures.append(f"cluster {cluster} is missing")
+    for cluster in sorted(set(clusters) - set(sites)):
+        failures.append(f"cluster {cluster} is not in the sites file")
+
+    # tie nets and open outputs
+    for cluster, members in sorted(clusters.items()):
+        for role, (level, pin) in SPARE_TIES.items():
+            net = f"{cluster}_{level}"
+            drivers = [f"{component} {output}" for component, output in design["nets"].get(net, [])
+                       if direction(component, output) == "OUTPUT"]
+            if role not in members or drivers != [f"{members[role]} {pin}"]:
+                failures.append(f"net {net} is driven by {', '.join(drivers) or 'nothing'}, not {cluster}_{role} {pin}")
+        for role, name in sorted(members.items()):
+            master = cells.get(components[name]["master"])
+            if role not in SPARE_KIT or role in SPARE_TIES or master is None:
+                continue
+            wanted = f"{cluster}_high" if role.startswith("nand") else f"{cluster}_low"
+            for pin, kind in sorted(master["pins"].items()):
+                net = pin_net.get((name, pin))
+                if kind == "INPUT" and net is None:
+                    failures.append(f"{name} input {pin} is not tied")
+                elif kind == "INPUT" and net != wanted:
+                    failures.append(f"{name} input {pin} is on {net}, not {wanted}")
+                elif kind == "OUTPUT" and net is not None:
+                    loads = [f"{component} {other}" for component, other in design["nets"][net]
+                             if (component, other) != (name, pin)]
+                    if loads:
+                        failures.append(f"{name} output {pin} drives {', '.join(loads[:3])} on net {net}")
+
+    # cluster centres
+    centres = {}
+    for cluster, members in sorted(clusters.items()):
+        points = []
+        for name in members.values():
+            point = centre(components[name], cells, units)
+            if point is None:
+                failures.append(f"{name} is not placed")
+            else:
+                points.append(point)
+        if points:
+            centres[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # register distance
+    registers = []
+    for name, component in components.items():
+        if name.startswith("spare_") or not component["master"].startswith(("SDFH", "DFFH")):
+            continue
+        point = centre(component, cells, units)
+        if point is not None:
+            registers.append((name, point))
+    needed = set()
+    beyond = []
+    worst = (0.0, "-")
+    for name, (x, y) in registers:
+        distances = [(abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items()]
+        nearest = min(distances, default=(float("inf"), None))[0]
+        near = [cluster for distance, cluster in distances if distance <= SPARE_DISTANCE]
+        if len(near) == 1:
+            needed.add(near[0])
+        if nearest > worst[0]:
+            worst = (nearest, name)
+        if nearest > SPARE_DISTANCE:
+            beyond.append((name, nearest))
+    if beyond:
+        first = ", ".join(f"{name} {distance:.1f} um" for name, distance in beyond[:3])
+        failures.append(f"{len(beyond)} registers are more than {SPARE_DISTANCE:.0f} um from every spare cluster, "
+                        f"first {first}")
+
+    # clusters in channels
+    channels = macro_channels(macro_boxes(design, cells))
+    in_channels = 0
+    for cluster, (x, y) in sorted(centres.items()):
+        if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in channels):
+            continue
+        in_channels += 1
+        if cluster not in needed:
+            failures.append(f"cluster {cluster} lies in a macro channel where every register has another cluster "
+                            f"within {SPARE_DISTANCE:.0f} um")
+
+    report.append(f"spare clusters: {len(clusters)} placed, {len(sites)} in the sites file, {in_channels} in channels")
+    report.append(f"spare distance: {len(registers)} registers, worst {worst[0]:.1f} um ({worst[1]}), "
+                  f"limit {SPARE_DISTANCE:.0f} um")
+
+    # area budget and utilization margin
+    area = utilization_areas(design, cells)
+    spare_area = 0.0
+    for members in clusters.values():
+        for name in members.values():
+            size = cells.get(components[name]["master"], {}).get("size", (0.0, 0.0))
+            spare_area += size[0] * size[1]
+    if start is None:
+        report.append(f"spare area: {spare_area:.1f} um2")
+    else:
+        before = utilization_areas(start, cells)
+        growth = area["cells"] + area["taps"] - before["cells"] - before["taps"]
+        other = round(growth - spare_area, 1) + 0.0
+        report.append(f"area growth: spares {spare_area:.1f} um2, other {other:.1f} um2, total {growth:.1f} um2, "
+                      f"margin {SPARE_AREA_BUDGET - growth:.1f} um2 to {SPARE_AREA_BUDGET:.0f} um2")
+        if growth > SPARE_AREA_BUDGET:
+            failures.append(f"cell area grew {growth:.1f} um2 over the start layout, "
+                            f"above {SPARE_AREA_BUDGET:.0f} um2")
+    upper = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    used = area["cells"] + area["taps"] + area["macros"]
+    report.append(f"utilization margin: {upper * area['core'] - used:.1f} um2, "
+                  f"{100 * (upper - area['figure']):.2f} points to {100 * upper:.0f}%, spares included")
+    return report, failures
+
+
+def write_spare_list(path, design, cells):
+    units = design["units"]
+    pin_net = pin_nets(design)
+    clusters, _ = spare_clusters(design)
+    roles = list(SPARE_KIT)
+    with open(path, "w") as handle:
+        handle.write("instance master x_um y_um orientation cluster tie_nets\n")
+        for cluster, members in sorted(clusters.items()):
+            for role in sorted(members, key=lambda role: roles.index(role) if role in roles else len(roles)):
+                name = members[role]
+                component = design["components"][name]
+                pins = cells.get(component["master"], {}).get("pins", {})
+                kind = "OUTPUT" if role in SPARE_TIES else "INPUT"
+                nets = sorted({pin_net[(name, pin)] for pin, direction in pins.items()
+                               if direction == kind and (name, pin) in pin_net})
+                place = component["place"]
+                where = f"{place[0] / units:.3f} {place[1] / units:.3f} {place[2]}" if place else "- - -"
+                handle.write(f"{name} {component['master']} {where} {cluster} {','.join(nets) or '-'}\n")
+
+
+def unreadable(message):
+    print(message, file=sys.stderr)
+    sys.exit(2)
 
 
 def main():
@@ -340,17 +610,37 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
                         help="print the utilization of another stage's layout beside the check")
+    parser.add_argument("--spare-sites", metavar="FILE", help="planned spare clusters; turns on the spare-cell rules")
+    parser.add_argument("--start-def", metavar="DEF", help="routed layout before the spares, for the area budget")
+    parser.add_argument("--spare-list", metavar="FILE", help="write the spare cells with their places and tie nets")
     arguments = parser.parse_args()
-    for path in (arguments.def_file, arguments.settings, arguments.lef_dir):
-        if not os.path.exists(path):
-            sys.exit(f"missing input: {path}")
+    if arguments.start_def and not arguments.spare_sites:
+        parser.error("--start-def needs --spare-sites")
+    inputs = (arguments.def_file, arguments.settings, arguments.lef_dir, arguments.spare_sites, arguments.start_def)
+    for path in inputs:
+        if path and not os.path.exists(path):
+            unreadable(f"missing input: {path}")
     lefs = sorted(glob.glob(os.path.join(arguments.lef_dir, "*.lef")))
     if not lefs:
-        sys.exit(f"no LEF in {arguments.lef_dir}")
+        unreadable(f"no LEF in {arguments.lef_dir}")
     settings = read_settings(arguments.settings)
     cells = read_lef(lefs)
     design = read_def(arguments.def_file)
     failures, utilization = check(design, settings, cells)
+
+    report = []
+    if arguments.spare_sites:
+        try:
+            sites = read_sites(arguments.spare_sites)
+            start = read_def(arguments.start_def, until="COMPONENTS") if arguments.start_def else None
+            if start is not None and (not start["rows"] or "units" not in start):
+                raise ValueError(f"{arguments.start_def} has no rows or units")
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            unreadable(f"unreadable spare input: {error}")
+        report, spare_failures = check_spares(design, cells, sites, start)
+        failures.extend(spare_failures)
+    if arguments.spare_list:
+        write_spare_list(arguments.spare_list, design, cells)
     stages = [(os.path.splitext(os.path.basename(arguments.def_file))[0], arguments.def_file)] + [tuple(entry.split("=", 1)) for entry in arguments.stage]
     print(f"{'stage':10} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'core um2':>9} {'fill um2':>9} {'utilization':>11}")
     for name, path in stages:
@@ -360,6 +650,8 @@ def main():
         area = utilization_areas(design if path == arguments.def_file else read_def(path), cells)
         print(f"{name:10} {area['cells']:10.0f} {area['taps']:9.0f} {area['macros']:10.0f} {area['core']:9.0f} "
               f"{area['fill']:9.0f} {100 * area['figure']:10.1f}%")
+    for line in report:
+        print(line)
     for failure in failures[:50]:
         print(f"FAIL {failure}")
     if len(failures) > 50:

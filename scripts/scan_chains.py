@@ -7,11 +7,13 @@ import sys
 
 CHAIN_COUNT = 8
 DFE_CHAIN = 7
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 SCAN_CELL = re.compile(r"^SDFH")
 PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
 RECORD_LINE = re.compile(r"^chain (\d+): (\d+) flip-flops")
+SPARE_NAME = re.compile(r"^(spare_c\d+)_")
+SPARE_TIED_PINS = ("CLK", "D", "SE", "SI")
 
 
 class NetlistError(Exception):
@@ -34,6 +36,7 @@ def read_netlist(path):
     instances = {}
     drivers = {}
     aliases = {}
+    ports = set()
     modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
@@ -46,6 +49,8 @@ def read_netlist(path):
         if keyword in ("endmodule", "wire", "supply0", "supply1"):
             continue
         if keyword in ("input", "output", "inout"):
+            declared = re.sub(r"\[[^\]]*\]", " ", statement[len(keyword):])
+            ports.update(net_name(port) for port in declared.split(","))
             continue
         if keyword == "assign":
             match = re.match(r"assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|\S+)\s*$", statement)
@@ -68,7 +73,7 @@ def read_netlist(path):
                 drivers[net] = (name, pin)
     if modules != 1:
         raise NetlistError(f"expected one module, found {modules}")
-    return instances, drivers, aliases
+    return instances, drivers, aliases, ports
 
 
 def resolve(net, aliases):
@@ -127,6 +132,37 @@ def trace_chain(instances, drivers, aliases, index):
     return flops, inversions % 2
 
 
+def loaded_nets(instances, aliases):
+    loaded = {resolve(source, aliases) for source in aliases.values()}
+    for _, pins in instances.values():
+        loaded.update(resolve(net, aliases) for pin, net in pins.items() if pin not in OUTPUT_PINS)
+    return loaded
+
+
+def check_spares(instances, drivers, aliases, ports, chain_of):
+    problems = []
+    spares = sorted(name for name, (cell, _) in instances.items()
+                    if SCAN_CELL.match(cell) and SPARE_NAME.match(name))
+    loaded = loaded_nets(instances, aliases) if spares else set()
+    for name in spares:
+        if name in chain_of:
+            problems.append(f"{name} is on chain {chain_of[name]}")
+        cluster = SPARE_NAME.match(name).group(1)
+        ties = {(f"{cluster}_tiehi", "H"), (f"{cluster}_tielo", "L")}
+        pins = instances[name][1]
+        for pin in SPARE_TIED_PINS:
+            if pin not in pins:
+                problems.append(f"{name} {pin} is open, not tied in {cluster}")
+            elif drivers.get(resolve(pins[pin], aliases)) not in ties:
+                problems.append(f"{name} {pin} is on net {pins[pin]}, not a tie net of {cluster}")
+
+        # open: an empty connection, none at all or a net without loads
+        output = pins.get("QN")
+        if output is not None and (resolve(output, aliases) in loaded or output.split("[")[0] in ports):
+            problems.append(f"{name} QN is connected to net {output}")
+    return spares, problems
+
+
 def read_record(path):
     lengths = {}
     with open(path) as handle:
@@ -145,7 +181,7 @@ def main():
     options = parser.parse_args()
 
     try:
-        instances, drivers, aliases = read_netlist(options.netlist)
+        instances, drivers, aliases, ports = read_netlist(options.netlist)
         chains = [trace_chain(instances, drivers, aliases, index) for index in range(CHAIN_COUNT)]
     except (NetlistError, KeyError, OSError) as error:
         print(f"scan chains: cannot trace: {error}")
@@ -158,6 +194,7 @@ def main():
         record = {}
 
     on_chains = set()
+    chain_of = {}
     print(f"{'chain':>5} {'length':>6} {'inverts':>7}  domain  first / last flip-flop")
     for index, (flops, inverts) in enumerate(chains):
         domains = {clock_domain(instances, drivers, aliases, instances[name][1].get("CLK", "")) for name in flops}
@@ -175,10 +212,15 @@ def main():
         if repeated:
             problems.append(f"chain {index} repeats {len(repeated)} flip-flops of another chain")
         on_chains.update(flops)
+        chain_of.update((name, index) for name in flops)
 
+    # spare flip-flops stay off the chains, tied in their own cluster
+    spares, spare_problems = check_spares(instances, drivers, aliases, ports, chain_of)
+    problems.extend(spare_problems)
+    set_aside = [name for name in spares if name not in on_chains]
     scan_cells = [name for name, (cell, _) in instances.items() if SCAN_CELL.match(cell)]
-    off_chains = [name for name in scan_cells if name not in on_chains]
-    print(f"scan flip-flops: {len(scan_cells)}, on chains: {len(on_chains)}")
+    off_chains = [name for name in scan_cells if name not in on_chains and not SPARE_NAME.match(name)]
+    print(f"scan flip-flops: {len(scan_cells)}, on chains: {len(on_chains)}, spares set aside: {len(set_aside)}")
     if off_chains:
         problems.append(f"{len(off_chains)} scan flip-flops are on no chain, {off_chains[0]} first")
 
