@@ -262,7 +262,7 @@ signoff:
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
 	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) $(if $(filter spares,$(ECO)),register-paths) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) $(if $(filter spares,$(ECO)),register-paths spare-leakage) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
 
 # idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
 power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -426,6 +426,16 @@ $(FLOW_BUILD)/spare_sites.txt: scripts/spare_sites.py scripts/check_floorplan.py
 
 spare-sites: $(FLOW_BUILD)/spare_sites.txt
 
+# leakage of the spares in their tied state at TT and SS, from the kit's RVT Liberty
+spare_liberty = $(foreach group,INVBUF_RVT_$(1)_nldm_220122.lib.gz SIMPLE_RVT_$(1)_nldm_211120.lib.gz \
+  AO_RVT_$(1)_nldm_211120.lib.gz OA_RVT_$(1)_nldm_211120.lib.gz SEQ_RVT_$(1)_nldm_220123.lib,$(2)=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))
+
+.PHONY: spare-leakage
+
+spare-leakage: $(HANDOFF_DIR)/salamis_dlm_spares.txt
+	python3 scripts/spare_leakage.py --spares $< --liberty $(call spare_liberty,TT,tt) \
+	  --liberty $(call spare_liberty,SS,ss) > $(FLOW_BUILD)/spare_leakage.txt; status=$$?; cat $(FLOW_BUILD)/spare_leakage.txt; exit $$status
+
 # the swapped registers' paths in both modes, on the routed database of 1.1 and of 1.2
 .PHONY: register-paths
 
@@ -435,7 +445,8 @@ register-paths: $(FLOW_BUILD)/final.odb
 	$(call register_paths_command,$(RELEASE_BUILD)/layout,$(FLOW_BUILD)/register_paths_before.txt)
 	$(call register_paths_command,$(FLOW_BUILD),$(FLOW_BUILD)/register_paths_after.txt)
 	paste $(FLOW_BUILD)/register_paths_before.txt $(FLOW_BUILD)/register_paths_after.txt | \
-	  awk '{ printf "%-48s %-11s", $$1, $$2; for (i = 3; i <= 6; i++) printf " %8s %8s", $$i, $$(i + 6); print "" }' \
+	  awk 'NR == 1 { for (i = 3; i <= 6; i++) { $$i = $$i "_1.1"; $$(i + 6) = $$(i + 6) "_1.2" } } \
+	    { printf "%-48s %-11s", $$1, $$2; for (i = 3; i <= 6; i++) printf " %13s %13s", $$i, $$(i + 6); print "" }' \
 	  > $(FLOW_BUILD)/register_paths.txt
 	cat $(FLOW_BUILD)/register_paths.txt
 endif
