@@ -7,7 +7,9 @@ gives a case that failed on the plan, the fix that the specification now
 carries, and the test or run that covers it. Bench runs are named as in the
 verification chapter. The rows ECO-1 to ECO-3 come from the review of the
 release 1.1 ECO plan against the released interface and unit chapters, RTL
-and model.
+and model, and the rows SP-1 to SP-5 from the review of the release 1.2 plan
+against the ECO and integration chapters and the project's own checks. R4 and
+R5 rows are findings on a release after it was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,65 @@ and model.
        length and polarity for release 1.1.
      - the scan shift script on the ECO's routed netlist; the integration
        notes
+   * - SP-1
+     - Spare scan flip-flops with SI on a tie net make the scan shift
+       script stop with "scan flip-flops are on no chain", and the
+       floorplan check's chain rule fails the same way.
+     - high
+     - Every spare carries the prefix ``spare_``. Both scripts take spare
+       flip-flops as off every chain by design, and fail if one is on a
+       chain; the tracer also fails on an untied spare input.
+     - the scan shift script and the floorplan check on the 1.2 database;
+       ``make spares-stitched-fails`` and ``make spares-trace-fails``
+   * - SP-2
+     - The frozen comparison counts every instance with a clock pin as a
+       clock-tree sink, so the spare flip-flops show as added sinks. A swap
+       that keeps name and place changes neither placement nor the tree, so
+       an except entry for it fails as unmatched. A register with an
+       abutting neighbour must move, so a cells_moved goal of 0 fails.
+     - medium
+     - ``spare_*`` under except for the clock tree; a swapped register listed
+       only where it moved (two, named in the reason); goals of at most 2
+       moved, 11 resized, 0 removed and 382 added.
+     - the frozen check and goals of the release run of 1.2
+   * - SP-3
+     - 70 um2 of spares and 0.8 um2 of swap growth on 1.1's 21,254.9 um2 give
+       54.009%, over the floorplan check's window, before any stitch buffer.
+     - high
+     - Spares, swap growth and stitch buffers take at most 60 um2 together,
+       with the distance rule at 35 um; the floorplan check prints the growth
+       against 1.1 and the margin left in the window.
+     - the floorplan check on the 1.2 routed DEF
+   * - SP-4
+     - The kit has no mux cell, so a cluster with a MUX2 cannot be built.
+     - low
+     - An AO22 with the cluster's inverter on the select stands in for a mux.
+     - the floorplan check's kit rule
+   * - SP-5
+     - A separate spare checker would duplicate the floorplan check, which
+       holds the placement and scan targets and must change for SP-1 anyway.
+     - low
+     - The spare rules (kit, count, area, ties, open outputs, distance,
+       channels) are part of the floorplan check.
+     - the floorplan check; ``make spares-removed-fails``, ``make
+       spares-connected-fails`` and ``make spares-stitched-fails``
+   * - R5-1
+     - In 1.1 the eleven new registers, the descriptor bits that they carry
+       and the negation logic are out of reach of scan, so a production test
+       leaves their stuck-at faults untested, the Q sign of every output
+       sample among them.
+     - high
+     - Release 1.2 swaps the eleven registers to scan flip-flops and stitches
+       each into the nearest core chain, with the core chains within four
+       flip-flops of each other.
+     - the scan shift script on the 1.2 routed netlist; the integration
+       notes' chain table
+   * - R5-2
+     - The ECO chapter said that the sign-off equivalence checks prove the
+       ECO equal to the patched RTL and to the patched synthesis. The
+       sign-off equiv compares with the release's synthesis carrying the same
+       edits, and the rtl check settles 485 points by random runs.
+     - medium
+     - The ECO chapter gives, for 1.1 and 1.2, what each of equiv, rtl and the
+       equivalence checker compares with and whether it proved or sampled.
+     - the release reports of 1.1 and 1.2, quoted in the ECO chapter

@@ -65,9 +65,30 @@ The edit script connects each cone input to the net that the release's
 register, port or macro drives, creates the cone's cells and nets under new
 names, and moves the changed registers' D inputs to the new cones. The hold
 buffers and inverters that drove only the old inputs fall dead and are removed
-by the first ECO stage, which lists them in ``reports/eco_removed.txt``. The
-equivalence checks of the sign-off run prove the result equal to the patched
-RTL and to the patched synthesis.
+by the first ECO stage, which lists them in ``reports/eco_removed.txt``.
+
+Three checks compare the routed netlist of 1.1 with a reference, each in
+functional mode (``scan_en`` and ``test_mode`` at 0). Only the first and third
+are complete proofs. The figures are those of the release-1.1 run.
+
+=========================== ================================= =========================================
+Check                       Reference                         Result in release-1.1
+=========================== ================================= =========================================
+sign-off ``equiv``          the release's synthesis with the  proved: 78 of 78 outputs, 7,802 of 7,802
+                            same edits                        registers' next states, every clock,
+                            (``build/eco/synth/edited.v``)    reset and macro input
+sign-off ``rtl``            the patched RTL                   7,317 of 7,802 registers proved; 485
+                                                              compare points in the IFFT back's
+                                                              multipliers rest on 64 random runs of
+                                                              20,000 cycles with no difference, so
+                                                              they are sampled, not proved
+equivalence checker         the patched RTL, synthesized as   EQUIVALENT, a complete proof with
+(``make equivalence``)      a reference netlist               registers not paired one to one
+=========================== ================================= =========================================
+
+Neither sign-off check compares the ECO's netlist with the patched RTL's own
+synthesis. That comparison was tried during the ECO work and left 108
+multiplier registers undecided, so it is not a check of the release.
 
 Placement, repair and routing
 -----------------------------
@@ -160,3 +181,197 @@ skew by region are those of release 1.0 to 0.3 ps at every mode and corner,
 with ``scan_clk`` in shift mode at 339.8 ps at SS. The clock report counts
 eleven more sinks: two in the ungated region, four in the map region, one in
 the IFFT front and four in the IFFT back.
+
+Release 1.2: spare cells and scan of the conjugate registers
+============================================================
+
+Release 1.2 prepares the database of release 1.1 for tape-out. It adds
+clusters of spare cells, so that a fix found after tape-out can be made in the
+metal and via layers alone, and it puts the eleven registers that release 1.1
+added on the scan chains. The function is that of release 1.1, and the patches
+in ``eco/`` are unchanged. Release 1.2 is a third level,
+``salamis_dlm-spares``, built in ``build/spares`` on the routed database of
+``salamis_dlm-conjugate``, with the design description, sources and synthesis
+of release 1.1.
+
+============== ============================ =========================================
+Stage          Script                       Output
+============== ============================ =========================================
+sites          ``scripts/spare_sites.py``   ``build/spares/layout/spare_sites.txt``
+scan, spares   ``flow/spares_place.tcl``    ``build/spares/layout/eco_placed.odb``
+route          ``flow/eco_route.tcl``       ``build/spares/layout/eco_routed.odb``
+fill           ``flow/eco_finish.tcl``      ``build/spares/layout/final.odb`` and DEF
+============== ============================ =========================================
+
+The route and fill stages are those of release 1.1. The first stage takes fill
+out, swaps and stitches the eleven registers, creates the spare clusters,
+legalizes them with every other cell of 1.1 locked, repairs hold on the new
+scan connections with the cells and untouched nets of 1.1 and the spares held,
+and routes the changed nets globally.
+
+Spare kit
+---------
+
+Every cluster holds the same fifteen RVT cells, the smallest drive of each
+function except the buffer:
+
+=============== ======================== ========================================
+Cells           Master                   Use in a fix
+=============== ======================== ========================================
+``flop0``,      SDFHx1                   a register, on a chain if needed
+``flop1``
+``nand0``,      NAND2xp33                AND and OR with an inverter, enables
+``nand1``
+``nor0``,       NOR2xp33                 OR and AND with an inverter
+``nor1``
+``inv0``,       INVxp33                  polarity, the select of the AO22
+``inv1``
+``xor``         XOR2xp5                  a conditional negation, a compare
+``aoi22``       AOI22xp33                an inverting two-way select
+``oai22``       OAI22xp33                an inverting product of sums
+``ao22``        AO22x1                   a two-way mux with an inverter on the
+                                         select; the kit has no mux cell
+``buf``         BUFx4                    a long net or a hold repair
+``tiehi``,      TIEHIx1, TIELOx1         the cluster's high and low tie nets
+``tielo``
+=============== ======================== ========================================
+
+A cluster is 6.21 um of row, 1.68 um2. The kit is the plan's. The cell mix of
+the release 1.1 ECO supports it: of its 137 cells, 11 were flip-flops, 6 XOR
+or XNOR gates, 47 inverters and the rest AND, OR and AND-OR gates of two to
+five inputs, each of which a fix can build from the NAND, NOR, AO22 and
+AOI22 cells of one or two clusters. Most of the inverters restore the
+polarity of the inverting flip-flop outputs, so two inverters a cluster were
+kept.
+
+Cluster sites
+-------------
+
+The standard-cell area is not a rectangle: it is the band between the two
+macro rows, the open areas beside and above the macros, and the channels of
+8 and 10 um between them. A regular grid over it would either leave registers
+in the channels far from a cluster or put clusters where no register is, so
+``scripts/spare_sites.py`` chooses the sites by cover instead. The candidates
+are points every tenth row and every 50 sites along it, outside every macro
+keep-out. The script takes the candidate that reaches the most registers
+within 32 um, repeats until every register is reached, and then drops each
+site whose registers all have another site. The rule is 35 um from each
+register to a cluster's centre, and the 3 um between them allows for the
+legalizer's spread of the cluster's cells. Candidates in channels, and within
+1 um of one, are used only for registers that no other candidate reaches.
+
+The result is 24 clusters, 360 cells. One of them, ``spare_c19``, lies in the
+10 um channel between map buffer banks 0 and 1. That channel holds 21
+registers of ``u_map_writer.holding_data`` between y = 122 and 170 um, which
+are 38 um or more from any site outside it, so the plan's rule that no
+cluster lies in a channel could not be met together with the distance. The
+floorplan check allows a cluster in a channel only where some register has
+no other cluster within 35 um.
+
+Area budget
+-----------
+
+The routed utilization of release 1.1 is 53.83% (21,254.9 of 39,485.4 um2),
+and the floorplan check's window ends at 54.0%, 67.2 um2 above it. The spares,
+the swapped registers' growth and the stitch's hold buffers together must stay
+within 60 um2.
+
+============================================= ============
+Item                                          Area (um2)
+============================================= ============
+24 clusters of 1.68 um2                       40.2
+11 swaps, SDFHx1 for DFFHQNx1, 5 sites each   0.8
+3 hold buffers on the new scan connections    0.2
+total, against 60                             41.3
+============================================= ============
+
+The floorplan check prints the growth against the routed DEF of 1.1 and the
+margin left in the utilization window; the release run's figures are in the
+section Release 1.2 figures below.
+
+Scan of the conjugate registers
+-------------------------------
+
+The eleven registers of release 1.1 are the only plain flip-flops of the
+design. Each becomes SDFHx1 under its own name, with its D, CLK and QN nets
+kept. SDFHx1 is five sites wider than DFFHQNx1, so a register stays in place
+where the five sites to its right are free once fill is out, and otherwise
+the legalizer moves it to the nearest free sites. Nine stayed in place.
+``u_config.carrier[1].conjugate_q`` moved one row up and 1.2 um right, and
+``u_ifft_back.out_conjugate`` five sites left in its row.
+
+Each register then goes between the two neighbours of a core_clk chain where
+it adds the least chain wire, among the chains that stay within
+``SCAN_CHAIN_SPREAD`` (4) flip-flops of the other core chains. It takes the
+next flip-flop's scan input net and scan enable leaf, and its QN drives that
+flip-flop's scan input. The dfe_clk chain takes none. Chain 6 lies away from
+the registers and keeps 1,097, so chains 0 and 1 fill to 1,101 and
+``u_map_writer.entry_1[46]`` goes to chain 1, 38.8 um of wire away, where
+chain 0 would have been nearer. Hold repair put three buffers on the new scan
+inputs of ``u_perm_gen.walk_fields[33]`` and ``u_pilot.conjugate``.
+
+Each chain's polarity follows from its length, because every scan flip-flop
+inverts. The integration notes give every chain for the top level's test.
+
+Scan now reaches what release 1.1 left out: the eleven registers can be
+loaded and captured, so the stuck-at faults of their pins, of the descriptor
+and enable cones that feed them, and of the negation on the Q path into
+``u_cp_buffer.sample_data[31:16]`` can be set up and observed. The negation
+could be exercised before only with ``u_ifft_back.out_conjugate`` at 1, which
+scan could not set. No fault simulation or ATPG was run on either release, so
+no coverage figure is given. What stays out of reach is the spares: their
+inputs are tied and their outputs open, so their faults are untestable by
+construction and must be taken out of the fault list.
+
+Frozen table
+------------
+
+The level's configuration compares its final layout with the routed DEF of
+release 1.1. Only entries that match a change are listed under except.
+
+============== ==================================================================
+Keep           Reason
+============== ==================================================================
+pins           the top level takes the block's pins as placed in release 1.0
+pin_order      the top's routes to the pins are unchanged
+outline        the die and core are frozen with the RTL of release 1.0
+placement      no cell of 1.1 moves except the two swapped registers that had no
+               five free sites beside them, listed under except
+clock_tree     the tree's buffers, places and sinks are those of 1.1; the spare
+               flip-flops' clock pins are tied low, and the comparison counts
+               each as a new sink, so ``spare_*`` is listed under except
+============== ==================================================================
+
+A swapped register keeps its name, clock net and, for nine of them, its place,
+so the comparison sees it only as a resized cell. Its goals: at most 2 cells
+moved (the two registers named above), at most 11 resized (the swaps), none
+removed, and at most 382 added, the 360 spares and two hold buffers for each of
+the 11 new scan connections.
+
+Metal-only fixes
+----------------
+
+A fix after tape-out changes only the wiring of the signal layers, M2 to M7,
+and the vias V1 to V6. M1 keeps the cells' pins and the rails. The cells, their places, the spares, their tie
+cells and the fill stay as they are, so that the base layers of the masks are
+reused. A spare gate is used by cutting its inputs off its cluster's tie nets
+and wiring them and its open output to the logic. A used spare flip-flop gets
+its CLK from the clock leaf net of the nearest register of the same clock and
+region, as the ECO of release 1.1 chose leaves, and its SE from that chain's
+scan enable leaf. To go on a chain it is stitched between two neighbours as
+above, which changes that chain's length and polarity for the top level's
+test. Left off the chains, its SI and SE stay tied, and its faults are listed
+as untested. The fix then gets a sign-off configuration of its own with a
+``[frozen]`` table that keeps ``base_layers``, and the clock report, the scan
+shift and the floorplan check are run on it. The floorplan check will then
+fail on the used spares, whose inputs are no longer tied, until the fix's own
+sites file leaves them out.
+
+Equivalence
+-----------
+
+The same three checks compare the routed netlist of 1.2 in functional mode:
+the sign-off ``equiv`` with the synthesis of 1.1 carrying its edits, the
+sign-off ``rtl`` with the patched RTL, and the equivalence checker with the
+patched RTL. The spares drive nothing, and the scan connections are compared
+with ``scan_en`` at 0. The release run's results are in the section below.

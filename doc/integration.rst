@@ -283,3 +283,67 @@ func SDC is ``u_ifft_front.u_stage1.out_first$_DFF_P_`` in place of
 ``u_ifft_front.u_stage1.active$_DFF_P_``, because the new sinks moved the
 mean arrival that picks it. The ``dfe_clk`` and ``scan_clk`` references are
 unchanged.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 24 clusters of spare cells and puts the eleven registers of
+release 1.1 on the scan chains, on the routed database of release 1.1 (ECO
+chapter, Release 1.2). The function, the pins, their order, the outline and
+the M7 bands are unchanged. Its views have the file names above and are
+written by ``make signoff`` into ``build/spares/handoff/``, with one more
+file, the spare list ``salamis_dlm_spares.txt``:
+
+============== ==================================================================
+Column         Content
+============== ==================================================================
+instance       ``spare_cNN_ROLE``, such as ``spare_c07_xor``
+master         the kit's RVT cell
+x_um, y_um     the cell's origin (lower left) in um
+orientation    N or FS, as the row gives it
+cluster        ``spare_cNN``
+tie_nets       the tie nets on its inputs, or the net that a tie cell drives
+============== ==================================================================
+
+The top level changes the following:
+
+============================ ===================================================
+Item                         Change for release 1.2
+============================ ===================================================
+views                        replaced by those of release 1.2, and the spare
+                             list added
+scan chains                  chains 0 to 4 are longer by one to three
+                             flip-flops, and chains 0, 1 and 2 change polarity;
+                             see the table below
+test patterns                regenerated for the new chains; the spare cells'
+                             faults are untestable and are left out of the
+                             fault list
+configuration software       none
+============================ ===================================================
+
+The scan shift script traced and shifted these chains on the routed netlist
+of release 1.2:
+
+===== ========= ========== ======= ===========================================
+Chain Length    Inverts    Clock   First and last flip-flop
+===== ========= ========== ======= ===========================================
+0     1,101     yes        core    ``u_ifft_front.u_delay_line1.hold_low[1]``,
+                                   ``u_map_writer.holding_data[125]``
+1     1,101     yes        core    ``u_ifft_front.u_delay_line1.read_word[31]``,
+                                   ``u_map_writer.holding_data[110]``
+2     1,099     yes        core    ``u_ifft_front.u_delay_line2.read_word[4]``,
+                                   ``u_map_writer.holding_data[212]``
+3     1,100     no         core    ``u_ifft_front.u_delay_line2.read_word[2]``,
+                                   ``u_map_writer.holding_data[232]``
+4     1,100     no         core    ``u_ifft_front.u_delay_line4.read_word[4]``,
+                                   ``u_cp_buffer.holding_word[18]``
+5     1,098     no         core    ``u_ifft_back.u_delay_line5.read_word[45]``,
+                                   ``u_cp_buffer.holding_word[59]``
+6     1,097     yes        core    ``u_out_fifo.entry[5][47]``,
+                                   ``u_out_fifo.entry[3][29]``
+7     98        no         dfe     ``u_dfe_tx.tdata[41]``,
+                                   ``u_out_fifo.u_write_pointer_sync.stage_2[1]``
+===== ========= ========== ======= ===========================================
+
+The first and last flip-flop of every chain are those of release 1.1, since
+each new register went between two flip-flops of a chain.

@@ -14,12 +14,14 @@ Target                    Input                                Judges
                                                                ``region_enable`` group
 ``power-ratio``           two power runs of the sign-off       standard-cell power with every region
                           command                              stopped against the full load
-``scan-shift``            routed netlist, stitching log        a shift through every chain
+``scan-shift``            routed netlist, logged chain lengths a shift through every chain
 ``reset-known``           RTL and synthesized netlist          known control outputs after reset
 ``check-slvt``            routed DEF (placed DEF in CI)        SLVT share of the cells
 ``check-floorplan``       placed DEF and the flow's settings   utilization, outline, keep-outs, pin
                                                                sides, macro orientation, M7 bands,
                                                                routing layers and chains
+                          at release 1.2 also the sites file   the spare clusters
+                          and the routed DEF of 1.1
 ``check-lef``             hand-off abstract                    the M7 bands open, M7 supply pins
 ``tools-present``         the path                             every tool that a step calls
 ========================= ==================================== =========================================
@@ -95,6 +97,92 @@ macro keep-out, the pins' edges, the eight M7 bands, the signal layers and
 the scan chains' ends and domains. The failing case
 ``floorplan/bad_placed.def`` breaks each of these.
 
+Release 1.2 (level ``salamis_dlm-spares``) adds spare-cell clusters to the
+routed database of 1.1. At that level ``make check-floorplan`` gives the
+check the planned sites (``--spare-sites build/spares/layout/spare_sites.txt``)
+and the routed DEF of 1.1 (``--start-def``), and the spare rules below apply
+as well. Without ``--spare-sites`` only the chain rule of the table applies.
+The sites file is written before the layout stage by ``make spare-sites``
+(``scripts/spare_sites.py``), a flow step that judges nothing. It lists one
+line per cluster (name, x and y in um, and ``open`` or ``channel``). Every
+register must be within 32 um of a site, because the legalizer spreads a
+cluster's cells around its site and the rule is 35 um. Sites in the open
+areas are chosen first, and a channel gets a site only for registers that
+no open site reaches.
+
+Spare cells are found by name. A cell whose name begins with ``spare_`` must
+be named ``spare_cNN_<role>``, and the cells with the same ``spare_cNN`` form
+a cluster. The kit is 15 RVT cells of 1.68 um2 in all: two SDFHx1
+(``flop0``, ``flop1``), two NAND2xp33, two NOR2xp33, two INVxp33, and one
+each of XOR2xp5, AOI22xp33, OAI22xp33, AO22x1, BUFx4, TIEHIx1 and TIELOx1.
+
+============== ===============================================================
+Rule           Fails when
+============== ===============================================================
+kit            a cluster holds other masters or counts than the kit, a cell
+               has the wrong master for its role, or a ``spare_`` cell
+               belongs to no cluster
+sites          a cluster of the sites file is missing from the layout, or a
+               cluster of the layout is not in the file
+ties           ``spare_cNN_high`` or ``spare_cNN_low`` is driven by anything
+               but the cluster's own TIEHIx1 or TIELOx1, a NAND input is not
+               on the high net, or any other input is not on the low net
+               (the flip-flops' CLK, D, SE and SI included)
+open outputs   the output net of a spare other than a tie cell has any other
+               pin or a port on it
+placed         a spare cell has no placement
+distance       a register (an SDFH or DFFH cell that is not a spare) lies more
+               than 35 um from the centre of every cluster
+channels       a cluster's centre lies in a macro channel although every
+               register within 35 um of it has another cluster within 35 um
+chains         a spare flip-flop is on a scan chain
+area           the cells and taps grew by more than 60 um2 over the start
+               layout, fill left out
+============== ===============================================================
+
+Distances are Manhattan distances between cell centres, and a cluster's
+centre is the mean of its cells' centres. A channel is the gap of less than
+20 um between two macros side by side, over the height that both share,
+which takes in the map buffer and delay-line channels (10 and 8 um) and
+none of the open areas (30 um or more). Spare flip-flops are left out of the
+count of scan flip-flops on no chain.
+
+Besides the failures, the check prints the clusters placed, listed and in
+channels, the worst register distance, the area growth split into spares
+and other cells with its margin to 60 um2, and the margin to 54%, the top
+of the utilization window, in um2 and points with the spares included. That
+margin is judged by the utilization rule. On the development layout of
+release 1.2, not the release run, the check printed these lines, with no
+failure:
+
+.. code-block:: text
+
+   spare clusters: 24 placed, 24 in the sites file, 1 in channels
+   spare distance: 7794 registers, worst 31.9 um (u_ifft_back.stage\[6\].register_delay.u_delay.line\[816\]$_DFF_P_), limit 35 um
+   area growth: spares 40.2 um2, other 1.0 um2, total 41.3 um2, margin 18.7 um2 to 60 um2
+   utilization margin: 25.9 um2, 0.07 points to 54%, spares included
+
+The hand-off of release 1.2 gets the spare list
+``build/spares/handoff/salamis_dlm_spares.txt``, written by the same script
+with ``--spare-list`` on the routed DEF. It has a header line and one line
+per spare cell, by cluster and in the order of the kit:
+
+=============== ==============================================================
+Column          Content
+=============== ==============================================================
+``instance``    cell name
+``master``      cell master
+``x_um``        x of the placement origin (lower left), um
+``y_um``        y of the placement origin, um
+``orientation`` placement orientation
+``cluster``     ``spare_cNN``
+``tie_nets``    for a tie cell the net it drives, for any other cell the tie
+                nets on its inputs, separated by commas
+=============== ==============================================================
+
+The list is written even when a rule fails, because ``check-floorplan``
+judges the same cells.
+
 LEF check
 ---------
 
@@ -134,14 +222,28 @@ inverters and counts the scan flip-flops and the inversions on the way.
 The ASAP7 scan flip-flop has only an inverted output, so every flip-flop
 inverts, and a chain inverts when the sum of flip-flops and inverters is
 odd. Each flip-flop's clock is followed back through buffers and clock
-gates to a root clock mux. The tracer fails when:
+gates to a root clock mux. The spare flip-flops of release 1.2 (scan
+flip-flops named ``spare_cNN_...``) are set aside by design and are not
+counted as off the chains, and the tracer prints how many it set aside. The
+tracer fails when:
 
 - a chain reaches a cell other than a scan flip-flop, buffer or inverter,
   or loops,
-- a scan flip-flop is on no chain or on two,
+- a scan flip-flop that is not a spare is on no chain, or a flip-flop is
+  on two chains,
 - chain 7 holds a flip-flop that is not clocked from the dfe_clk mux, or
   chains 0 to 6 one that is not clocked from the core_clk mux,
-- a chain's length differs from the count that the stitching step logged.
+- a chain's length differs from the count in the layout log,
+- a spare flip-flop is on a chain, has a CLK, D, SE or SI pin that is open
+  or not driven by a tie cell of its own cluster, or has its QN on a net
+  with a load or on a port.
+
+The logged lengths of releases 1.0 and 1.1 are those of the stitching step
+of 1.0 (``build/layout/scan_stitch.log``), since 1.1 keeps its chains. At
+the ``salamis_dlm-spares`` level they are the ``chain N: M flip-flops``
+lines of the layout stage's log (``build/spares/layout/spares_place.log``),
+which are written after the eleven registers swapped to scan flip-flops
+are stitched in.
 
 The testbench (``tb/scan/scan_shift_tb.sv``) takes each chain's length L and
 polarity from the tracer and holds the block in shift mode: ``test_mode``
@@ -173,6 +275,21 @@ Chain Length   Inverts   Clock      Result
 ===== ======== ========= ========== ==========
 
 Each chain's length equals the stitching log.
+
+Register paths
+--------------
+
+At the ``salamis_dlm-spares`` level ``make register-paths`` reports the
+timing of the eleven registers swapped to scan flip-flops, which it reads
+from the ``swap`` lines of the layout stage's log, and stops if that log
+names none. ``flow/register_paths.tcl`` times the routed database and SPEF
+of 1.1 and of 1.2 and gives, for each register, the worst setup and hold
+slack of the paths into it and out of it, in func and shift mode at SS and
+FF. The two results are put side by side, before and after for each
+figure, in ``build/spares/layout/register_paths.txt``, and a scene without
+a path shows ``-``. ``make signoff`` runs the report at that level. It
+judges nothing and has no failing case, since the timing sign-off of the
+level judges the slack.
 
 Reset
 -----
@@ -253,6 +370,26 @@ Input in ``tests/cases/``                        Expected failure
 The two small netlists have the ports of ``salamis_dlm``, both clock muxes,
 a clock gate and eight chains of three flip-flops.
 
+The spare rules have a target of their own for each case in
+``tests/cases/spares/``, written by ``make_cases.py`` there. Each layout is
+``good.def``, a small routed layout with three correct clusters (one of
+them in a channel), with one rule broken, and is checked against
+``sites.txt``. Each target expects exit code 1 and the line below, which
+may come with others. ``make check-floorplan-fails`` runs the first three
+and ``make own-checks-fails`` runs ``spares-trace-fails``.
+
+========================== ========================== ===================================================
+Target                     Input                      Expected line
+========================== ========================== ===================================================
+``spares-removed-fails``   ``removed_cluster.def``    ``FAIL cluster spare_c02 is missing``
+``spares-connected-fails`` ``connected_output.def``   ``FAIL spare_c00_nand0 output Y drives chain0_stage1 D``
+``spares-stitched-fails``  ``stitched_spare.def``     ``FAIL spare_c01_flop0 is on chain 3``
+``spares-trace-fails``     ``stitched_spare.v``       ``scan chains: spare_c00_flop0 is on chain 3``
+========================== ========================== ===================================================
+
+``good.def`` (with ``start.def``, the same layout before the spares, as the
+start) and ``good.v`` pass.
+
 Not covered
 -----------
 
@@ -266,3 +403,18 @@ Not covered
   output unit testbench. ``m_dfe_tdata`` has no reset and
   is not checked.
 - The SLVT share is counted in cells, not in area or leakage.
+- Spare cells are known by name alone. A spare renamed without the
+  ``spare_`` prefix is taken as logic and no spare rule judges it, although
+  its cluster then fails the kit rule.
+- A spare that a later metal-only fix puts to use fails the tie and
+  open-output rules, since the rules have no list of used spares.
+- The distance rule measures to a cluster's centre, not to its nearest
+  cell, and counts only SDFH and DFFH cells as registers.
+- Clusters are matched to the sites file by name. Their coordinates and the
+  file's ``open`` and ``channel`` column are not compared with the layout,
+  and the check finds the channels itself. Only gaps between macros side by
+  side count as channels, not gaps between macros one above the other.
+- The loads of a tie net are not checked, so a logic cell on a cluster's
+  tie net is not flagged.
+- The tracer accepts either tie cell of the cluster on a spare flip-flop's
+  inputs, where the floorplan check requires the low net.
