@@ -28,4 +28,30 @@ while {[gets $names name] >= 0} {
     }
 }
 close $names
+
+# worst setup and hold of every other path, which neither starts nor ends at a named register
+proc others {delay scene} {
+    global named
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
+        -sort_by_slack]
+    foreach end $ends {
+        set from [get_full_name [get_property $end startpoint]]
+        set to [get_full_name [get_property $end endpoint]]
+        if {[dict exists $named [file dirname $from]] || [dict exists $named [file dirname $to]]} continue
+        return [format "%.1f %s" [get_property $end slack] $to]
+    }
+    return "-"
+}
+
+set named {}
+set names [open $::env(PATHS_REGISTERS)]
+while {[gets $names name] >= 0} {
+    dict set named [get_full_name [get_cells $name]] 1
+}
+close $names
+foreach scene {slow fast shift_slow shift_fast} {
+    puts $output [format "%-48s %-11s %9s %9s" "other paths" $scene [lindex [others max $scene] 0] \
+        [lindex [others min $scene] 0]]
+    puts "other paths $scene: setup [others max $scene], hold [others min $scene]"
+}
 close $output
