@@ -50,7 +50,7 @@ while {[gets $names name] >= 0} {
 }
 close $names
 foreach scene {slow fast shift_slow shift_fast} {
-    puts $output [format "%-48s %-11s %9s %9s" "other paths" $scene [lindex [others max $scene] 0] \
+    puts $output [format "%-48s %-11s %9s %9s" other_paths $scene [lindex [others max $scene] 0] \
         [lindex [others min $scene] 0]]
     puts "other paths $scene: setup [others max $scene], hold [others min $scene]"
 }
