@@ -29,7 +29,8 @@ while {[gets $names name] >= 0} {
 }
 close $names
 
-# worst setup and hold of every other path, which neither starts nor ends at a named register
+# worst setup and hold of every other path, which neither starts nor ends at a named register, in the
+# columns of the paths into a register
 proc others {delay scene} {
     global named
     set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 200 -endpoint_path_count 1 \
@@ -50,8 +51,8 @@ while {[gets $names name] >= 0} {
 }
 close $names
 foreach scene {slow fast shift_slow shift_fast} {
-    puts $output [format "%-48s %-11s %9s %9s" other_paths $scene [lindex [others max $scene] 0] \
-        [lindex [others min $scene] 0]]
+    puts $output [format "%-48s %-11s %9s %9s %9s %9s" other_paths $scene [lindex [others max $scene] 0] \
+        [lindex [others min $scene] 0] - -]
     puts "other paths $scene: setup [others max $scene], hold [others min $scene]"
 }
 close $output
