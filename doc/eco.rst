@@ -286,7 +286,7 @@ total, against 60                             41.3
 ============================================= ============
 
 The floorplan check prints the growth against the routed DEF of 1.1 and the
-margin left in the utilization window; the release run's figures are in the
+margin left in the utilization window. The release run's figures are in the
 section Release 1.2 figures below.
 
 Scan of the conjugate registers
@@ -370,8 +370,53 @@ sites file leaves them out.
 Equivalence
 -----------
 
-The same three checks compare the routed netlist of 1.2 in functional mode:
-the sign-off ``equiv`` with the synthesis of 1.1 carrying its edits, the
-sign-off ``rtl`` with the patched RTL, and the equivalence checker with the
-patched RTL. The spares drive nothing, and the scan connections are compared
-with ``scan_en`` at 0. The release run's results are in the section below.
+The same three checks compare the routed netlist of 1.2 in functional mode
+(``scan_en`` and ``test_mode`` at 0). The spares drive nothing and have no
+partner in the reference, and the new scan connections are held off by
+``scan_en``. The figures are those of the release-1.2 run.
+
+=========================== ================================= =========================================
+Check                       Reference                         Result in release-1.2
+=========================== ================================= =========================================
+sign-off ``equiv``          the synthesis of 1.1 with its     proved: every output, register next
+                            edits (``build/eco/synth/         state, clock, reset and macro input
+                            edited.v``)                       (6 of 6 items)
+sign-off ``rtl``            the patched RTL                   proved but 484 of 26,027 compare points
+                                                              in the IFFT back's multipliers, which
+                                                              rest on 64 random runs of 20,000 cycles
+                                                              with no difference: sampled
+equivalence checker         the patched RTL, synthesized as   EQUIVALENT, a complete proof with
+(``make equivalence``)      a reference netlist               registers not paired one to one
+=========================== ================================= =========================================
+
+Release 1.2 figures
+-------------------
+
+The release run of 1.2, release-1.2 (record "Release 1.2" in runs/), gave
+SIGNOFF PASS on the level with these figures:
+
+======================================= =========================================
+Figure                                  Release 1.2
+======================================= =========================================
+cells added, removed                    363 (360 spares, 3 hold buffers), 0
+cells resized, moved                    11, 2
+nets rerouted                           126
+cell area growth over 1.1               41.3 um2 of 60: spares 40.2, swaps and
+                                        buffers 1.0
+utilization, routed                     53.93%, 25.9 um2 (0.07 points) below
+                                        the window's 54%
+worst register to a cluster             31.9 um, against 35 um
+setup, hold (sign-off, ps)              +29.5, +10.3; the hold on the new scan
+                                        input out of ``u_ifft_front.conjugate``
+other paths than the eleven registers'  those of 1.1 to 0.1 ps
+spares' leakage in the tied state       29.7 to 31.1 nW at TT, 374.8 to 422.0 nW
+                                        at SS
+======================================= =========================================
+
+The clock report is that of 1.1 to 0.3 ps at every mode and corner, with
+``scan_clk`` in shift mode at 339.8 ps at SS. The clock routing comparison
+found the 8 leaf nets that clock the swapped registers rerouted, because the
+scan flip-flop's clock pin lies elsewhere in the cell, with no sink added or
+removed; no other clock net moved. The spare flip-flops' clock pins sit on
+their tie nets, which are not clock nets, so the clock report counts no new
+sink.

@@ -347,3 +347,10 @@ Chain Length    Inverts    Clock   First and last flip-flop
 
 The first and last flip-flop of every chain are those of release 1.1, since
 each new register went between two flip-flops of a chain.
+
+The views of release 1.2 come from the release run of 1.2, release-1.2, from
+commit 1eef066 (record "Release 1.2" in runs/). Clock arrivals, skew and the
+supply figures are those of release 1.1 to within 0.3 ps and 0.01 mW, and
+the reference registers of the standalone SDCs are unchanged. The worst hold
+at FF is +10.3 ps, on a scan input inside the block. The hold at the
+block's outputs is that of release 1.1 to 2 ps.

@@ -441,6 +441,14 @@ byte, with its expected output unchanged. An unlimited scaled Q of exactly
 the share of used subcarriers, a negative gain halves it, and a positive gain
 makes it even. The value reached by limiting from 32,768 stands in for it.
 
+Release 1.2 has the function and the design description of release 1.1. Its
+sign-off ran the bench, coverage and mutant checks again on the same patched
+RTL, with the figures of 1.1 in the release run of 1.2 (release-1.2): 100% of
+lines, 655 of 656 branches, and 29 of 30 and 20 of 20 mutants. The twelve runs
+passed on its routed netlist (24 of 24 gate-level runs), and the scan shift
+script shifted every chain of that netlist, with the eleven registers that
+release 1.2 stitched. The spare cells drive nothing and are not exercised.
+
 Figures
 -------
 

@@ -12,3 +12,5 @@ route-fourth,main 70ed0f3,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 shor
 release-1.0,main 3f75dc4,4,GDS,22.41,0,12.68,8 edges over by 1 track and 0 short,0,21244,42515,runs/release_1_0.rst
 eco-first,main d9fe47f (patched),4,GDS (ECO on release-1.0),22.13,0,12.68,incremental,0,21255,42606,runs/eco_first.rst
 release-1.1,main 8eb5cfa (patched),4,GDS (ECO on release-1.0),22.13,0,12.68,incremental,0,21255,42606,runs/release_1_1.rst
+spares-first,main 0e50a97 (patched),4,GDS (ECO on release-1.1),22.10,0,10.26,incremental,0,21296,42609,runs/spares_first.rst
+release-1.2,main 1eef066 (patched),4,GDS (ECO on release-1.1),22.10,0,10.26,incremental,0,21296,42609,runs/release_1_2.rst

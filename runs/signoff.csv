@@ -37,3 +37,22 @@ salamis_dlm-conjugate,setup_slack_ns,0.029476
 salamis_dlm-conjugate,synth_cells,36347
 salamis_dlm-conjugate,timed_endpoints,42989
 salamis_dlm-conjugate,wire_length_um,292362
+salamis_dlm-spares,bench_burst_end_ns,313519
+salamis_dlm-spares,bench_burst_start_ns,4967
+salamis_dlm-spares,bench_idle_end_ns,13500
+salamis_dlm-spares,bench_idle_start_ns,5500
+salamis_dlm-spares,bench_output_msps,716.85
+salamis_dlm-spares,bench_symbol_overhead_cycles,20
+salamis_dlm-spares,cell_area_um2,6379.33
+salamis_dlm-spares,core_area_um2,39485.4
+salamis_dlm-spares,die_area_um2,41245.2
+salamis_dlm-spares,excepted_endpoints,180
+salamis_dlm-spares,exceptions,9
+salamis_dlm-spares,hold_slack_ns,0.010274
+salamis_dlm-spares,max_delays_ns,1
+salamis_dlm-spares,period_ns,1
+salamis_dlm-spares,power_mw,182.793
+salamis_dlm-spares,setup_slack_ns,0.029454
+salamis_dlm-spares,synth_cells,36347
+salamis_dlm-spares,timed_endpoints,43022
+salamis_dlm-spares,wire_length_um,292724
