@@ -32,10 +32,10 @@ the record check wrote its 19 figures to ``runs/signoff.csv``. Excerpt:
             note: not a full proof: 484 of 26027 compare points rest on 20000 random cycles (...)
     SIGNOFF PASS salamis_dlm-spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The structure check found no spare output or tied input to list: it judges
-constant outputs only at ports, and the spares' open outputs drive no net.
-The equiv check accepted the spare flip-flops, which feed nothing and have no
-partner in the synthesis of 1.1.
+The structure check passed with the spares in place, with no unlisted
+constant output, unread input or undriven net, and the equiv check passed with
+the 48 spare flip-flops, which feed nothing and have no partner in the
+synthesis of 1.1. Neither needed an entry for the spares.
 
 Frozen figures
 --------------
@@ -81,7 +81,11 @@ both databases. The sign-off hold of 1.1 at FF, +12.4 ps, is one of those
 paths, on the sign-off command's own extraction.
 
 ``make register-paths`` timed the eleven registers on the routed databases
-of 1.1 and 1.2 with the flow's extraction (``build/spares/layout/register_paths.txt``).
+of 1.1 and 1.2 with the flow's extraction
+(``build/spares/layout/register_paths.txt``). The run made the table from
+commit 1eef066; the figures here are from the same report run again on the
+run's databases at commit dca9ada, which adds the other paths' row, and the
+rows of the eleven did not change.
 Slack in ps, release 1.1 / release 1.2, in func mode unless named. Hold in
 shift mode equals hold in func mode at each corner, since the scan input's
 hold is timed in both.
@@ -129,8 +133,7 @@ LEF check                       PASS: 1,002 M7 shapes, none in the eight bands
 clock routing                   the 8 leaf nets of the swapped registers rerouted, no new
                                 sink, no other clock net moved
 equivalence with the patched    EQUIVALENT (exit 0), registers free, 20 macros compared
-                                at their pins
-RTL
+RTL                             at their pins
 spare leakage                   29.7 to 31.1 nW at TT and 374.8 to 422.0 nW at SS for the
                                 360 cells, the range over the flip-flops' stored values
 =============================== ==========================================================
