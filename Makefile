@@ -16,7 +16,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 # Release 1.0 is built from rtl/ in BUILD. A functional ECO (ECO=conjugate, release 1.1) is built by a second
 # make in its own BUILD, from a patched copy of the RTL, bench and model, on the routed database of the
 # release in RELEASE_BUILD. Release 1.2 (ECO=spares) adds spare cells and scan on the routed database of 1.1,
-# with the sources and synthesis of 1.1 (ECO_SOURCE_BUILD and SYNTH_DIR).
+# with the sources and synthesis of 1.1 (ECO_SOURCE_BUILD and SYNTH_DIR). Release 1.3 (ECO=address) is a
+# metal-only fix on the spares of 1.2, from its own copy of the sources with the patches of 1.1 and then those
+# of eco/address/ applied.
 ECO ?=
 RELEASE_BUILD ?= $(BUILD)
 ifeq ($(ECO),)
@@ -26,9 +28,10 @@ else
 ECO_SOURCE_BUILD ?= $(BUILD)
 RTL_SOURCES ?= $(addprefix $(ECO_SOURCE_BUILD)/source/,$(sort $(wildcard rtl/*.v)))
 SIGNOFF_CONFIG := signoff/salamis_dlm-$(ECO).toml
-# release 1.1 keeps the release's scan chains and release 1.2 records its own; the reset check runs on the
-# routed netlist
-SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(RELEASE_BUILD)/layout/scan_stitch.log)
+# release 1.1 keeps the release's scan chains, release 1.2 records its own and release 1.3 keeps those of 1.2;
+# the reset check runs on the routed netlist
+SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(if $(filter address,$(ECO)),\
+  $(RELEASE_BUILD)/layout/spares_place.log,$(RELEASE_BUILD)/layout/scan_stitch.log))
 RESET_NETLIST ?= $(BUILD)/layout/final.v
 RESET_PLUSARGS ?= +stitched
 endif
@@ -247,17 +250,20 @@ clock-report-fails:
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ADDRESS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
   ECO_SOURCE_BUILD=$(BUILD)/eco SYNTH_DIR=$(BUILD)/eco/synth
+ADDRESS_MAKE = $(MAKE) --no-print-directory ECO=address BUILD=$(BUILD)/address RELEASE_BUILD=$(BUILD)/spares
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
 	$(ECO_MAKE) signoff-level SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
-	$(SPARES_MAKE) signoff-level SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)" || status=1; exit $$status
+	$(SPARES_MAKE) signoff-level SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)" || status=1; \
+	$(ADDRESS_MAKE) signoff-level SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)" || status=1; exit $$status
 
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
@@ -385,8 +391,9 @@ ci:
 # patched netlist, against the release's, and become the edit script of the first ECO stage.
 ifneq ($(ECO),)
 ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CASES := sizes conjugate
+# the patches of 1.1 alone for 1.1 and 1.2, and then those of 1.3 for its own copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO)),$(sort $(wildcard eco/address/*.patch)))
+ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed address)
 ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
   cp -r tests/cases $(ECO_SOURCE)/tests/ && \
   for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
@@ -449,6 +456,40 @@ register-paths: $(FLOW_BUILD)/final.odb
 	    { printf "%-48s %-11s", $$1, $$2; for (i = 3; i <= 6; i++) printf " %13s %13s", $$i, $$(i + 6); print "" }' \
 	  > $(FLOW_BUILD)/register_paths.txt
 	cat $(FLOW_BUILD)/register_paths.txt
+endif
+
+# release 1.3: the gates of the fix on free spares of 1.2, chosen by wire length
+# The script writes the layout edits, the used spares, the nets whose pins change, the assignment and the
+# synthesis of 1.2's function (that of 1.1) carrying the same edits, which the sign-off equiv compares with.
+# The router's own stages follow (tools/tools.mk), and the nets of the fix get their new routes in a copy of
+# the edited DEF, every other line of which stays that of 1.2.
+ifeq ($(ECO),address)
+START_SYNTH ?= $(dir $(RELEASE_BUILD))eco/synth/edited.v
+FIX_GATES := eco/address/spare_gates.txt
+FIX_OUTPUTS = $(addprefix $(FLOW_BUILD)/,fix_edits.tcl used_spares.txt fix_nets.txt fix_assignment.txt) $(SYNTH_DIR)/edited.v
+FIX_COMMAND = mkdir -p $(SYNTH_DIR) && python3 scripts/metal_fix.py --gates $(FIX_GATES) \
+  --netlist $(RELEASE_BUILD)/layout/final.v --def $(RELEASE_BUILD)/layout/final.def --synth $(START_SYNTH) \
+  --tcl $(FLOW_BUILD)/fix_edits.tcl --used $(FLOW_BUILD)/used_spares.txt --nets $(FLOW_BUILD)/fix_nets.txt \
+  --report $(FLOW_BUILD)/fix_assignment.txt --synth-out $(SYNTH_DIR)/edited.v
+
+$(FLOW_BUILD)/fix.stamp: scripts/metal_fix.py $(FIX_GATES) $(RELEASE_BUILD)/layout/final.v $(RELEASE_BUILD)/layout/final.def \
+  $(START_SYNTH)
+	$(call run_stamped,$@,$(FIX_COMMAND),$(FIX_OUTPUTS))
+
+$(SYNTH_DIR)/edited.v $(FLOW_BUILD)/used_spares.txt $(FLOW_BUILD)/fix_nets.txt: $(FLOW_BUILD)/fix.stamp ;
+
+SPLICE_COMMAND = python3 scripts/splice_routes.py --target $(FLOW_BUILD)/fix_edited.def --source $(FLOW_BUILD)/fix_routed.def \
+  --nets $(FLOW_BUILD)/fix_nets.txt --out $(FLOW_BUILD)/final.def
+
+$(FLOW_BUILD)/splice.stamp: scripts/splice_routes.py $(FLOW_BUILD)/fix_route.stamp
+	$(call run_stamped,$@,$(SPLICE_COMMAND),$(FLOW_BUILD)/final.def)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/splice.stamp ;
+
+.PHONY: metal-fix
+
+metal-fix: $(FLOW_BUILD)/fix.stamp
+	cat $(FLOW_BUILD)/fix_assignment.txt
 endif
 
 # the ECO's sources, bench and cones, for CI: the release's synthesis must be built first
