@@ -48,8 +48,23 @@ $(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/tr
 else
 # ECO stages on the routed database of the level before: edits or spares and placement, routing, fill
 eco_layout_command = ECO_START=$(RELEASE_BUILD)/layout/final.odb ECO_BUILD=$(FLOW_BUILD) ECO_EDITS=$(FLOW_BUILD)/cones.tcl \
-  SPARE_SITES=$(FLOW_BUILD)/spare_sites.txt TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
+  SPARE_SITES=$(FLOW_BUILD)/spare_sites.txt FIX_EDITS=$(FLOW_BUILD)/fix_edits.tcl FIX_NETS=$(FLOW_BUILD)/fix_nets.txt \
+  TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
 
+ifeq ($(ECO),address)
+# release 1.3, metal only: the edits on the routed database of 1.2, the fix's nets routed in a session of their
+# own from the edited DEF, and after the splice (Makefile) the database, netlist and parasitics of the result
+$(FLOW_BUILD)/fix_edit.stamp: flow/fix_edit.tcl $(RELEASE_BUILD)/layout/final.odb $(FLOW_BUILD)/fix.stamp
+	$(call run_stamped,$@,$(call eco_layout_command,fix_edit),$(FLOW_BUILD)/fix_edited.odb $(FLOW_BUILD)/fix_edited.def)
+
+$(FLOW_BUILD)/fix_route.stamp: flow/fix_route.tcl $(FLOW_BUILD)/fix_edit.stamp
+	$(call run_stamped,$@,$(call eco_layout_command,fix_route),$(FLOW_BUILD)/fix_routed.def)
+
+$(FLOW_BUILD)/fix_finish.stamp: flow/fix_finish.tcl flow/corners.tcl $(FLOW_BUILD)/splice.stamp $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stamped,$@,$(call eco_layout_command,fix_finish),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/fix_finish.stamp ;
+else
 ifeq ($(ECO),spares)
 ECO_FIRST_STAGE := spares_place
 
@@ -73,6 +88,7 @@ $(FLOW_BUILD)/eco_finish.stamp: flow/eco_finish.tcl flow/corners.tcl flow/settin
 	$(call run_stamped,$@,$(call eco_layout_command,eco_finish),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco_finish.stamp ;
+endif
 endif
 
 # worst slack into and out of each register that release 1.2 swapped, on the routed database of $(1), written
