@@ -411,6 +411,19 @@ def read_sites(path):
     return sites
 
 
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] in used:
+                raise ValueError(f"{path} line {number}: {words[0]} is listed twice")
+            used[words[0]] = " ".join(words[1:]) or "used"
+    return used
+
+
 def spare_clusters(design):
     clusters = {}
     strays = []
@@ -441,7 +454,7 @@ def centre(component, cells, units):
     return component["place"][0] / units + width / 2, component["place"][1] / units + height / 2
 
 
-def check_spares(design, cells, sites, start):
+def check_spares(design, cells, sites, start, used=None):
     failures = []
     report = []
     units = design["units"]
@@ -474,6 +487,16 @@ def check_spares(design, cells, sites, start):
     for cluster in sorted(set(clusters) - set(sites)):
         failures.append(f"cluster {cluster} is not in the sites file")
 
+    # used spares of a metal fix
+    listed = used is not None
+    used = used or {}
+    gates = {name for members in clusters.values() for role, name in members.items()
+             if role in SPARE_KIT and role not in SPARE_TIES}
+    ties = {name for members in clusters.values() for role, name in members.items() if role in SPARE_TIES}
+    for name in sorted(set(used) - gates):
+        failures.append(f"{name} is listed as used but is {'a tie cell' if name in ties else 'not a spare cell'}")
+    tie_nets = {f"{cluster}_{level}" for cluster in clusters for level, _ in SPARE_TIES.values()}
+
     # tie nets and open outputs
     for cluster, members in sorted(clusters.items()):
         for role, (level, pin) in SPARE_TIES.items():
@@ -487,6 +510,18 @@ def check_spares(design, cells, sites, start):
             if role not in SPARE_KIT or role in SPARE_TIES or master is None:
                 continue
             wanted = f"{cluster}_high" if role.startswith("nand") else f"{cluster}_low"
+            # a used gate's inputs are on logic or its own ties, and an unused input may stay tied either way
+            if name in used:
+                for pin, kind in sorted(master["pins"].items()):
+                    net = pin_net.get((name, pin))
+                    loads = [entry for entry in design["nets"].get(net, []) if entry != (name, pin)]
+                    if kind == "INPUT" and net is None:
+                        failures.append(f"{name} input {pin} is open")
+                    elif kind == "INPUT" and net in tie_nets - {f"{cluster}_high", f"{cluster}_low"}:
+                        failures.append(f"{name} input {pin} is on {net}, a tie net of another cluster")
+                    elif kind == "OUTPUT" and not loads:
+                        failures.append(f"{name} is listed as used but its output is open")
+                continue
             for pin, kind in sorted(master["pins"].items()):
                 net = pin_net.get((name, pin))
                 if kind == "INPUT" and net is None:
@@ -550,6 +585,10 @@ def check_spares(design, cells, sites, start):
                             f"within {SPARE_DISTANCE:.0f} um")
 
     report.append(f"spare clusters: {len(clusters)} placed, {len(sites)} in the sites file, {in_channels} in channels")
+    if listed:
+        partial = partial_clusters(clusters, used)
+        report.append(f"spare use: {len(set(used) & gates)} gates used, partial clusters "
+                      f"{', '.join(f'{cluster} ({count} used)' for cluster, count in partial.items()) or 'none'}")
     report.append(f"spare distance: {len(registers)} registers, worst {worst[0]:.1f} um ({worst[1]}), "
                   f"limit {SPARE_DISTANCE:.0f} um")
 
@@ -578,13 +617,24 @@ def check_spares(design, cells, sites, start):
     return report, failures
 
 
-def write_spare_list(path, design, cells):
+def partial_clusters(clusters, used):
+    counts = {}
+    for cluster, members in sorted(clusters.items()):
+        count = sum(1 for role, name in members.items() if name in used and role not in SPARE_TIES)
+        if count:
+            counts[cluster] = count
+    return counts
+
+
+def write_spare_list(path, design, cells, used=None):
     units = design["units"]
     pin_net = pin_nets(design)
     clusters, _ = spare_clusters(design)
     roles = list(SPARE_KIT)
+    partial = partial_clusters(clusters, used or {})
     with open(path, "w") as handle:
-        handle.write("instance master x_um y_um orientation cluster tie_nets\n")
+        handle.write("instance master x_um y_um orientation cluster tie_nets" +
+                     (" cluster_state use\n" if used is not None else "\n"))
         for cluster, members in sorted(clusters.items()):
             for role in sorted(members, key=lambda role: roles.index(role) if role in roles else len(roles)):
                 name = members[role]
@@ -593,9 +643,15 @@ def write_spare_list(path, design, cells):
                 kind = "OUTPUT" if role in SPARE_TIES else "INPUT"
                 nets = sorted({pin_net[(name, pin)] for pin, direction in pins.items()
                                if direction == kind and (name, pin) in pin_net})
+                if used and name in used:
+                    nets = [net for net in nets if net in (f"{cluster}_high", f"{cluster}_low")]
                 place = component["place"]
                 where = f"{place[0] / units:.3f} {place[1] / units:.3f} {place[2]}" if place else "- - -"
-                handle.write(f"{name} {component['master']} {where} {cluster} {','.join(nets) or '-'}\n")
+                line = f"{name} {component['master']} {where} {cluster} {','.join(nets) or '-'}"
+                if used is not None:
+                    state = "partial" if cluster in partial else "whole"
+                    line += f" {state} {used.get(name, '-') if role not in SPARE_TIES else '-'}"
+                handle.write(line + "\n")
 
 
 def unreadable(message):
@@ -612,11 +668,23 @@ def main():
                         help="print the utilization of another stage's layout beside the check")
     parser.add_argument("--spare-sites", metavar="FILE", help="planned spare clusters; turns on the spare-cell rules")
     parser.add_argument("--start-def", metavar="DEF", help="routed layout before the spares, for the area budget")
-    parser.add_argument("--spare-list", metavar="FILE", help="write the spare cells with their places and tie nets")
+    parser.add_argument("--spare-list", metavar="FILE",
+                        help="write the spare cells with their places and tie nets, one line each. With "
+                             "--used-spares two columns follow: cluster_state, which is partial for every cell of a "
+                             "cluster that has a used gate and whole otherwise, and use, the gate's function in the "
+                             "fix (the rest of the line) or - for a cell still spare. tie_nets then names the tie "
+                             "nets left on a used gate's inputs")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare gates wired into logic by a metal fix, one instance a line, optionally followed "
+                             "by its function, with # comments. A listed gate must drive a load, and its inputs may "
+                             "be on logic or its own cluster's tie nets. Every other spare keeps the tied rules")
     arguments = parser.parse_args()
     if arguments.start_def and not arguments.spare_sites:
         parser.error("--start-def needs --spare-sites")
-    inputs = (arguments.def_file, arguments.settings, arguments.lef_dir, arguments.spare_sites, arguments.start_def)
+    if arguments.used_spares and not arguments.spare_sites:
+        parser.error("--used-spares needs --spare-sites")
+    inputs = (arguments.def_file, arguments.settings, arguments.lef_dir, arguments.spare_sites, arguments.start_def,
+              arguments.used_spares)
     for path in inputs:
         if path and not os.path.exists(path):
             unreadable(f"missing input: {path}")
@@ -629,18 +697,20 @@ def main():
     failures, utilization = check(design, settings, cells)
 
     report = []
+    used = None
     if arguments.spare_sites:
         try:
             sites = read_sites(arguments.spare_sites)
+            used = read_used(arguments.used_spares) if arguments.used_spares else None
             start = read_def(arguments.start_def, until="COMPONENTS") if arguments.start_def else None
             if start is not None and (not start["rows"] or "units" not in start):
                 raise ValueError(f"{arguments.start_def} has no rows or units")
         except (OSError, ValueError, KeyError, IndexError) as error:
             unreadable(f"unreadable spare input: {error}")
-        report, spare_failures = check_spares(design, cells, sites, start)
+        report, spare_failures = check_spares(design, cells, sites, start, used)
         failures.extend(spare_failures)
     if arguments.spare_list:
-        write_spare_list(arguments.spare_list, design, cells)
+        write_spare_list(arguments.spare_list, design, cells, used)
     stages = [(os.path.splitext(os.path.basename(arguments.def_file))[0], arguments.def_file)] + [tuple(entry.split("=", 1)) for entry in arguments.stage]
     print(f"{'stage':10} {'cells um2':>10} {'taps um2':>9} {'macros um2':>10} {'core um2':>9} {'fill um2':>9} {'utilization':>11}")
     for name, path in stages:

@@ -35,11 +35,23 @@ def inside(boxes, x, y, margin=0.0):
     return any(x0 - margin <= x <= x1 + margin and y0 - margin <= y <= y1 + margin for x0, y0, x1, y1 in boxes)
 
 
+def row_pitch(rows):
+    heights = sorted({row[1] for row in rows})
+    if len(heights) < 2:
+        raise ValueError(f"{len(heights)} row heights, too few for a pitch")
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    stray = [height for height in heights if (height - heights[0]) % pitch]
+    if stray:
+        raise ValueError(f"row at y {stray[0]} is off the pitch of {pitch} from the row at y {heights[0]}")
+    return pitch
+
+
 def candidates(design, boxes, channels, halo):
     units = design["units"]
+    pitch = row_pitch(design["rows"])
     found = []
     for row_x, row_y, count, step in design["rows"]:
-        if round(row_y / 270) % ROW_STEP:
+        if round(row_y / pitch) % ROW_STEP:
             continue
         for site in range(0, count, SITE_STEP):
             x, y = (row_x + site * step) / units, row_y / units
@@ -53,7 +65,7 @@ def cover(points, places, uncovered, distance):
     reach = [{index for index in uncovered if abs(places[index][1] - x) + abs(places[index][2] - y) <= distance}
              for x, y, _ in points]
     chosen = []
-    while uncovered:
+    while uncovered and points:
         best = max(range(len(points)), key=lambda index: len(reach[index] & uncovered))
         gained = reach[best] & uncovered
         if not gained:
@@ -86,7 +98,10 @@ def main():
     boxes = [box[1:] for box in macro_boxes(design, cells)]
     channels = macro_channels(macro_boxes(design, cells))
     places = registers(design, cells)
-    points = candidates(design, boxes, channels, halo)
+    try:
+        points = candidates(design, boxes, channels, halo)
+    except ValueError as error:
+        sys.exit(f"{arguments.def_file}: {error}")
 
     # open areas first; a channel gets a cluster only for registers that no open site reaches
     uncovered = set(range(len(places)))

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Writes the spare-cell cases: a small routed layout with three correct spare clusters, the same layout before
-the spares, its sites file, three layouts that each break one spare rule, and two netlists for the chain tracer."""
+the spares, its sites file, three layouts that each break one spare rule, two netlists for the chain tracer, a
+layout after a metal fix with its list of used spares, a layout and a list that each break a rule of the fix, and
+a layout whose rows are off their pitch."""
 
 import copy
 import os
@@ -154,12 +156,12 @@ def design(spares=True):
     return layout
 
 
-def write_def(layout, name, purpose):
+def write_def(layout, name, purpose, rows=None):
     components = layout["components"]
     lines = [HEADER.format(purpose).rstrip("\n"), "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              "DESIGN salamis_dlm ;", "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
-    for row in (0, ROW_COUNT - 1):
-        lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_X} {ROW_Y + row * ROW_HEIGHT} {'FS' if row % 2 else 'N'} "
+    for row, y in rows or [(row, ROW_Y + row * ROW_HEIGHT) for row in (0, ROW_COUNT - 1)]:
+        lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_X} {y} {'FS' if row % 2 else 'N'} "
                      f"DO {ROW_SITES} BY 1 STEP {SITE_WIDTH} 0 ;")
 
     lines.append(f"COMPONENTS {len(components)} ;")
@@ -225,6 +227,31 @@ def write_layouts():
     move(stitched, "chain3_stage1", "SI", "chain3_spare")
     move(stitched, "spare_c01_flop0", "QN", "chain3_spare")
     write_def(stitched, "stitched_spare.def", "spare_c01_flop0 is stitched into chain 3")
+
+    # a metal fix: two gates wired in, each with one input left on its own tie net
+    fixed = copy.deepcopy(good)
+    move(fixed, "spare_c00_nand0", "A", "valid_n")
+    move(fixed, "chain0_stage1", "D", "eco_decode")
+    move(fixed, "spare_c00_nand0", "Y", "eco_decode")
+    move(fixed, "spare_c02_nor0", "A", "chain4_q0")
+    move(fixed, "chain4_stage2", "D", "eco_event")
+    move(fixed, "spare_c02_nor0", "Y", "eco_event")
+    write_def(fixed, "used.def", "spare_c00_nand0 and spare_c02_nor0 are wired into logic")
+    with open(os.path.join(HERE, "used.txt"), "w") as handle:
+        handle.write(HEADER.format("the gates that used.def wires in"))
+        handle.write("spare_c00_nand0  address decode\nspare_c02_nor0   event merge\n")
+    with open(os.path.join(HERE, "used_open.txt"), "w") as handle:
+        handle.write(HEADER.format("spare_c01_xor is listed, but its output is open in used.def"))
+        handle.write("spare_c00_nand0  address decode\nspare_c02_nor0   event merge\nspare_c01_xor    parity\n")
+
+    unlisted = copy.deepcopy(fixed)
+    move(unlisted, "chain3_stage1", "D", "eco_stray")
+    move(unlisted, "spare_c01_inv0", "Y", "eco_stray")
+    write_def(unlisted, "used_unlisted.def", "spare_c01_inv0 drives a register's D, but used.txt does not list it")
+
+    uneven = [(0, ROW_Y), (1, ROW_Y + ROW_HEIGHT), (2, ROW_Y + 2 * ROW_HEIGHT + 20),
+              (ROW_COUNT - 1, ROW_Y + (ROW_COUNT - 1) * ROW_HEIGHT)]
+    write_def(good, "uneven_rows.def", "the third row is 20 DBU off the row pitch", uneven)
 
 
 PORTS = """module salamis_dlm (core_clk, core_rst_n, s_axis_tdata, s_axis_tuser, s_axis_tvalid, s_axis_tlast,
