@@ -95,13 +95,19 @@ Framing and recovery
   packet that runs late is followed by discarding up to the next header. A
   header that ends another packet early starts a new packet. A header of type
   0 or 4 to 15, or a table load of table 3, is discarded with every beat up
-  to the next header.
+  to the next header. From release 1.3, a configuration write with TLAST to
+  an address that holds no register is aborted as well. Releases 1.0 to 1.2
+  take such a write without an event.
 
 Every discarded beat raises ``status_event[0]`` for one cycle and every aborted
 packet raises ``status_event[1]``. A pulse comes one or more cycles after the
 beat's transfer (two at the earliest, counted from the edge that takes the
 beat), later while earlier beats wait in the input buffer, and always in the
-order of the beats.
+order of the beats. A header that ends another packet early and is aborted
+itself aborts two packets with one beat. ``status_event[1]`` then pulses
+twice, first for the packet that was cut and one cycle later for the header.
+The second pulse comes later only while the last word taken of a cut table
+load still waits for its table.
 
 Backpressure
   ``s_axis_tready`` may go low at any time. It is low while ``core_rst_n`` is
@@ -114,8 +120,11 @@ Configuration registers
 -----------------------
 
 Carrier c (0 or 1) has its registers at 0x10 × c plus the offset below.
-Writes to other addresses are ignored. Every register returns to its reset
-value on a core reset.
+Every register returns to its reset value on a core reset. A write to any
+other address changes no register. From release 1.3 such a write is
+aborted and raises ``status_event[1]`` when its beat is taken from the input
+buffer, as described under Framing and recovery. Releases 1.0 to 1.2 ignore
+it and raise no event.
 
 ======== ================== ====== ======= ==========================================
 Address  Register           Bits   Reset   Function
@@ -393,7 +402,11 @@ its own clock domain.
   reset is lost. Table contents are kept. If a symbol was being sent to the
   DFE, the DFE output stops within a few dfe_clk cycles, without TLAST, and
   stays idle until the first symbol accepted after the reset. The minimum
-  length is 16 core_clk cycles.
+  length is 16 core_clk cycles. ``status_event`` is 0 from the first
+  core_clk edge after ``core_rst_n`` falls, so a pulse that this edge would
+  have started is lost. A write to an unused address whose beat is taken
+  from the input buffer in the cycle in which the reset is asserted
+  therefore raises no event.
 
 ``dfe_rst_n``
   ``m_dfe_tvalid`` falls in the same cycle. The symbol being sent, if any, is

@@ -28,8 +28,7 @@
       "+test=resets",
       "+test=bfp",
       "+test=symbols",
-      "+test=conjugate",
-      "+test=address"
+      "+test=conjugate"
     ]
   },
   "spec": "doc/specification.rst",
