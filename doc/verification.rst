@@ -116,7 +116,8 @@ Kind  Operation       Fields
 1     beat            31:0 TDATA, 39:32 TUSER, 40 TLAST, 54:48 idle cycles
                       before it; flags 59 not modelled, 58 header of a symbol
                       that completes, 57 discarded, 56 aborts a packet, 55
-                      completes a symbol
+                      completes a symbol, 47 aborts a second packet (release
+                      1.3)
 2     idle            31:0 core_clk cycles with TVALID low
 3     frame strobe    31:0 cycles high
 4     core reset      47:32 phase in thousandths of a period, 15:0 length in
@@ -396,7 +397,8 @@ config       a zone change (PUSC to FUSC with a new offset and gain) and loads o
 malformed    beats before any header, early and missing TLAST, a header inside a packet,
              types 0, 4, 9 and 15, table 3, a late configuration write and preamble, TLAST
              on a data header, a table load cut by a header, then three truncated symbols
-             followed by 12 symbols, with random TVALID gaps; exact pulse counts
+             followed by 12 symbols, with random TVALID gaps; exact pulse counts; release
+             1.3 adds a write to every unused configuration address, described below
 gating       a frame with a 6,144-cycle downlink, a packet across its end, a data packet, a
              configuration write, a table load and a preamble in the uplink; TREADY low at
              most two cycles at a time once every region is idle, exactly one cycle for the
@@ -449,6 +451,40 @@ passed on its routed netlist (24 of 24 gate-level runs), and the scan shift
 script shifted every chain of that netlist, with the eleven registers that
 release 1.2 stitched. The spare cells drive nothing and are not exercised.
 
+Release 1.3 keeps the twelve runs, from its own copy of the bench, model and
+cases, and extends the malformed run. The model aborts a configuration write
+to any of the 242 addresses without a register and gives each beat a count of
+the packets that it aborts. The generator sets flag 47 for a second abort.
+After the traffic of release 1.1, the malformed run of 1.3 reloads table 0
+and, with no TVALID gaps from there on, writes every unused address once with
+TLAST, 20 of them back to back and the rest in runs of 1 to 12 between queued
+symbols. It also cuts three symbols and four table loads with misaddressed
+headers, sends two misaddressed writes without TLAST, and asserts three core
+resets (phases 0.3, 0.6 and 0.85) in the cycle that decides a misaddressed
+write. Every register is written with a value that the symbols, the
+dropped-symbol check (a lost START_LEAD drops symbols) or the stop check of a
+frame show. The copy's generator (``make ECO=address BUILD=build/address
+RELEASE_BUILD=build/spares eco-source``) writes the malformed run with 281
+expected abort pulses over 90 symbols, 13 of them from the traffic of 1.1,
+whose write to 0x0B is now aborted too. It writes the sizes run with 3 abort
+pulses, and that run is otherwise unchanged. In the bench check below, the
+malformed run saw all 281 pulses, eight beats among them with two.
+
+The bench of release 1.3 queues a second abort of one beat and fails
+unless its pulse comes in the cycle after the first. It also fails on any
+``status_event`` bit from the first core_clk edge after ``core_rst_n``
+falls. A core reset clears the frame that the bench follows at once, while
+the enables rise only at the reset's edges, so the reset's rule replaces the
+downlink's while the reset acts. The first of the three resets in the
+malformed run is asserted in the uplink with every region stopped, which
+needs that rule. In the bench, coverage and mutant checks of ``make
+ECO=address BUILD=build/address RELEASE_BUILD=build/spares bench-check``,
+all twelve runs passed on the patched RTL, with 1,077 of 1,077 lines, 655 of
+656 branches, and 29 of 30 and 20 of 20 mutants caught (the survivor is the
+output scaling constant). None of the drawn mutants fell in the new logic.
+The same checks of release 1.1 (``make ECO=conjugate BUILD=build/eco
+RELEASE_BUILD=build bench-check``) gave the same figures.
+
 Figures
 -------
 
@@ -494,7 +530,10 @@ take the reading below.
 * A DFE reset loses at most one symbol, as described above.
 * A table load with TLAST on its header, and a header that both ends a
   packet and runs late itself, are not generated, because each would need
-  two rulings.
+  two rulings. From release 1.3 the interface chapter rules the second
+  (two pulses one cycle apart), and the malformed run of 1.3 sends it. No
+  table load that it cuts waits for its table, which would delay the second
+  pulse.
 * The one-cycle hold of a data header that finds the map region stopped is
   checked as one cycle of TREADY low in all over the packet, sent with no
   gaps. The input buffer takes the header and the beats after it before the
@@ -648,6 +687,41 @@ also loads the tag, so a value left from before a core reset is never read
 for a valid sample. The output region's input register does take a stale
 ``out_conjugate`` while no sample is valid, but such words are never written
 into the FIFO.
+
+Mutants of the release 1.3 logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make address-mutants`` plants the mutants below in the lines that
+``eco/address/rtl.patch`` adds or changes. It runs in the same way as
+``make eco-mutants``, with ``--set address``, on the 1.3 copy and its bench,
+with four copies built at a time. The unmutated copy must pass the malformed
+and sizes runs. All thirteen mutants are caught by the malformed run in
+164 s. ``make address-mutants-fails`` plants ``<= 4'd5`` rewritten as
+``< 4'd6`` and expects it to survive the malformed run, which it did in 33 s.
+
+=================== ================================================ ===========================================
+Mutant              Change                                           First failure in the malformed run
+=================== ================================================ ===========================================
+field_shifted       address taken from bits 22:15                    pulse with no aborted beat, 1,109 ns
+offset_6_used       offset 6 of each carrier decoded as a register   pair pulses 100 cycles apart, 19,200 ns
+offset_5_unused     OUTPUT_SHIFT of each carrier decoded as unused   pulse with no aborted beat, 1,117 ns
+bit_5_ignored       bit 5 left out of the carriers' decode           pair pulses 7 cycles apart, 20,283 ns
+carrier_1_unused    bit 4 decoded, so carrier 1 has no registers     pulse with no aborted beat, 9,086 ns
+global_pair_wide    0x20 to 0x23 decoded as registers                pair pulses 100 cycles apart, 19,200 ns
+global_pair_unused  0x20 and 0x21 decoded as unused                  pulse with no aborted beat, 1,109 ns
+used_inverted       ``address_used`` inverted                        pulse with no aborted beat, 1,109 ns
+every_write         every write with TLAST aborted                   pulse with no aborted beat, 1,109 ns
+any_header          every header with an unused field aborted        pulse with no aborted beat, 6,541 ns
+pulse_late          pulse from ``config_q`` and ``out_data_q``,      pair pulses 2 cycles apart, 18,463 ns
+                    one cycle late
+event_dropped       ``config_unused`` left out of ``event_abort``    23 abort pulses of 281, at the end
+cut_dropped         ``table_cut`` left out of ``event_abort``        pair pulses 223 cycles apart, 18,685 ns
+=================== ================================================ ===========================================
+
+A ``config_unused`` that ignores TLAST (``header_beat & is_config`` in place
+of ``config_start``) is not in the set. It differs only for a write without
+TLAST, which ``header_abort`` already aborts in the same cycle, so the pulse
+is the same.
 
 Not covered
 -----------

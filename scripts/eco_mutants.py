@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plant mutants in the lines that the release 1.1 RTL patch adds or changes, and run the patched bench on each."""
+"""Plant mutants in the lines that an ECO's RTL patch adds or changes, and run the patched bench on each."""
 
 import argparse
 import concurrent.futures
@@ -13,7 +13,7 @@ BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 60
 REPORT_PREFIX = "- "
 
-# name, file, text, replacement, runs in the order tried
+# name, file, text, replacement, runs in the order tried; a mutant of several texts gives tuples of both
 MUTANTS = [
     ("config_lost_reset", "dlm_config.v",
      "conjugate_q <= 1'b0;", "",
@@ -63,6 +63,62 @@ NO_OP = [
      ("conjugate",)),
 ]
 
+# release 1.3: the abort of a configuration write to an address without a register
+ADDRESS_RUNS = ("malformed", "sizes")
+ADDRESS_MUTANTS = [
+    ("field_shifted", "dlm_axis_rx.v",
+     "header_address = main_data_q[23:16];", "header_address = main_data_q[22:15];",
+     ADDRESS_RUNS),
+    ("offset_6_used", "dlm_axis_rx.v",
+     "(header_address[3:0] <= 4'd5)", "(header_address[3:0] <= 4'd6)",
+     ADDRESS_RUNS),
+    ("offset_5_unused", "dlm_axis_rx.v",
+     "(header_address[3:0] <= 4'd5)", "(header_address[3:0] <= 4'd4)",
+     ADDRESS_RUNS),
+    ("bit_5_ignored", "dlm_axis_rx.v",
+     "(header_address[7:5] == 3'd0)", "(header_address[7:6] == 2'd0)",
+     ADDRESS_RUNS),
+    ("carrier_1_unused", "dlm_axis_rx.v",
+     "(header_address[7:5] == 3'd0)", "(header_address[7:4] == 4'd0)",
+     ADDRESS_RUNS),
+    ("global_pair_wide", "dlm_axis_rx.v",
+     "(header_address[7:1] == 7'h10)", "(header_address[7:2] == 6'h08)",
+     ADDRESS_RUNS),
+    ("global_pair_unused", "dlm_axis_rx.v",
+     " | (header_address[7:1] == 7'h10);", ";",
+     ADDRESS_RUNS),
+    ("used_inverted", "dlm_axis_rx.v",
+     "config_start & ~address_used;", "config_start & address_used;",
+     ADDRESS_RUNS),
+    ("every_write", "dlm_axis_rx.v",
+     "config_start & ~address_used;", "config_start;",
+     ADDRESS_RUNS),
+    ("any_header", "dlm_axis_rx.v",
+     "config_start & ~address_used;", "header_beat & ~address_used;",
+     ADDRESS_RUNS),
+    ("pulse_late", "dlm_axis_rx.v",
+     ("header_address = main_data_q[23:16];", "config_start & ~address_used;"),
+     ("header_address = out_data_q[23:16];", "config_q & ~address_used;"),
+     ADDRESS_RUNS),
+    ("event_dropped", "dlm_axis_rx.v",
+     "table_cut | config_unused;", "table_cut;",
+     ADDRESS_RUNS),
+    ("cut_dropped", "dlm_axis_rx.v",
+     "data_abort | table_cut | config_unused;", "data_abort | config_unused;",
+     ADDRESS_RUNS),
+]
+
+ADDRESS_NO_OP = [
+    ("range_no_op", "dlm_axis_rx.v",
+     "(header_address[3:0] <= 4'd5)", "(header_address[3:0] < 4'd6)",
+     ("malformed",)),
+]
+
+SETS = {
+    "conjugate": (MUTANTS, NO_OP),
+    "address": (ADDRESS_MUTANTS, ADDRESS_NO_OP),
+}
+
 
 class CheckError(Exception):
     pass
@@ -83,17 +139,20 @@ def added_lines(patch_path):
 
 
 def mutate(text, file_name, old, new, added):
-    count = text.count(old)
-    if count != 1:
-        raise CheckError(f"{file_name}: '{old}' matches {count} times, not once")
-    start = text.index(old)
-    first = text.rfind("\n", 0, start) + 1
-    last = text.find("\n", start + len(old))
-    last = len(text) if last < 0 else last
-    for line in text[first:last].split("\n"):
-        if line.rstrip() not in added.get(file_name, ()):
-            raise CheckError(f"{file_name}: '{line.strip()}' is not a line that the patch adds or changes")
-    return text.replace(old, new)
+    pairs = zip(old, new) if isinstance(old, tuple) else [(old, new)]
+    for before, after in pairs:
+        count = text.count(before)
+        if count != 1:
+            raise CheckError(f"{file_name}: '{before}' matches {count} times, not once")
+        start = text.index(before)
+        first = text.rfind("\n", 0, start) + 1
+        last = text.find("\n", start + len(before))
+        last = len(text) if last < 0 else last
+        for line in text[first:last].split("\n"):
+            if line.rstrip() not in added.get(file_name, ()):
+                raise CheckError(f"{file_name}: '{line.strip()}' is not a line that the patch adds or changes")
+        text = text.replace(before, after)
+    return text
 
 
 def build(work, rtl_dir, args):
@@ -172,12 +231,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the bench")
     parser.add_argument("--no-op", action="store_true", help="plant only a rewrite that changes nothing")
+    parser.add_argument("--set", choices=sorted(SETS), default="conjugate",
+                        help="the mutants of release 1.1 (conjugate) or of release 1.3 (address)")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--build-threads", type=int, default=2)
     args = parser.parse_args()
 
     started = time.time()
-    mutants = NO_OP if args.no_op else MUTANTS
+    mutants = SETS[args.set][1] if args.no_op else SETS[args.set][0]
     try:
         if shutil.which("verilator") is None:
             raise CheckError("verilator is not on the path")
