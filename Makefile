@@ -85,8 +85,12 @@ early: $(call stage_stamp,detail)
 # An ECO level has no placement stage of its own, so its routed layout stands in for the placed one.
 UTILIZATION_STAGES = floorplan scan cts final
 PLACED_DEF := $(FLOW_BUILD)/$(if $(ECO),final,placed).def
-# Release 1.2 is also held to its spare plan, against the cell area of 1.1.
-SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_sites.txt --start-def $(RELEASE_BUILD)/layout/final.def)
+# Release 1.2 is also held to its spare plan, against the cell area of 1.1. Release 1.3 keeps those sites and
+# that area, and lists the spares that its fix uses.
+SPARE_SITES_FILE = $(if $(filter address,$(ECO)),$(RELEASE_BUILD)/layout,$(FLOW_BUILD))/spare_sites.txt
+SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_sites.txt --start-def $(RELEASE_BUILD)/layout/final.def) \
+  $(if $(filter address,$(ECO)),--spare-sites $(SPARE_SITES_FILE) --start-def $(dir $(RELEASE_BUILD))eco/layout/final.def \
+  --used-spares $(FLOW_BUILD)/used_spares.txt)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
@@ -99,14 +103,16 @@ check-floorplan-fails:
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(BUILD)/check_floorplan_fails.txt
 	cat $(BUILD)/check_floorplan_fails.txt
 	grep -q '^FAIL utilization 0.109 is not within' $(BUILD)/check_floorplan_fails.txt
-	$(MAKE) --no-print-directory spares-removed-fails spares-connected-fails spares-stitched-fails
+	$(MAKE) --no-print-directory spares-removed-fails spares-connected-fails spares-stitched-fails spares-unlisted-fails \
+	  spares-open-fails spare-sites-rows-fails
 
 # the spare rules must reject a missing cluster, a connected spare output and a spare flip-flop on a chain
 SPARE_CASES := tests/cases/spares
 SPARE_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.mk \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef --spare-sites $(SPARE_CASES)/sites.txt
 
-.PHONY: spares-removed-fails spares-connected-fails spares-stitched-fails spares-trace-fails
+.PHONY: spares-removed-fails spares-connected-fails spares-stitched-fails spares-trace-fails spares-unlisted-fails \
+  spares-open-fails spare-sites-rows-fails
 
 spares-removed-fails:
 	mkdir -p $(BUILD)/spares_fails
@@ -125,6 +131,30 @@ spares-stitched-fails:
 	$(SPARE_CHECK) --def $(SPARE_CASES)/stitched_spare.def > $(BUILD)/spares_fails/stitched_spare.txt; \
 	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/stitched_spare.txt; exit 1; }
 	grep '^FAIL spare_c01_flop0 is on chain 3' $(BUILD)/spares_fails/stitched_spare.txt
+
+# the spare rules of a metal fix must reject a spare that drives logic unlisted, and a listed spare left open
+spares-unlisted-fails:
+	mkdir -p $(BUILD)/spares_fails
+	$(SPARE_CHECK) --def $(SPARE_CASES)/used_unlisted.def --used-spares $(SPARE_CASES)/used.txt \
+	  > $(BUILD)/spares_fails/used_unlisted.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/used_unlisted.txt; exit 1; }
+	grep '^FAIL spare_c01_inv0 output Y drives chain3_stage1 D on net eco_stray' $(BUILD)/spares_fails/used_unlisted.txt
+
+spares-open-fails:
+	mkdir -p $(BUILD)/spares_fails
+	$(SPARE_CHECK) --def $(SPARE_CASES)/used.def --used-spares $(SPARE_CASES)/used_open.txt \
+	  > $(BUILD)/spares_fails/used_open.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/used_open.txt; exit 1; }
+	grep '^FAIL spare_c01_xor is listed as used but its output is open' $(BUILD)/spares_fails/used_open.txt
+
+# the site search must reject rows off a common pitch
+spare-sites-rows-fails:
+	mkdir -p $(BUILD)/spares_fails
+	python3 scripts/spare_sites.py --def $(SPARE_CASES)/uneven_rows.def --settings flow/settings.mk \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $(BUILD)/spares_fails/uneven_sites.txt \
+	  > $(BUILD)/spares_fails/uneven_rows.txt 2>&1; \
+	  test $$? -eq 1 || { cat $(BUILD)/spares_fails/uneven_rows.txt; exit 1; }
+	grep 'row at y 2720 is off the pitch of 270 from the row at y 2160' $(BUILD)/spares_fails/uneven_rows.txt
 
 # the scan chain tracer must reject a spare flip-flop on a chain
 spares-trace-fails:
@@ -164,13 +194,15 @@ HANDOFF_CORNERS_shift := ss ff
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/model_$(view).stamp) $(HANDOFF_DIR)/salamis_dlm_func.sdc \
   $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report \
-  $(if $(filter spares,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_spares.txt)
+  $(if $(filter spares address,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_spares.txt) \
+  $(if $(filter address,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt)
 	cp $(CLOCK_DIR)/report.txt $(HANDOFF_DIR)/salamis_dlm_clock_tree.rpt
 	cp $(CLOCK_DIR)/measurements.tsv $(HANDOFF_DIR)/salamis_dlm_clock_tree.tsv
 	ls -l $(HANDOFF_DIR)
 
 # the spare cells for a later metal-only fix, listed by the floorplan check, which judges them in check-floorplan
-$(HANDOFF_DIR)/salamis_dlm_spares.txt: scripts/check_floorplan.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/spare_sites.txt
+$(HANDOFF_DIR)/salamis_dlm_spares.txt: scripts/check_floorplan.py $(FLOW_BUILD)/final.def $(SPARE_SITES_FILE) \
+  $(if $(filter address,$(ECO)),$(FLOW_BUILD)/used_spares.txt)
 	@mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --settings flow/settings.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) --spare-list $@ > $(FLOW_BUILD)/spare_list.log || true
@@ -219,9 +251,17 @@ check-lef-fails:
 	grep '^no VSS pin of USE GROUND on M7' $(BUILD)/check_lef/vss.txt
 
 # picture of the routed layout, with the cells that an ECO added marked
-picture: $(GDS_FILE) flow/picture.py $(if $(ECO),clock-routing)
+# Release 1.3 marks its used spares and the routes of the fix, and gets a picture of that area too.
+MARKS_FILE = $(FLOW_BUILD)/$(if $(filter address,$(ECO)),fix_marks,marks).txt
+
+picture: $(GDS_FILE) flow/picture.py $(if $(ECO),clock-routing) $(if $(filter address,$(ECO)),$(FLOW_BUILD)/fix_marks.txt)
 	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png \
-	  $(if $(ECO),-rd marks_file=$(FLOW_BUILD)/marks.txt) > $(FLOW_BUILD)/picture.log 2>&1
+	  $(if $(ECO),-rd marks_file=$(MARKS_FILE)) $(if $(filter address,$(ECO)),-rd zoom_file=$(FLOW_BUILD)/layout_zoom.png) \
+	  > $(FLOW_BUILD)/picture.log 2>&1
+
+$(FLOW_BUILD)/fix_marks.txt: scripts/route_marks.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/fix_nets.txt $(FLOW_BUILD)/used_spares.txt
+	python3 scripts/route_marks.py --def $(FLOW_BUILD)/final.def --nets $(FLOW_BUILD)/fix_nets.txt \
+	  --cells $(FLOW_BUILD)/used_spares.txt --out $@
 
 # the ECO's clock nets against the release's: new sinks and what the router moved
 .PHONY: clock-routing
@@ -242,11 +282,11 @@ clock-report-fails:
 	cat $(BUILD)/clock_report_fails.txt
 	grep -q '^func/slow/core_clk: insertion .* over 350' $(BUILD)/clock_report_fails.txt
 
-# the whole sign-off on the routed layout, then the project's own checks, the hand-off views and the picture;
-# one run at a time, with SIGNOFF_ARGS=--record after a change that moves the recorded figures
-# Each level runs in turn, the release and then the ECO on the release's routed database in its own build
-# folder. ECO_SIGNOFF_ARGS=--record records the ECO level alone.
-# SPARES_SIGNOFF_ARGS does the same for release 1.2, which runs last on the routed database of 1.1.
+# the whole sign-off on the routed layout, with the project's own checks, the hand-off views and the picture
+# beside it; SIGNOFF_ARGS=--record after a change that moves the recorded figures
+# Each level is built in its own build folder on the routed database of the level before, and judged while
+# the next one is built: the release, the ECO of release 1.1 (ECO_SIGNOFF_ARGS=--record records it alone),
+# release 1.2 (SPARES_SIGNOFF_ARGS) and release 1.3 (ADDRESS_SIGNOFF_ARGS).
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -259,23 +299,94 @@ ADDRESS_MAKE = $(MAKE) --no-print-directory ECO=address BUILD=$(BUILD)/address R
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
+# levels in order, with the make and the build folder of each
+SIGNOFF_LEVELS := release eco spares address
+LEVEL_MAKE_release = $(MAKE) --no-print-directory
+LEVEL_MAKE_eco = $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
+LEVEL_MAKE_spares = $(SPARES_MAKE) SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)"
+LEVEL_MAKE_address = $(ADDRESS_MAKE) SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)"
+LEVEL_BUILD_release = $(BUILD)
+LEVEL_BUILD_eco = $(BUILD)/eco
+LEVEL_BUILD_spares = $(BUILD)/spares
+LEVEL_BUILD_address = $(BUILD)/address
+SIGNOFF_RECORDS = $(BUILD)/signoff_records
+
+# cores and jobs
+# One whole sign-off run goes at a time. The sign-off command sizes its parallel steps to 80% of the machine's
+# memory as if it ran alone, and a whole run peaks at 10 to 20 GB of the 48 GiB, so two at once could run the
+# machine out of memory. The level's own checks (a power run peaks at 4.2 GB, a clock report session at
+# 1.4 GB) and the next level's build run beside it, on the cores that SIGNOFF_JOBS leave.
+SIGNOFF_JOBS ?= 8
+CHECK_JOBS ?= 3
+check_cores = $$(python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(*(cores[$(SIGNOFF_JOBS):] or cores), sep=",")')
+
+.PHONY: $(foreach level,$(SIGNOFF_LEVELS),signoff-routed-$(level) signoff-judged-$(level))
+
+# one line for each level in signoff_times.txt: when it was built and judged, each step's exit status and
+# the verdict
 signoff:
-	status=0; $(MAKE) --no-print-directory signoff-level || status=1; \
-	$(ECO_MAKE) signoff-level SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
-	$(SPARES_MAKE) signoff-level SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)" || status=1; \
-	$(ADDRESS_MAKE) signoff-level SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)" || status=1; exit $$status
+	@rm -rf $(SIGNOFF_RECORDS) $(BUILD)/signoff_times.txt
+	@mkdir -p $(SIGNOFF_RECORDS)
+	-$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(addprefix signoff-judged-,$(SIGNOFF_LEVELS))
+	@status=0; for entry in $(foreach level,$(SIGNOFF_LEVELS),$(level):$(LEVEL_BUILD_$(level))); do \
+	  level=$${entry%%:*}; folder=$${entry#*:}; line=$$(printf '%-16s' $$folder); \
+	  for step in routed judged; do \
+	    if [ -f $(SIGNOFF_RECORDS)/$$level.$$step ]; then \
+	      read start end code < $(SIGNOFF_RECORDS)/$$level.$$step; \
+	      line="$$line $$step $$(date -d @$$start +%T) to $$(date -d @$$end +%T), exit $$code;"; \
+	      [ $$code -eq 0 ] || status=1; \
+	    else line="$$line not $$step;"; status=1; fi; \
+	  done; \
+	  if [ -f $(SIGNOFF_RECORDS)/$$level.judged ]; then \
+	    line="$$line $$(grep -o '^SIGNOFF [A-Z]*' $$folder/signoff.log | tail -1)"; fi; \
+	  echo "$$line" >> $(BUILD)/signoff_times.txt; \
+	done; cat $(BUILD)/signoff_times.txt; exit $$status
+
+# each level on the routed database of the one before, and one level judged at a time
+signoff-routed-eco: signoff-routed-release
+signoff-routed-spares: signoff-routed-eco
+signoff-routed-address: signoff-routed-spares
+signoff-judged-eco: signoff-judged-release
+signoff-judged-spares: signoff-judged-eco
+signoff-judged-address: signoff-judged-spares
+
+$(addprefix signoff-routed-,$(SIGNOFF_LEVELS)): signoff-routed-%:
+	@start=$$(date +%s); taskset -c $(check_cores) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb; status=$$?; \
+	echo "$$start $$(date +%s) $$status" > $(SIGNOFF_RECORDS)/$*.routed; exit $$status
+
+# A judged level always ends well, so that the next one is judged too, and its record holds the exit status.
+$(addprefix signoff-judged-,$(SIGNOFF_LEVELS)): signoff-judged-%: signoff-routed-%
+	@rm -f $(LEVEL_BUILD_$*)/signoff.log; start=$$(date +%s); $(LEVEL_MAKE_$*) signoff-level; status=$$?; \
+	echo "$$start $$(date +%s) $$status" > $(SIGNOFF_RECORDS)/$*.judged
+
+# the level's own checks, the longest first, on the cores that the sign-off run leaves
+# The make of the checks is named through CHECK_MAKE, so that make -n prints the sign-off run's line rather than
+# running it.
+LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),register-paths) handoff $(if $(ECO),equivalence) \
+  clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
+  check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
+  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor)
+CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
 
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; tail -3 $(BUILD)/signoff.log; \
-	$(MAKE) -k clock-report clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio power-ratio-fails \
-	  handoff check-lef check-lef-fails picture $(if $(ECO),clock-routing equivalence) $(if $(filter spares,$(ECO)),register-paths spare-leakage) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
+	$(CHECK_MAKE) $(LEVEL_CHECKS) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def; checks=$$?; \
+	wait $$run; whole=$$?; tail -3 $(BUILD)/signoff.log; \
+	echo "$(BUILD): sign-off run exit $$whole, own checks exit $$checks"; test $$whole -eq 0 -a $$checks -eq 0
 
-# idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window
-power-ratio: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+# idle-to-full standard-cell power: the workload's downlink burst against the uplink run's stopped window; the
+# two power runs are independent and run side by side under make -j
+.PHONY: power-full power-idle
+
+power-ratio: power-full power-idle
+	python3 scripts/power_ratio.py --full $(BUILD)/signoff/power_full/report.json --idle $(BUILD)/signoff/power_idle/report.json
+
+power-full: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_full > /dev/null 2>&1 || true
+
+power-idle: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_idle -D power_run=test=uplink \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns > /dev/null 2>&1 || true
-	python3 scripts/power_ratio.py --full $(BUILD)/signoff/power_full/report.json --idle $(BUILD)/signoff/power_idle/report.json
 
 # the ratio must reject an idle power above the limit
 power-ratio-fails:
@@ -375,15 +486,22 @@ gate-model-check-fails:
 	grep "^FAIL ICGx1_ASAP7_75t_R as u_map_gate: GCLK differs from the kit's cell after" $(GATE_MODEL_DIR)/no_se.txt
 	grep "^FAIL ICGx1_ASAP7_75t_SL as u_output_gate: GCLK differs from the kit's cell after" $(GATE_MODEL_DIR)/no_se.txt
 
-# the test command: every check below, one summary line
-CI_TARGETS := bench-check model-check unit-tests flow-ci equivalence early check-floorplan check-floorplan-fails \
-  own-checks own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails \
-  gate-model-check gate-model-check-fails check-lef-fails eco-mutants eco-mutants-fails eco-ci
+# the test command: every check below, side by side where they are independent, one summary line
+# The list is in order of priority, and a target after a colon must pass first. Synthesis is a step of its own,
+# so that the ECO targets need not wait for placement, and eco-mutants-fails builds the ECO sources, which
+# eco-mutants and eco-ci would otherwise rebuild at the same time. CI_WIDE names the targets that run eight
+# jobs and get eight cores.
+CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth eco-ci:synth,eco-mutants-fails \
+  address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
+  eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
+  own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
+  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails
+CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
 
 ci:
-	scripts/ci.sh $(CI_TARGETS)
+	CI_WIDE="$(CI_WIDE)" scripts/ci.sh $(CI_TARGETS)
 
 # ECO sources and cones
 # The copy holds the RTL, bench, model and cases with every patch in eco/ applied. The patched generator then
@@ -393,7 +511,7 @@ ifneq ($(ECO),)
 ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
 # the patches of 1.1 alone for 1.1 and 1.2, and then those of 1.3 for its own copy
 ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO)),$(sort $(wildcard eco/address/*.patch)))
-ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed address)
+ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed)
 ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
   cp -r tests/cases $(ECO_SOURCE)/tests/ && \
   for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
@@ -486,11 +604,65 @@ $(FLOW_BUILD)/splice.stamp: scripts/splice_routes.py $(FLOW_BUILD)/fix_route.sta
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/splice.stamp ;
 
-.PHONY: metal-fix
+.PHONY: metal-fix mask-layers mask-xor net-paths
 
 metal-fix: $(FLOW_BUILD)/fix.stamp
 	cat $(FLOW_BUILD)/fix_assignment.txt
+
+# shapes added and removed on each layer against 1.2, from the routed DEFs
+mask-layers: $(FLOW_BUILD)/final.def
+	$(MASK_CHECK) --before $(RELEASE_BUILD)/layout/final.def --after $(FLOW_BUILD)/final.def \
+	  > $(FLOW_BUILD)/mask_layers.txt; status=$$?; cat $(FLOW_BUILD)/mask_layers.txt; exit $$status
+
+# the drawn masks of 1.2 and 1.3 compared by area, cells included, since a via's M1 pad that lies inside the
+# cell pin that it lands on leaves the M1 mask as it was
+mask-xor: $(GDS_FILE)
+	klayout -zz -r scripts/mask_xor.py -rd before=$(RELEASE_BUILD)/layout/salamis_dlm.gds -rd after=$(GDS_FILE) \
+	  -rd allow="$(METAL_FIX_LAYERS)" -rd report=$(FLOW_BUILD)/mask_xor.txt > $(FLOW_BUILD)/mask_xor.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/mask_xor.log; exit $$status
+
+$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt: mask-layers mask-xor
+	@mkdir -p $(@D)
+	{ echo "shapes by layer against release 1.2 (routed DEFs)"; cat $(FLOW_BUILD)/mask_layers.txt; echo; \
+	  echo "drawn area by mask against release 1.2 (GDS)"; cat $(FLOW_BUILD)/mask_xor.txt; } > $@
+
+# paths through the nets whose pins or routes the fix changed, on the routed database of 1.2 and of 1.3
+NET_PATHS_LIST ?= $(FLOW_BUILD)/fix_nets.txt
+
+net-paths: $(FLOW_BUILD)/final.odb $(NET_PATHS_LIST)
+	$(call net_paths_command,$(RELEASE_BUILD)/layout,$(FLOW_BUILD)/net_paths_before.txt)
+	$(call net_paths_command,$(FLOW_BUILD),$(FLOW_BUILD)/net_paths_after.txt)
+	paste $(FLOW_BUILD)/net_paths_before.txt $(FLOW_BUILD)/net_paths_after.txt | \
+	  awk '$$1 != $$7 || $$2 != $$8 { print "net paths: rows differ at " $$1 " " $$2 > "/dev/stderr"; exit 1 } \
+	    NR == 1 { for (i = 3; i <= 6; i++) { $$i = $$i "_1.2"; $$(i + 6) = $$(i + 6) "_1.3" } } \
+	    { printf "%-48s %-13s", $$1, $$2; for (i = 3; i <= 6; i++) printf " %14s %14s", $$i, $$(i + 6); print "" }' \
+	  > $(FLOW_BUILD)/net_paths.txt
+	cat $(FLOW_BUILD)/net_paths.txt
 endif
+
+# layers that a metal fix may change
+METAL_FIX_LAYERS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_CHECK = python3 scripts/mask_layers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --allow $(METAL_FIX_LAYERS)
+
+.PHONY: mask-layers-fails mask-xor-fails
+
+# the comparison must reject an M1 wire and a moved cell; exit 2 would be a layout that it can't read
+mask-layers-fails:
+	mkdir -p $(BUILD)/mask_layers_fails
+	$(MASK_CHECK) --before tests/cases/masks/before.def --after tests/cases/masks/bad_fix.def \
+	  > $(BUILD)/mask_layers_fails/bad_fix.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/mask_layers_fails/bad_fix.txt; exit 1; }
+	grep '^FAIL M1 changed outside the allowed layers: 1 added, 0 removed' $(BUILD)/mask_layers_fails/bad_fix.txt
+	grep '^FAIL base changed outside the allowed layers: 1 added, 1 removed' $(BUILD)/mask_layers_fails/bad_fix.txt
+
+# the mask comparison must reject a layout whose M1 grew
+mask-xor-fails:
+	mkdir -p $(BUILD)/mask_layers_fails
+	klayout -zz -r scripts/mask_xor.py -rd before=tests/cases/masks/before.gds -rd after=tests/cases/masks/m1_grown.gds \
+	  -rd allow="$(METAL_FIX_LAYERS)" > $(BUILD)/mask_layers_fails/m1_grown.txt 2>&1; \
+	  test $$? -eq 1 || { cat $(BUILD)/mask_layers_fails/m1_grown.txt; exit 1; }
+	grep '^M1 .* FAIL changed' $(BUILD)/mask_layers_fails/m1_grown.txt
 
 # the ECO's sources, bench and cones, for CI: the release's synthesis must be built first
 # Both ECO levels then have their constraints judged early on the netlist that their sign-off compares with,
@@ -500,6 +672,32 @@ eco-ci: synth
 	$(ECO_MAKE) early-netlist > $(BUILD)/eco_early.log 2>&1 & job=$$!; \
 	$(SPARES_MAKE) early-netlist; status=$$?; wait $$job || { tail -20 $(BUILD)/eco_early.log; exit 1; }; \
 	tail -3 $(BUILD)/eco_early.log; exit $$status
+
+# release 1.3: its bench, coverage and mutants, and its constraints judged early on the synthesis of its RTL,
+# since its netlist of record comes from the routed database of 1.2, which CI does not build
+.PHONY: address-ci address-mutants address-mutants-fails
+
+address-ci:
+	$(ADDRESS_MAKE) bench-check synth
+	signoff run signoff/salamis_dlm-address.toml --early $(BUILD)/address/synth/synth.v
+
+# mutants of the release 1.3 logic, planted only in lines that eco/address/rtl.patch adds or changes, with the
+# bench and cases of the 1.3 copy; four copies at a time, each built on two threads
+ADDRESS_MUTANT_CHECK = python3 scripts/eco_mutants.py --set address --source $(BUILD)/address/source \
+  --patch eco/address/rtl.patch --jobs 4 --models tb/cells/ICGx1_ASAP7_75t.v \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(MACRO_MODELS)
+
+address-mutants:
+	$(ADDRESS_MAKE) eco-source
+	$(ADDRESS_MUTANT_CHECK) --work $(BUILD)/address/mutants
+
+# the check must report a survivor for a rewrite of the offset range that changes nothing
+address-mutants-fails:
+	$(ADDRESS_MAKE) eco-source
+	mkdir -p $(BUILD)/address/mutants_fails
+	$(ADDRESS_MUTANT_CHECK) --work $(BUILD)/address/mutants_fails --no-op > $(BUILD)/address/mutants_fails/report.txt; \
+	  status=$$?; cat $(BUILD)/address/mutants_fails/report.txt; test $$status -eq 1
+	grep -q '^range_no_op  survived' $(BUILD)/address/mutants_fails/report.txt
 
 .PHONY: early-netlist
 
