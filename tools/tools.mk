@@ -255,3 +255,8 @@ team-tools-present:
 	  tool=$${entry%%:*}; \
 	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing tool: $$tool, needed for $${entry#*:}"; status=1; fi; \
 	done; exit $$status
+
+# worst slack through each net of $(NET_PATHS_LIST) and of every other path, on the routed database of $(1),
+# written to the report $(2)
+net_paths_command = PATHS_DB=$(1)/final.odb PATHS_SPEF=$(1)/final.spef PATHS_NETS=$(NET_PATHS_LIST) \
+  PATHS_REPORT=$(2) $(LAYPNR) -threads $(THREADS) -exit flow/net_paths.tcl > $(basename $(2)).log 2>&1
