@@ -22,14 +22,24 @@ for instance in top.each_inst():
         box = pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
         top.shapes(outline).insert(box.transformed(instance.cplx_trans))
 
-# cells to mark, such as those that an ECO added: a square of 3 um around each, in um from the die origin
+# cells to mark, such as those that an ECO added: a square of 3 um around each, in um from the die origin;
+# a line with two corners marks a wire, drawn 0.5 um wide
 marks = layout.layer(pya.LayerInfo(1001, 0))
+marked = pya.Box()
 if "marks_file" in globals() and marks_file:
     half = round(1.5 / layout.dbu)
+    wide = round(0.25 / layout.dbu)
     with open(marks_file) as lines:
         for line in lines:
-            x, y = (round(float(value) / layout.dbu) for value in line.split()[:2])
-            top.shapes(marks).insert(pya.Box(x - half, y - half, x + half, y + half))
+            fields = line.split()
+            if len(fields) >= 5:
+                left, bottom, right, top_edge = (round(float(value) / layout.dbu) for value in fields[:4])
+                box = pya.Box(left - wide, bottom - wide, right + wide, top_edge + wide)
+            else:
+                x, y = (round(float(value) / layout.dbu) for value in fields[:2])
+                box = pya.Box(x - half, y - half, x + half, y + half)
+            top.shapes(marks).insert(box)
+            marked += box
 
 # M4 to M7 in their own colours, the macros framed in white, marked cells in cyan
 view.clear_layers()
@@ -52,3 +62,9 @@ view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 720, 520)
+
+# the marked area alone, with a margin of 10 um
+if "zoom_file" in globals() and zoom_file and not marked.empty():
+    margin = round(10.0 / layout.dbu)
+    view.zoom_box(marked.enlarged(margin, margin).to_dtype(layout.dbu))
+    view.save_image(zoom_file, 720, 520)
