@@ -8,8 +8,10 @@ carries, and the test or run that covers it. Bench runs are named as in the
 verification chapter. The rows ECO-1 to ECO-3 come from the review of the
 release 1.1 ECO plan against the released interface and unit chapters, RTL
 and model, and the rows SP-1 to SP-5 from the review of the release 1.2 plan
-against the ECO and integration chapters and the project's own checks. R4 and
-R5 rows are findings on a release after it was signed off.
+against the ECO and integration chapters and the project's own checks. The
+rows MF-1 to MF-5 come from the review of the release 1.3 plan against the
+project as released in 1.2 and the sign-off command's documented behaviour.
+R4, R5 and R6 rows are findings on a release after it was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +254,74 @@ R5 rows are findings on a release after it was signed off.
      - The ECO chapter gives, for 1.1 and 1.2, what each of equiv, rtl and the
        equivalence checker compares with and whether it proved or sampled.
      - the release reports of 1.1 and 1.2, quoted in the ECO chapter
+   * - MF-1
+     - make applied every ``eco/*.patch``, sorted by name, to one source
+       copy that 1.1 and 1.2 share, so a 1.3 patch there would rebuild 1.1
+       with the new abort term and change 1.2 with it.
+     - high
+     - Release 1.3 has its own patch folder ``eco/address/``, design
+       description, case folder and source copy ``build/address/source``,
+       applied after the patches of 1.1; 1.1 and 1.2 are built from the 1.1
+       patches alone.
+     - the release run's record checks of 1.1 and 1.2; the 1.3 frozen check
+       against the rebuilt 1.2 database
+   * - MF-2
+     - The ``sizes`` case writes 0x06, 0x1F and 0x30 and ``malformed``
+       writes 0x0B, both expecting no event, so under 1.3 they would fail on
+       the new pulses.
+     - high
+     - Both are regenerated in the 1.3 copy with the new pulse counts (3 and
+       13 instead of 0 and 12); 1.0 to 1.2 keep theirs.
+     - bench runs ``sizes`` and ``malformed`` of 1.3, on the RTL and the
+       routed netlist
+   * - MF-3
+     - A misaddressed configuration header with TLAST that cuts a symbol or
+       a table load aborts two packets from one beat, which the model
+       rejected and the bench could not check.
+     - medium
+     - The interface chapter rules two pulses one cycle apart, the cut
+       packet's first; the model and bench carry an abort count per beat.
+     - bench run ``malformed`` of 1.3 (cut symbols and table loads)
+   * - MF-4
+     - The new branches load the address bits and the configuration start,
+       so paths from those registers that never pass the new gates slow by
+       some picoseconds and break "every other path within 1 ps".
+     - medium
+     - Every path through a net whose pins or route changed is reported on
+       its own before and after and must have positive slack in both modes
+       at SS, TT and FF; every other path keeps the worst slack of 1.2
+       within 1 ps.
+     - ``make net-paths`` on the 1.3 routed database
+   * - MF-5
+     - The status register's D net is already ``~reset & event_abort``, so
+       a term ORed after it would set ``status_event[1]`` at the first edge
+       of a core reset that meets a misaddressed header.
+     - high
+     - The new term is the configuration-start register's D net, which is
+       ``~reset & config_start``, ANDed with the decode and ORed with the
+       old D net; both are cleared by the core reset.
+     - the equivalence checker on the routed netlist; the core resets of
+       bench run ``malformed`` of 1.3
+   * - R6-1
+     - ``scripts/spare_sites.py`` took the row pitch as a fixed 270 DBU, not
+       from the DEF's rows.
+     - low
+     - The script reads the rows' pitch and fails on rows off a common
+       pitch.
+     - ``make spare-sites-rows-fails``; the sites of 1.2 rebuilt unchanged
+   * - R6-2
+     - The 25.9 um2 (0.07 point) left in the utilization window after 1.2
+       was stated nowhere as the room for later changes.
+     - low
+     - The ECO chapter states it as the room for any later change that adds
+       cells; 1.3 adds none.
+     - the floorplan check on the 1.3 routed DEF
+   * - R6-3
+     - Four levels in sequence would take about five hours, too close to
+       the six hours in which a release run must end.
+     - medium
+     - ``make signoff`` runs each level's sign-off and own checks beside the
+       build of the next level, with pinned threads and one whole sign-off
+       run at a time, and writes each level's times to
+       ``build/signoff_times.txt``.
+     - the release run of 1.3, with its times

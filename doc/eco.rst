@@ -363,9 +363,8 @@ above, which changes that chain's length and polarity for the top level's
 test. Left off the chains, its SI and SE stay tied, and its faults are listed
 as untested. The fix then gets a sign-off configuration of its own with a
 ``[frozen]`` table that keeps ``base_layers``, and the clock report, the scan
-shift and the floorplan check are run on it. The floorplan check will then
-fail on the used spares, whose inputs are no longer tied, until the fix's own
-sites file leaves them out.
+shift and the floorplan check are run on it, the floorplan check with a list
+of the used spares. Release 1.3 below is the first such fix.
 
 Equivalence
 -----------
@@ -420,3 +419,215 @@ scan flip-flop's clock pin lies elsewhere in the cell, with no sink added or
 removed; no other clock net moved. The spare flip-flops' clock pins sit on
 their tie nets, which are not clock nets, so the clock report counts no new
 sink.
+
+Release 1.3: aborted writes to unused addresses
+===============================================
+
+Release 1.3 is the first fix made in the metal and via layers alone, on the
+spares of release 1.2. A configuration write to an address that holds no
+register is aborted and raises ``status_event[1]`` (interface chapter,
+Configuration registers). Release 1.3 is a fourth level,
+``salamis_dlm-address``, built in ``build/address`` on the routed database of
+``salamis_dlm-spares``. Its sources are a copy of its own,
+``build/address/source``, with the patches of 1.1 and then those of
+``eco/address/`` applied, so that 1.1 and 1.2 are still built from the 1.1
+patches alone.
+
+=================== ============================================================
+Patch               Change
+=================== ============================================================
+``rtl.patch``       the parser's abort term for a configuration header with
+                    TLAST whose address field names no register
+``model.patch``     the same rule in the model, an abort count per beat, and
+                    the generator of the 1.3 ``malformed`` run
+``bench.patch``     the bench reads the cases of the 1.3 copy, checks up to two
+                    aborts from one beat and no event inside a core reset
+``spare_gates.txt`` the decode mapped onto the spare kit (not a patch; read by
+                    ``scripts/metal_fix.py``)
+=================== ============================================================
+
+============== ============================== ==============================================
+Stage          Script                         Output
+============== ============================== ==============================================
+fix            ``scripts/metal_fix.py``       the edits, the used spares, the fix's nets,
+                                              the assignment, ``build/address/synth/edited.v``
+edit           ``flow/fix_edit.tcl``          ``build/address/layout/fix_edited.odb`` and DEF
+route          ``flow/fix_route.tcl``         ``build/address/layout/fix_routed.def``
+splice         ``scripts/splice_routes.py``   ``build/address/layout/final.def``
+finish         ``flow/fix_finish.tcl``        ``final.odb``, ``final.v``, ``final.spef``
+============== ============================== ==============================================
+
+The logic
+---------
+
+The parser decides at most one beat in a cycle, and its other aborts are
+raised in the cycle of that decision. The new term is raised at the same
+point: the configuration start (a configuration header taken with TLAST)
+ANDed with the decode of header bits 23:16. The configuration unit is
+unchanged, since it already ignores these addresses.
+
+In the routed netlist of 1.2 the configuration-start register's D net is
+``~reset & config_start`` (an AND2 ahead of ``u_axis_rx.config_q``), and the
+status register's D net is ``~reset & event_abort`` (an inverter ahead of
+``status_event_q[1]``). The fix takes the first, ANDs it with the decode and
+ORs the result with the second, so both terms are cleared by the core reset
+exactly as the register of the RTL is (review case MF-5). Both polarities of
+every address bit are at hand: the scan flip-flops of
+``u_axis_rx.main_data_q[16]`` to ``[23]`` give QN, and each QN drives an
+inverter.
+
+================== ====== ========================================================
+Gate               Cell   Function (a\ :sub:`i` is address bit i)
+================== ====== ========================================================
+bit_2_or_1         NAND2  a2 | a1, from the two QN nets
+bit_2_nand_1       NAND2  ~(a2 & a1)
+upper_offset_ok    OAI22  ~(a5 & (a4 | a2 | a1)), A2 left on the low tie
+offset_bad         NAND2  the offset is over 5, or over 1 with bit 5 set
+low_bits_ok        NOR2   a3 clear and the offset valid
+high_bits_ok       NOR2   a7 and a6 clear
+unused             NAND2  the address holds no register
+abort_next         AO22   old D | (configuration start & unused), A2 moved to
+                          the high tie, into the status register's D
+================== ====== ========================================================
+
+``scripts/metal_fix.py`` takes each gate's spare from the four clusters
+nearest to the logic (``spare_c13``, ``spare_c10``, ``spare_c14`` and
+``spare_c07``), and moves and swaps gates between free spares of their kind
+while the estimated wire (a branch to the nearest pin of a tapped net, and the
+span of each new net) shortens. Six gates went to ``spare_c13``, about 23 um
+from the header registers and 27 um from the status register, and two NAND2
+to ``spare_c14``, since ``spare_c13`` has only two. The mapping and the
+assignment, as the script wrote them before routing, are in
+``runs/release_1_3_fix.txt``. No flip-flop, buffer or inverter of the kit was
+needed.
+
+Routing with every other net held
+---------------------------------
+
+The router moves neighbours and clock wires of the nets that it routes,
+whatever their wire type. The route stage therefore reads the edited DEF into
+a session of its own, makes every net but the fix's special, with its wires
+and vias as special wires, and routes the fix's 22 nets with the signal layers
+set to M2 to M7. The M7 bands stay closed by the DEF's blockages. The splice
+then copies the new routes of those nets into the edited DEF, and every
+other line stays that of 1.2. The fix's nets are the nine tapped address nets
+(two QN nets and seven inverter outputs), the configuration start, the old
+status D net, the eight new nets and the three tie nets whose pins changed.
+A tapped net is routed again as a whole.
+
+Frozen table
+------------
+
+================= ================================================================
+Keep              Reason
+================= ================================================================
+``base_layers``   the cells, their places and the fill are those of 1.2, so that
+                  every base-layer mask is reused
+``layers`` M1     M1 holds the cells' pins and the rails and is not routed
+``pins``,         the block's abstract and the top level's routes to it are
+``pin_order``,    unchanged
+``outline``
+``clock_tree``    the fix uses no flip-flop, and no clock net is routed again
+================= ================================================================
+
+No entry is listed under except. Its goals are 0 cells added, removed,
+resized and moved. The ``layers`` item fails on every VIA12 that the fix adds
+or removes, because each via has an M1 pad, and every pin of the kit's cells
+is on M1, so no connection to a spare can do without one. Each pad lies inside
+the cell pin that it lands on, and the drawn M1 of 1.3 equals that of 1.2
+(``make mask-xor``). The item stays open in ``signoff/pending`` as a fault of
+the sign-off command, with the mask comparison standing in for it.
+
+Room for later changes
+----------------------
+
+Release 1.3 adds no cell, so the routed utilization stays 53.93%, 25.9 um2
+(0.07 points) below the floorplan check's window of 54%. That is the room for
+any later change that adds cells. A fix with spares only, as here, needs
+none.
+
+Scan
+----
+
+The fix uses no flip-flop, so the chains, their lengths and their polarity are
+those of 1.2. The eight gates lie between scan flip-flops: their inputs come
+from ``u_axis_rx.main_data_q[17]`` to ``[23]``, whose QN nets are loaded by
+scan, and from the configuration start, which is logic of flip-flops on the
+chains; their output is captured by ``status_event_q[1]``, a scan flip-flop.
+Their stuck-at faults are therefore controllable and observable from scan,
+except the stuck-at of an input still held at its tie value (A2 of the OAI22
+stuck at 0, A2 of the AO22 stuck at 1), which no pattern can show. The 352
+unused spares stay untestable, as in 1.2. No fault simulation or ATPG was run.
+
+Paths through the fix
+---------------------
+
+``make net-paths`` reports the worst setup and hold through each of the fix's
+nets, on the routed databases of 1.2 and 1.3 with the flow's extraction, in
+both modes at SS, TT and FF, and the worst of every other path with the fix's
+nets cut at their drivers and register inputs (review case MF-4). Worst over
+the fix's nets and other paths, setup then hold (ps):
+
+============= ================== ================== ===================
+Scene         through, 1.2       through, 1.3       other paths, both
+============= ================== ================== ===================
+func SS       +352.0, +57.4      +257.4, +81.9      +22.1, +33.1
+func TT       +557.1, +33.0      +496.6, +49.2      +149.4, +20.5
+func FF       +668.2, +17.8      +626.5, +29.1      +218.6, +10.3
+shift SS      +6,228.3, +57.4    +6,140.1, +81.9    +3,497.1, +33.1
+shift TT      +6,442.0, +33.0    +6,381.2, +49.2    +3,624.8, +20.5
+shift FF      +6,558.1, +17.8    +6,514.3, +29.1    +3,694.7, +10.3
+============= ================== ================== ===================
+
+The worst setup through the fix is the new path from the configuration start
+through the AO22 into ``status_event_q[1]``. Hold through the tapped nets rose,
+because their loads grew. Every other path kept the worst slack of 1.2 to
+0.1 ps. No hold repair was needed.
+
+Changed layers
+--------------
+
+``make mask-layers`` compares the routed DEFs of 1.2 and 1.3 shape by shape,
+and ``make mask-xor`` the drawn masks of their GDS by area. Both go into the
+hand-off as ``salamis_dlm_mask_layers.txt``.
+
+======= ============== ================ ==================
+Layer   Shapes added   Shapes removed   Mask
+======= ============== ================ ==================
+base    0              0                unchanged
+M1      0              0                unchanged
+V1      33             27               changed
+M2      57             54               changed
+V2      55             35               changed
+M3      71             32               changed
+V3      50             5                changed
+M4      71             7                changed
+V4      54             2                changed
+M5      50             1                changed
+V5      14             0                changed
+M6      9              0                changed
+V6      2              0                changed
+M7      1              0                changed
+======= ============== ================ ==================
+
+Equivalence
+-----------
+
+The fix's edits are written into the synthesis of 1.1 as well, so the sign-off
+equiv compares the routed netlist of 1.3 with a netlist of the same function
+that was never laid out.
+
+=========================== ================================= =========================================
+Check                       Reference                         Result
+=========================== ================================= =========================================
+sign-off ``equiv``          the synthesis of 1.1 with the     proved (6 of 6 items)
+                            fix's edits (``build/address/
+                            synth/edited.v``)
+sign-off ``rtl``            the RTL of the 1.1 and 1.3        proved but 484 of 26,027 compare points
+                            patches                           in the IFFT back's multipliers, which
+                                                              rest on 64 random runs of 20,000 cycles:
+                                                              sampled
+equivalence checker         the RTL of the 1.1 and 1.3        EQUIVALENT, a complete proof with
+(``make equivalence``)      patches, synthesized as a         registers not paired one to one
+                            reference netlist
+=========================== ================================= =========================================

@@ -354,3 +354,40 @@ supply figures are those of release 1.1 to within 0.3 ps and 0.01 mW, and
 the reference registers of the standalone SDCs are unchanged. The worst hold
 at FF is +10.3 ps, on a scan input inside the block. The hold at the
 block's outputs is that of release 1.1 to 2 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 is a fix in the metal and via layers alone, made with spare
+cells of release 1.2 (ECO chapter, Release 1.3). A configuration write to an
+address that holds no register (any but 0x00 to 0x05, 0x10 to 0x15, 0x20 and
+0x21) is now aborted and raises ``status_event[1]`` one cycle after its
+decision, as every other aborted packet does (interface chapter,
+Configuration registers). Nothing else changes at the ports or in the
+registers. The pins, their order, the outline, the M7 bands, the cells and
+their places are those of 1.2. Its views have the file names above and are
+written by ``make signoff`` into ``build/address/handoff/``, with the spare
+list and a list of the layers whose masks change,
+``salamis_dlm_mask_layers.txt``.
+
+============================ ===================================================
+Item                         Change for release 1.3
+============================ ===================================================
+views                        replaced by those of release 1.3
+``status_event[1]``          also pulses for a configuration write to an unused
+                             address, and twice, one cycle apart, for such a
+                             header that cuts a symbol or a table load short
+masks                        M2 to M7 and V1 to V6 change; the base layers and
+                             M1 are those of 1.2
+scan chains                  unchanged: the lengths and polarity of the 1.2
+                             table above
+test patterns                those of 1.2 stay valid for the chains; the eight
+                             used spares' faults are now reachable by scan
+configuration software       a write to an unused address now counts as an
+                             aborted packet
+============================ ===================================================
+
+The spare list of 1.3 has two more columns: ``cluster_state`` (``partial`` for
+a cluster with a used gate, otherwise ``whole``) and ``use``, the gate's
+function in the fix or ``-``. Eight gates are used, six in ``spare_c13`` and
+two in ``spare_c14``; the other 22 clusters are whole.
