@@ -631,3 +631,34 @@ equivalence checker         the RTL of the 1.1 and 1.3        EQUIVALENT, a comp
 (``make equivalence``)      patches, synthesized as a         registers not paired one to one
                             reference netlist
 =========================== ================================= =========================================
+
+Release 1.3 figures
+-------------------
+
+The release run of 1.3, release-1.3 (record "Release 1.3" in runs/), gave
+SIGNOFF OPEN on the level, with 28 checks passed and only the frozen check's
+M1 item open, as above. Its path and layer tables are those given in this
+section, which the development build (record "First runs of release 1.3")
+gave from the same DEF.
+
+======================================= =========================================
+Figure                                  Release 1.3
+======================================= =========================================
+cells added, removed, resized, moved    0, 0, 0, 0
+nets rerouted                           22, the fix's nets
+clock nets rerouted                     none of 370
+spares used                             8 of 360: 6 in ``spare_c13``, 2 in
+                                        ``spare_c14``
+setup, hold (sign-off, ps)              +29.5, +10.3, as in 1.2
+through the fix's nets (ps)             +257.4 setup at SS, +29.1 hold at FF
+other paths                             equal to 1.2
+masks changed                           M2 to M7 and V1 to V6
+utilization, routed                     53.93%, 25.9 um2 (0.07 points) below
+                                        the window's 54%
+======================================= =========================================
+
+The clock report is that of 1.2 to 0.1 ps at every mode and corner. The
+clock routing comparison found no clock net rerouted. The pictures of the
+layout with the used spares and the fix's routes marked are
+``doc/layout_address.png`` and, for the area around the parser,
+``doc/layout_address_zoom.png``, both drawn by ``make picture`` at the level.

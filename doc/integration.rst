@@ -390,4 +390,6 @@ configuration software       a write to an unused address now counts as an
 The spare list of 1.3 has two more columns: ``cluster_state`` (``partial`` for
 a cluster with a used gate, otherwise ``whole``) and ``use``, the gate's
 function in the fix or ``-``. Eight gates are used, six in ``spare_c13`` and
-two in ``spare_c14``; the other 22 clusters are whole.
+two in ``spare_c14``; the other 22 clusters are whole. ``spare_c13`` keeps its
+two inverters, XOR2, AOI22, buffer and two flip-flops, and ``spare_c14``
+everything but its two NAND2, for a later fix near the parser.

@@ -15,3 +15,4 @@ release-1.1,main 8eb5cfa (patched),4,GDS (ECO on release-1.0),22.13,0,12.68,incr
 spares-first,main 0e50a97 (patched),4,GDS (ECO on release-1.1),22.10,0,10.26,incremental,0,21296,42609,runs/spares_first.rst
 release-1.2,main 1eef066 (patched),4,GDS (ECO on release-1.1),22.10,0,10.26,incremental,0,21296,42609,runs/release_1_2.rst
 address-first,main 866dd26 (patched),4,GDS (metal fix on release-1.2),22.10,0,10.26,fix nets only,0,21296,42609,runs/address_first.rst
+release-1.3,main b7fffb2 (patched),4,GDS (metal fix on release-1.2),22.10,0,10.26,fix nets only,0,21296,42609,runs/release_1_3.rst

@@ -18,6 +18,25 @@ salamis_dlm,setup_slack_ns,0.029642
 salamis_dlm,synth_cells,36230
 salamis_dlm,timed_endpoints,42967
 salamis_dlm,wire_length_um,290479
+salamis_dlm-address,bench_burst_end_ns,313519
+salamis_dlm-address,bench_burst_start_ns,4967
+salamis_dlm-address,bench_idle_end_ns,13500
+salamis_dlm-address,bench_idle_start_ns,5500
+salamis_dlm-address,bench_output_msps,716.85
+salamis_dlm-address,bench_symbol_overhead_cycles,20
+salamis_dlm-address,cell_area_um2,6379.33
+salamis_dlm-address,core_area_um2,39485.4
+salamis_dlm-address,die_area_um2,41245.2
+salamis_dlm-address,excepted_endpoints,180
+salamis_dlm-address,exceptions,9
+salamis_dlm-address,hold_slack_ns,0.010274
+salamis_dlm-address,max_delays_ns,1
+salamis_dlm-address,period_ns,1
+salamis_dlm-address,power_mw,182.794
+salamis_dlm-address,setup_slack_ns,0.029454
+salamis_dlm-address,synth_cells,36355
+salamis_dlm-address,timed_endpoints,43022
+salamis_dlm-address,wire_length_um,292982
 salamis_dlm-conjugate,bench_burst_end_ns,313519
 salamis_dlm-conjugate,bench_burst_start_ns,4967
 salamis_dlm-conjugate,bench_idle_end_ns,13500
