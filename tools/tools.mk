@@ -33,8 +33,8 @@ $(FLOW_BUILD)/scan_stitch.stamp: flow/scan_stitch.tcl flow/libraries.tcl flow/se
 $(FLOW_BUILD)/place.stamp: flow/place.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/scan.odb $(SDC_FUNC)
 	$(call run_stamped,$@,$(call layout_command,place),$(FLOW_BUILD)/global.odb)
 
-$(FLOW_BUILD)/detail.stamp: flow/detail.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/global.odb $(SDC_FUNC)
-	$(call run_stamped,$@,$(call layout_command,detail),$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def)
+$(FLOW_BUILD)/detail.stamp: flow/detail.tcl flow/libraries.tcl flow/settings.mk tools/failing_paths.tcl $(FLOW_BUILD)/global.odb $(SDC_FUNC)
+	$(call run_stamped,$@,FAILING_PATHS_HOOK=tools/failing_paths.tcl $(call layout_command,detail),$(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.def)
 
 $(FLOW_BUILD)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,cts),$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def)
@@ -260,3 +260,12 @@ team-tools-present:
 # written to the report $(2)
 net_paths_command = PATHS_DB=$(1)/final.odb PATHS_SPEF=$(1)/final.spef PATHS_NETS=$(NET_PATHS_LIST) \
   PATHS_REPORT=$(2) $(LAYPNR) -threads $(THREADS) -exit flow/net_paths.tcl > $(basename $(2)).log 2>&1
+
+# failing paths by class on the placed layout, at the slow corner
+.PHONY: path-classes
+
+path-classes: $(FLOW_BUILD)/placed.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	CLASSES_DB=$< CLASSES_REPORT=$(FLOW_BUILD)/reports/path_classes.txt $(LAYPNR) -threads $(THREADS) \
+	  -exit flow/path_classes.tcl > $(FLOW_BUILD)/path_classes.log 2>&1 || { tail -5 $(FLOW_BUILD)/path_classes.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/path_classes.txt
