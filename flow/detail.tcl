@@ -14,7 +14,9 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/placed_setup.rpt
 report_checks -path_delay max -path_group region_enable > $reports/placed_region_enable.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports/placed_failing.tsv
+if {[info exists ::env(FAILING_PATHS_HOOK)]} {
+    source $::env(FAILING_PATHS_HOOK)
+}
 report_design_area
 report_worst_slack -max
 report_tns
