@@ -1,4 +1,4 @@
-include = ["signoff/salamis_dlm.limits.toml", "signoff/salamis_dlm.common.toml"]
+include = ["signoff/salamis_dlm.limits.toml", "signoff/salamis_dlm.common.toml", "signoff/salamis_dlm.release.toml"]
 name = "salamis_dlm-conjugate"
 design = "eco/design.json"
 

@@ -30,22 +30,6 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [sim]
 models = ["tb/cells/ICGx1_ASAP7_75t.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/salamis_dlm.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/salamis_dlm_shift.sdc"]
-
-# the ready and status outputs share the beamformer's output budget
-[[timing.port]]
-name = "status_event*"
-modes = ["func"]
-output_ns = [0.0, 0.450]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
 # the reserved header bit of TUSER is not read
 [[allow]]
 what = "unread_input"
