@@ -45,6 +45,20 @@ SPARE_NAME = re.compile(r"(spare_c\d{2})_(\w+)")
 SPARE_DISTANCE = 35.0
 SPARE_AREA_BUDGET = 60.0
 
+# pins against a reference layout
+PIN_GEOMETRY = ("LAYER", "POLYGON", "VIA")
+PIN_STATUSES = ("PLACED", "FIXED", "COVER")
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
 
 def read_settings(path):
     settings = {}
@@ -82,12 +96,14 @@ def read_lef(paths):
     return cells
 
 
-def read_def(path, until=None):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
+def read_def(path, until=None, sections=("COMPONENTS", "PINS", "NETS", "BLOCKAGES")):
+    design = {"components": {}, "pins": {}, "pin_entries": {}, "nets": {}, "blockages": [], "rows": []}
     section = None
     statement = ""
     with open(path) as handle:
         for line in handle:
+            if section and section not in sections and "END" not in line:
+                continue
             words = line.split()
             if not words:
                 continue
@@ -105,7 +121,7 @@ def read_def(path, until=None):
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES") and len(words) == 3:
                 section = words[0]
                 statement = ""
-            elif section:
+            elif section in sections:
                 statement += " " + line.strip()
                 if statement.rstrip().endswith(";"):
                     parse_statement(design, section, statement.strip())
@@ -131,6 +147,7 @@ def parse_statement(design, section, text):
                 place = (int(words[index + 2]), int(words[index + 3]))
             if word == "LAYER":
                 layer = words[index + 1]
+        design["pin_entries"][name] = pin_entry(words)
         if "SPECIAL" in words:
             return
         design["pins"][name] = {"place": place, "layer": layer, "net": words[words.index("NET") + 1]}
@@ -143,6 +160,42 @@ def parse_statement(design, section, text):
         kind = "layer" if words[1] == "LAYER" else "placement"
         layer = words[2] if kind == "layer" else None
         design["blockages"].append({"kind": kind, "layer": layer, "rect": rect[:4], "soft": "SOFT" in words})
+
+
+def def_points(words):
+    points = []
+    for index, word in enumerate(words):
+        if word == "(":
+            x, y = words[index + 1], words[index + 2]
+            previous = points[-1] if points else (0, 0)
+            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+    return points
+
+
+def pin_entry(words):
+    entry = {"use": None, "special": False, "ports": []}
+    clauses = [[]]
+    for word in filter(None, (word.rstrip(";") for word in words[2:])):
+        if word == "+":
+            clauses.append([])
+        else:
+            clauses[-1].append(word)
+    for clause in clauses:
+        if not clause:
+            continue
+        keyword = clause[0]
+        if keyword == "USE":
+            entry["use"] = clause[1]
+        elif keyword == "SPECIAL":
+            entry["special"] = True
+        elif keyword == "PORT" or (keyword in PIN_GEOMETRY + PIN_STATUSES and not entry["ports"]):
+            entry["ports"].append({"shapes": [], "place": None})
+        if keyword in PIN_GEOMETRY:
+            entry["ports"][-1]["shapes"].append((keyword, clause[1], tuple(def_points(clause))))
+        elif keyword in PIN_STATUSES:
+            x, y = def_points(clause)[0]
+            entry["ports"][-1]["place"] = (keyword, x, y, clause[-1])
+    return entry
 
 
 def utilization_areas(design, cells):
@@ -393,6 +446,133 @@ def check_chains(design, cells):
     # spare flip-flops stay off the chains
     if registers - chained - spares:
         failures.append(f"{len(registers - chained - spares)} scan flip-flops are on no chain")
+    return failures
+
+
+def absolute_shapes(entry):
+    shapes = []
+    for port in entry["ports"]:
+        _, x, y, orientation = port["place"] or (None, 0, 0, "N")
+        turn = ORIENTATIONS[orientation]
+        for kind, name, points in port["shapes"]:
+            moved = [(x + dx, y + dy) for dx, dy in (turn(*point) for point in points)]
+            if kind == "LAYER":
+                xs, ys = [point[0] for point in moved], [point[1] for point in moved]
+                moved = [(min(xs), min(ys)), (max(xs), max(ys))]
+            shapes.append((kind, name, tuple(moved)))
+    return sorted(shapes)
+
+
+def outline_position(point, die):
+    # distance along the outline, counter-clockwise from the south-west corner
+    x, y = point
+    x0, y0, x1, y1 = die
+    width, height = x1 - x0, y1 - y0
+    edge = min((y - y0, 0), (x1 - x, 1), (y1 - y, 2), (x - x0, 3))[1]
+    return (x - x0, width + y - y0, width + height + x1 - x, 2 * width + height + y1 - y)[edge]
+
+
+def outline_order(design, names):
+    placed = []
+    for name in names:
+        entry = design["pin_entries"][name]
+        if entry["special"] or entry["use"] in ("POWER", "GROUND") or not entry["ports"]:
+            continue
+        place = entry["ports"][0]["place"]
+        if place is not None:
+            placed.append((outline_position(place[1:3], design["die"]), name))
+    return [name for _, name in sorted(placed)]
+
+
+def unknown_orientations(entry):
+    return [port["place"][3] for port in entry["ports"] if port["place"] and port["place"][3] not in ORIENTATIONS]
+
+
+def die_text(die):
+    return "missing" if die is None else f"({die[0]} {die[1]}) ({die[2]} {die[3]})"
+
+
+def first_difference(ours, theirs):
+    for index, (mine, other) in enumerate(zip(ours, theirs)):
+        if mine != other:
+            return index
+    return None if len(ours) == len(theirs) else min(len(ours), len(theirs))
+
+
+def compare_pins(design, reference, label):
+    failures = []
+    pins = design["pin_entries"]
+    wanted = reference["pin_entries"]
+    units = design["units"]
+
+    def where(entry):
+        places = [port["place"] for port in entry["ports"]]
+        return " and ".join("unplaced" if place is None else f"({place[1] / units:.3f}, {place[2] / units:.3f})"
+                            for place in places)
+
+    def shape_text(shape):
+        kind, name, points = shape
+        return f"{name} {' '.join(f'({x} {y})' for x, y in points)}" + ("" if kind == "LAYER" else f" {kind.lower()}")
+
+    # names and outline
+    for name in wanted:
+        if name not in pins:
+            failures.append(f"pin {name} of {label} is missing")
+    for name in pins:
+        if name not in wanted:
+            failures.append(f"pin {name} is not in {label}")
+    if design.get("units") != reference.get("units"):
+        failures.append(f"DEF units {design.get('units')}, {reference.get('units')} in {label}")
+        return failures
+    if design.get("die") != reference.get("die"):
+        failures.append(f"die area {die_text(design.get('die'))}, {die_text(reference.get('die'))} in {label}")
+        if design.get("die") is None:
+            return failures
+    common = [name for name in pins if name in wanted]
+
+    # status, place, layers and shapes
+    for name in common:
+        entry, other = pins[name], wanted[name]
+        if len(entry["ports"]) != len(other["ports"]):
+            failures.append(f"pin {name} has {len(entry['ports'])} ports, {len(other['ports'])} in {label}")
+            continue
+        if unknown_orientations(entry):
+            failures.append(f"pin {name} has orientation {', '.join(unknown_orientations(entry))}")
+            continue
+        statuses = [port["place"][0] if port["place"] else "unplaced" for port in entry["ports"]]
+        other_statuses = [port["place"][0] if port["place"] else "unplaced" for port in other["ports"]]
+        if statuses != other_statuses:
+            failures.append(f"pin {name} is {' and '.join(statuses)}, {' and '.join(other_statuses)} in {label}")
+        points = [port["place"] and port["place"][1:3] for port in entry["ports"]]
+        other_points = [port["place"] and port["place"][1:3] for port in other["ports"]]
+        if points != other_points:
+            failures.append(f"pin {name} is at {where(entry)} um, at {where(other)} um in {label}")
+        layers = sorted({shape[1] for port in entry["ports"] for shape in port["shapes"]})
+        other_layers = sorted({shape[1] for port in other["ports"] for shape in port["shapes"]})
+        if layers != other_layers:
+            failures.append(f"pin {name} is on {', '.join(layers) or 'no layer'}, "
+                            f"on {', '.join(other_layers) or 'no layer'} in {label}")
+        shapes, other_shapes = absolute_shapes(entry), absolute_shapes(other)
+        if points == other_points and layers == other_layers and shapes != other_shapes:
+            if len(shapes) != len(other_shapes):
+                failures.append(f"pin {name} has {len(shapes)} shapes, {len(other_shapes)} in {label}")
+            else:
+                pairs = [(mine, theirs) for mine, theirs in zip(shapes, other_shapes) if mine != theirs]
+                failures.append(f"pin {name} differs from {label} in {len(pairs)} of {len(shapes)} shapes, first "
+                                f"{shape_text(pairs[0][0])} against {shape_text(pairs[0][1])}")
+
+    # order along the outline and in the PINS section
+    # Pins missing on either side are left out, so one missing pin is reported once and not as a shifted order.
+    ours, theirs = outline_order(design, common), outline_order(reference, common)
+    index = first_difference(ours, theirs)
+    if index is not None:
+        failures.append(f"pin order along the outline differs from {label} at pin {index + 1}: "
+                        f"{', '.join(ours[index:index + 3])}, against {', '.join(theirs[index:index + 3])}")
+    ours, theirs = common, [name for name in wanted if name in pins]
+    index = first_difference(ours, theirs)
+    if index is not None:
+        failures.append(f"PINS section order differs from {label} at entry {index + 1}: "
+                        f"{', '.join(ours[index:index + 3])}, against {', '.join(theirs[index:index + 3])}")
     return failures
 
 
@@ -654,6 +834,13 @@ def write_spare_list(path, design, cells, used=None):
                 handle.write(line + "\n")
 
 
+def print_failures(failures):
+    for failure in failures[:50]:
+        print(f"FAIL {failure}")
+    if len(failures) > 50:
+        print(f"... {len(failures) - 50} more")
+
+
 def unreadable(message):
     print(message, file=sys.stderr)
     sys.exit(2)
@@ -662,8 +849,8 @@ def unreadable(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--settings")
+    parser.add_argument("--lef-dir")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
                         help="print the utilization of another stage's layout beside the check")
     parser.add_argument("--spare-sites", metavar="FILE", help="planned spare clusters; turns on the spare-cell rules")
@@ -678,16 +865,57 @@ def main():
                         help="spare gates wired into logic by a metal fix, one instance a line, optionally followed "
                              "by its function, with # comments. A listed gate must drive a load, and its inputs may "
                              "be on logic or its own cluster's tie nets. Every other spare keeps the tied rules")
+    parser.add_argument("--pins-def", metavar="DEF",
+                        help="layout whose pins this one copies: every pin's name, layers, shapes, place and status, "
+                             "the order of the signal pins around the outline and the order of the PINS section "
+                             "must be equal. Net names are not compared")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="run the pin comparison alone, without the settings, LEF and other rules")
     arguments = parser.parse_args()
+    if arguments.pins_only and not arguments.pins_def:
+        parser.error("--pins-only needs --pins-def")
+    if arguments.pins_only and (arguments.spare_sites or arguments.spare_list or arguments.stage):
+        parser.error("--pins-only takes no spare or stage options")
+    if not arguments.pins_only and not (arguments.settings and arguments.lef_dir):
+        parser.error("--settings and --lef-dir are needed unless --pins-only is given")
     if arguments.start_def and not arguments.spare_sites:
         parser.error("--start-def needs --spare-sites")
     if arguments.used_spares and not arguments.spare_sites:
         parser.error("--used-spares needs --spare-sites")
     inputs = (arguments.def_file, arguments.settings, arguments.lef_dir, arguments.spare_sites, arguments.start_def,
-              arguments.used_spares)
+              arguments.used_spares, arguments.pins_def)
     for path in inputs:
         if path and not os.path.exists(path):
             unreadable(f"missing input: {path}")
+
+    # pin reference
+    # Only the header and the PINS section of a layout are read for the pin comparison, to keep it quick.
+    if arguments.pins_def:
+        try:
+            reference = read_def(arguments.pins_def, until="PINS", sections=("PINS",))
+            if not reference["pin_entries"] or "units" not in reference or "die" not in reference:
+                raise ValueError(f"{arguments.pins_def} has no pins, units or die area")
+            for name, entry in reference["pin_entries"].items():
+                if unknown_orientations(entry):
+                    raise ValueError(f"pin {name} has orientation {', '.join(unknown_orientations(entry))}")
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            unreadable(f"unreadable pin reference: {error}")
+        pins_line = (f"pins: {len(reference['pin_entries'])} equal to {arguments.pins_def} "
+                     f"in shape, layer, place and order")
+    if arguments.pins_only:
+        try:
+            design = read_def(arguments.def_file, until="PINS", sections=("PINS",))
+        except (OSError, ValueError, KeyError, IndexError) as error:
+            unreadable(f"unreadable layout: {error}")
+        failures = compare_pins(design, reference, arguments.pins_def)
+        if not failures:
+            print(pins_line)
+        print_failures(failures)
+        if failures:
+            count = f"{len(failures)} failure" + ("" if len(failures) == 1 else "s")
+            print(f"pins: {count} against {arguments.pins_def}")
+        sys.exit(1 if failures else 0)
+
     lefs = sorted(glob.glob(os.path.join(arguments.lef_dir, "*.lef")))
     if not lefs:
         unreadable(f"no LEF in {arguments.lef_dir}")
@@ -709,6 +937,11 @@ def main():
             unreadable(f"unreadable spare input: {error}")
         report, spare_failures = check_spares(design, cells, sites, start, used)
         failures.extend(spare_failures)
+    if arguments.pins_def:
+        pin_failures = compare_pins(design, reference, arguments.pins_def)
+        if not pin_failures:
+            report.append(pins_line)
+        failures.extend(pin_failures)
     if arguments.spare_list:
         write_spare_list(arguments.spare_list, design, cells, used)
     stages = [(os.path.splitext(os.path.basename(arguments.def_file))[0], arguments.def_file)] + [tuple(entry.split("=", 1)) for entry in arguments.stage]
@@ -722,10 +955,7 @@ def main():
               f"{area['fill']:9.0f} {100 * area['figure']:10.1f}%")
     for line in report:
         print(line)
-    for failure in failures[:50]:
-        print(f"FAIL {failure}")
-    if len(failures) > 50:
-        print(f"... {len(failures) - 50} more")
+    print_failures(failures)
     print(f"utilization {utilization:.3f}, {len(failures)} failures")
     sys.exit(1 if failures else 0)
 

@@ -146,19 +146,48 @@ def check(size, pins, shapes, pitch, band_width):
     return reserved, findings
 
 
+def compare(size, pins, shapes, reference):
+    # outline and every pin's use and shapes against another abstract of the same block
+    _, reference_size, reference_pins, reference_shapes = reference
+    findings = []
+    if any(abs(a - b) > EPSILON for a, b in zip(size, reference_size)):
+        findings.append(f"size {size[0]:.3f} x {size[1]:.3f} um, the reference's {reference_size[0]:.3f} x {reference_size[1]:.3f}")
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins or name not in reference_pins:
+            findings.append(f"pin {name} only in the {'reference' if name in reference_pins else 'checked LEF'}")
+            continue
+        if pins[name] != reference_pins[name]:
+            findings.append(f"pin {name} of USE {pins[name]}, the reference's {reference_pins[name]}")
+        own = sorted((layer, box) for owner, layer, box in shapes if owner == name)
+        theirs = sorted((layer, box) for owner, layer, box in reference_shapes if owner == name)
+        if len(own) != len(theirs):
+            findings.append(f"pin {name}: {len(own)} shapes, the reference's {len(theirs)}")
+            continue
+        for (layer, box), (reference_layer, reference_box) in zip(own, theirs):
+            if layer != reference_layer or any(abs(x - y) > EPSILON for x, y in zip(box, reference_box)):
+                findings.append(f"pin {name}: {layer} " + " ".join(f"{value:.3f}" for value in box)
+                                + f", the reference's {reference_layer} " + " ".join(f"{value:.3f}" for value in reference_box))
+                break
+    return findings
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("--settings", required=True, help="layout settings with M7_BAND_PITCH and M7_BAND_WIDTH")
+    parser.add_argument("--same-as", metavar="LEF", help="abstract whose outline and pins this one must have")
     arguments = parser.parse_args()
     try:
         pitch, band_width = read_settings(arguments.settings)
         macro, size, pins, shapes = read_abstract(arguments.lef)
+        reference = read_abstract(arguments.same_as) if arguments.same_as else None
     except (OSError, UnicodeDecodeError, LefError) as error:
         print(f"check lef: can't read the input: {error}")
         return 2
 
     reserved, findings = check(size, pins, shapes, pitch, band_width)
+    if reference is not None:
+        findings += compare(size, pins, shapes, reference)
     if not reserved:
         print(f"check lef: {macro} is {size[0]:.3f} um wide, too narrow for a band")
         return 2
@@ -166,7 +195,8 @@ def main():
         print(finding)
     m7_shapes = sum(1 for _, layer, _ in shapes if layer == "M7")
     print(f"check lef: {macro}, {len(reserved)} M7 bands of {band_width:g} um at {pitch:g} um pitch, "
-          f"{m7_shapes} M7 shapes, {len(findings)} findings")
+          f"{m7_shapes} M7 shapes, {len(findings)} findings"
+          + (f", outline and {len(pins)} pins compared with {arguments.same_as}" if reference is not None else ""))
     return 1 if findings else 0
 
 
