@@ -12,22 +12,32 @@ SDC_FUNC := constraints/salamis_dlm.sdc
 SDC_SHIFT := constraints/salamis_dlm_shift.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
+# a speed grade's constraints and settings
+GRADE_SETTINGS := $(if $(GRADE),flow/$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_SETTINGS)
+endif
+
 # levels
 # Release 1.0 is built from rtl/ in BUILD. A functional ECO (ECO=conjugate, release 1.1) is built by a second
 # make in its own BUILD, from a patched copy of the RTL, bench and model, on the routed database of the
 # release in RELEASE_BUILD. Release 1.2 (ECO=spares) adds spare cells and scan on the routed database of 1.1,
 # with the sources and synthesis of 1.1 (ECO_SOURCE_BUILD and SYNTH_DIR). Release 1.3 (ECO=address) is a
 # metal-only fix on the spares of 1.2, from its own copy of the sources with the patches of 1.1 and then those
-# of eco/address/ applied.
+# of eco/address/ applied. Release 2.0 (GRADE=fast) is the function of 1.3 laid out anew at 909 ps from that
+# copy, with the outline and pins of 1.0, and its spares added by the stage of 1.2 (ECO=spares GRADE=fast).
 ECO ?=
+GRADE ?=
 RELEASE_BUILD ?= $(BUILD)
-ifeq ($(ECO),)
+ifeq ($(ECO)$(GRADE),)
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
 SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 else
 ECO_SOURCE_BUILD ?= $(BUILD)
 RTL_SOURCES ?= $(addprefix $(ECO_SOURCE_BUILD)/source/,$(sort $(wildcard rtl/*.v)))
-SIGNOFF_CONFIG := signoff/salamis_dlm-$(ECO).toml
+SIGNOFF_CONFIG := $(if $(GRADE),signoff/salamis_dlm_$(GRADE).toml,signoff/salamis_dlm-$(ECO).toml)
+endif
+ifneq ($(ECO),)
 # release 1.1 keeps the release's scan chains, release 1.2 records its own and release 1.3 keeps those of 1.2;
 # the reset check runs on the routed netlist
 SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(if $(filter address,$(ECO)),\
@@ -47,7 +57,7 @@ export SYNTH_NETLIST SDC_FUNC SDC_SHIFT FLOW_BUILD FLOW_HOME
 # content stamps
 # A step runs again only when the content of a prerequisite or a setting changes, not its date. The stamp
 # holds the hash of both, and a step whose hash is unchanged only touches its stamp.
-SETTING_NAMES := $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/settings.mk)
+SETTING_NAMES := $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/settings.mk $(GRADE_SETTINGS))
 SETTINGS_TEXT = $(foreach name,$(SETTING_NAMES),$(name)=$($(name)))
 
 define run_stamped
@@ -94,7 +104,7 @@ SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_s
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) $(if $(GRADE),--pins-def $(FLOORPLAN_DEF)) \
 	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
 # the check must reject a layout that breaks the targets
@@ -104,7 +114,17 @@ check-floorplan-fails:
 	cat $(BUILD)/check_floorplan_fails.txt
 	grep -q '^FAIL utilization 0.109 is not within' $(BUILD)/check_floorplan_fails.txt
 	$(MAKE) --no-print-directory spares-removed-fails spares-connected-fails spares-stitched-fails spares-unlisted-fails \
-	  spares-open-fails spare-sites-rows-fails
+	  spares-open-fails spare-sites-rows-fails check-floorplan-pins-fails
+
+# the pin comparison must reject a pin moved from its place in release 1.0
+.PHONY: check-floorplan-pins-fails
+
+check-floorplan-pins-fails:
+	mkdir -p $(BUILD)/floorplan_fails
+	python3 scripts/check_floorplan.py --pins-only --def tests/cases/floorplan/moved_pin.def \
+	  --pins-def tests/cases/floorplan/pins_reference.def > $(BUILD)/floorplan_fails/moved_pin.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/floorplan_fails/moved_pin.txt; exit 1; }
+	grep '^FAIL pin scan_clk is at (25.516, 0.042) um, at (15.516, 0.042) um in ' $(BUILD)/floorplan_fails/moved_pin.txt
 
 # the spare rules must reject a missing cluster, a connected spare output and a spare flip-flop on a chain
 SPARE_CASES := tests/cases/spares
@@ -236,9 +256,12 @@ $(HANDOFF_DIR)/salamis_dlm_shift.sdc: scripts/handoff_sdc.py $(SDC_SHIFT) $(HAND
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/salamis_dlm_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-# M7 bands open and M7 supply pins in the abstract
+# M7 bands open and M7 supply pins in the abstract, and for a grade the outline and pins of release 1.3's
+LEF_REFERENCE ?=
+
 check-lef: $(HANDOFF_DIR)/salamis_dlm.lef
-	python3 scripts/check_lef.py --settings flow/settings.mk $(HANDOFF_DIR)/salamis_dlm.lef
+	python3 scripts/check_lef.py --settings flow/settings.mk $(HANDOFF_DIR)/salamis_dlm.lef \
+	  $(if $(LEF_REFERENCE),--same-as $(LEF_REFERENCE))
 
 # the check must reject an obstruction across a band and a missing VSS pin; exit 2 would be a LEF it can't read
 check-lef-fails:
@@ -249,6 +272,10 @@ check-lef-fails:
 	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/no_vss_pin.lef \
 	  > $(BUILD)/check_lef/vss.txt; test $$? -eq 1 || { cat $(BUILD)/check_lef/vss.txt; exit 1; }
 	grep '^no VSS pin of USE GROUND on M7' $(BUILD)/check_lef/vss.txt
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/moved_clock_pin.lef \
+	  --same-as tests/cases/lef/band_obstruction.lef > $(BUILD)/check_lef/moved.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/check_lef/moved.txt; exit 1; }
+	grep "^pin core_clk: M4 0.000 96.112 0.084 96.136, the reference's M4 0.000 86.112" $(BUILD)/check_lef/moved.txt
 
 # picture of the routed layout, with the cells that an ECO added marked
 # Release 1.3 marks its used spares and the routes of the fix, and gets a picture of that area too.
@@ -291,24 +318,41 @@ SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ADDRESS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
   ECO_SOURCE_BUILD=$(BUILD)/eco SYNTH_DIR=$(BUILD)/eco/synth
 ADDRESS_MAKE = $(MAKE) --no-print-directory ECO=address BUILD=$(BUILD)/address RELEASE_BUILD=$(BUILD)/spares
+# release 2.0: the grade's own layout, and its spares added on the routed database by the stage of 1.2
+FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast BUILD=$(BUILD)/fast FLOORPLAN_DEF=$(BUILD)/layout/final.def
+FAST_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=fast ECO=spares BUILD=$(BUILD)/fast/spares \
+  RELEASE_BUILD=$(BUILD)/fast ECO_SOURCE_BUILD=$(BUILD)/fast SYNTH_DIR=$(BUILD)/fast/synth \
+  FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_REFERENCE=$(BUILD)/address/handoff/salamis_dlm.lef
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
+# the grade's floorplan reads the outline and pins of release 1.0
+ifneq ($(GRADE),)
+ifeq ($(ECO),)
+$(FLOW_BUILD)/floorplan.stamp: $(FLOORPLAN_DEF) $(GRADE_SETTINGS)
+endif
+endif
+
 # levels in order, with the make and the build folder of each
-SIGNOFF_LEVELS := release eco spares address
+SIGNOFF_LEVELS := release eco spares address fast
 LEVEL_MAKE_release = $(MAKE) --no-print-directory
 LEVEL_MAKE_eco = $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
 LEVEL_MAKE_spares = $(SPARES_MAKE) SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)"
 LEVEL_MAKE_address = $(ADDRESS_MAKE) SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)"
+LEVEL_MAKE_fast = $(FAST_SPARES_MAKE) SIGNOFF_ARGS="$(FAST_SIGNOFF_ARGS)"
 LEVEL_BUILD_release = $(BUILD)
 LEVEL_BUILD_eco = $(BUILD)/eco
 LEVEL_BUILD_spares = $(BUILD)/spares
 LEVEL_BUILD_address = $(BUILD)/address
+LEVEL_BUILD_fast = $(BUILD)/fast/spares
+# the grade's own layout comes first, then its spares
+LEVEL_FIRST_fast = $(FAST_MAKE) $(BUILD)/fast/layout/final.odb &&
 SIGNOFF_RECORDS = $(BUILD)/signoff_records
 
 # cores and jobs
@@ -346,12 +390,14 @@ signoff:
 signoff-routed-eco: signoff-routed-release
 signoff-routed-spares: signoff-routed-eco
 signoff-routed-address: signoff-routed-spares
+signoff-routed-fast: signoff-routed-address
 signoff-judged-eco: signoff-judged-release
 signoff-judged-spares: signoff-judged-eco
 signoff-judged-address: signoff-judged-spares
+signoff-judged-fast: signoff-judged-address
 
 $(addprefix signoff-routed-,$(SIGNOFF_LEVELS)): signoff-routed-%:
-	@start=$$(date +%s); taskset -c $(check_cores) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb; status=$$?; \
+	@start=$$(date +%s); taskset -c $(check_cores) sh -c '$(LEVEL_FIRST_$*) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb'; status=$$?; \
 	echo "$$start $$(date +%s) $$status" > $(SIGNOFF_RECORDS)/$*.routed; exit $$status
 
 # A judged level always ends well, so that the next one is judged too, and its record holds the exit status.
@@ -362,13 +408,13 @@ $(addprefix signoff-judged-,$(SIGNOFF_LEVELS)): signoff-judged-%: signoff-routed
 # the level's own checks, the longest first, on the cores that the sign-off run leaves
 # The make of the checks is named through CHECK_MAKE, so that make -n prints the sign-off run's line rather than
 # running it.
-LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),register-paths) handoff $(if $(ECO),equivalence) \
+LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRADE),,register-paths)) handoff $(if $(ECO),equivalence) \
   clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
   check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
-  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor)
+  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails)
 CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
 
-signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(SYNTH_DIR)/edited.v)
+signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_DIR)/edited.v))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
 	$(CHECK_MAKE) $(LEVEL_CHECKS) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def; checks=$$?; \
 	wait $$run; whole=$$?; tail -3 $(BUILD)/signoff.log; \
@@ -495,7 +541,7 @@ CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:
   address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
-  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails
+  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails fast-ci:flow-ci
 CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
@@ -507,17 +553,20 @@ ci:
 # The copy holds the RTL, bench, model and cases with every patch in eco/ applied. The patched generator then
 # writes the cases that the patches change. The cones of the new and changed registers are found in the
 # patched netlist, against the release's, and become the edit script of the first ECO stage.
-ifneq ($(ECO),)
+ifneq ($(ECO)$(GRADE),)
 ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
-# the patches of 1.1 alone for 1.1 and 1.2, and then those of 1.3 for its own copy
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO)),$(sort $(wildcard eco/address/*.patch)))
+# the patches of 1.1 alone for 1.1 and 1.2, and then those of 1.3 for its own copy and the grade's
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO))$(GRADE),$(sort $(wildcard eco/address/*.patch)))
 ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed)
+# the grade's copy gets every case again, with the values that the specification derives for its period
+CASE_OPTIONS := $(if $(GRADE),--core-period-ps $(GRADE_PERIOD_PS),--only $(ECO_CASES))
 ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
   cp -r tests/cases $(ECO_SOURCE)/tests/ && \
   for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-  python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases --only $(ECO_CASES) > $(ECO_SOURCE_BUILD)/cases.log 2>&1
+  python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases $(CASE_OPTIONS) > $(ECO_SOURCE_BUILD)/cases.log 2>&1
 
-$(ECO_SOURCE_BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f)
+$(ECO_SOURCE_BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f) \
+  $(if $(GRADE),$(SDC_FUNC))
 	$(call run_stamped,$@,$(ECO_SOURCE_COMMAND),$(RTL_SOURCES))
 
 $(RTL_SOURCES): $(ECO_SOURCE_BUILD)/source.stamp ;
@@ -699,10 +748,35 @@ address-mutants-fails:
 	  status=$$?; cat $(BUILD)/address/mutants_fails/report.txt; test $$status -eq 1
 	grep -q '^range_no_op  survived' $(BUILD)/address/mutants_fails/report.txt
 
+# release 2.0: its SDC against the released one, and its flow through placement with the project's checks and
+# the early sign-off run, on the outline and pins of the routed layout of 1.0
+.PHONY: fast-ci
+
+fast-ci:
+	$(FAST_MAKE) sdc-compare sdc-compare-fails
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
+	$(FAST_MAKE) flow-ci check-floorplan own-checks early
+
 .PHONY: early-netlist
 
 early-netlist: $(SYNTH_DIR)/edited.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/edited.v
+
+# release 2.0: its func SDC against the released one, which it may differ from only in the period and the
+# values set from it
+.PHONY: sdc-compare sdc-compare-fails
+
+SDC_COMPARE = python3 scripts/sdc_compare.py --release constraints/salamis_dlm.sdc --period $(GRADE_PERIOD_PS)
+
+sdc-compare:
+	$(SDC_COMPARE) --grade $(SDC_FUNC)
+
+# the comparison must reject a port budget scaled with the period
+sdc-compare-fails:
+	mkdir -p $(BUILD)/sdc_compare
+	$(SDC_COMPARE) --grade tests/cases/sdc/scaled_budget.sdc > $(BUILD)/sdc_compare/scaled_budget.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/sdc_compare/scaled_budget.txt; exit 1; }
+	grep "^FAIL line 33: '400' became '364'" $(BUILD)/sdc_compare/scaled_budget.txt
 
 # the sign-off command's lock, design, bench, coverage and mutant checks
 bench-check: $(if $(ECO),$(ECO_SOURCE_BUILD)/source.stamp)

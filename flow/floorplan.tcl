@@ -36,12 +36,25 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / (2 * $row_height))}]
-set core_width [expr {$site_width * round($::env(CORE_ASPECT) * $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+    set def_lines [split [read [open $::env(FLOORPLAN_DEF)]] "\n"]
+    foreach line $def_lines {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> x y]} break
+    }
+    set die_width [expr {double($x) / $def_units}]
+    set die_height [expr {double($y) / $def_units}]
+    set core_width [expr {$die_width - 2 * $margin}]
+    set core_height [expr {$die_height - 2 * $margin}]
+    puts [format "outline of %s: %.3f x %.3f um" $::env(FLOORPLAN_DEF) $die_width $die_height]
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+    set core_height [expr {2 * $row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / (2 * $row_height))}]
+    set core_width [expr {$site_width * round($::env(CORE_ASPECT) * $core_height / $site_width)}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
@@ -145,43 +158,90 @@ foreach group [list $map_banks $cp_banks $delay_line] {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
 
-# pins by edge
-set die_mid_y [expr {$die_height / 2}]
-place_pin -pin_name core_clk -layer $::env(PIN_LAYER_H) -location [list 0 $die_mid_y] -force_to_die_boundary
-place_pin -pin_name dfe_clk -layer $::env(PIN_LAYER_H) -location [list $die_width $die_mid_y] -force_to_die_boundary
-
-# scan_clk just east of the keep-out of the macro in the south-west corner
-# That is the nearest point of the south edge to the core_clk mux that has rows beside it for the pin's buffer.
-# The dfe_clk leg is the longer one, and the dfe_clk tree needs less delay to match.
-set corner_macro ""
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$corner_macro eq "" || [$box xMin] + [$box yMin] < [[$corner_macro getBBox] xMin] + [[$corner_macro getBBox] yMin]} {
-        set corner_macro $inst
+# pins
+# A grade drops into the place of release 1.0, so its pins are copied from that layout, shape, layer and status.
+proc copy_pins {lines units} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    set name ""
+    foreach line $lines {
+        if {[regexp {^END PINS} $line]} break
+        if {[regexp {^    - (\S+) \+ NET} $line -> name]} {
+            set supply [string match {* + SPECIAL *} $line]
+            set shapes {}
+        } elseif {[regexp {^ +\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            lappend shapes [list $layer $x0 $y0 $x1 $y1]
+        } elseif {[regexp {^ +\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+            if {$supply} continue
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "pin $name of $::env(FLOORPLAN_DEF) is not a port of the design"
+            }
+            if {[llength $shapes] != 1} {
+                error "pin $name has [llength $shapes] shapes"
+            }
+            foreach old [$bterm getBPins] {
+                odb::dbBPin_destroy $old
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            lassign [lindex $shapes 0] layer x0 y0 x1 y1
+            set to_dbu [expr {double([$tech getDbUnitsPerMicron]) / $units}]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round(($x + $x0) * $to_dbu)}] \
+                [expr {round(($y + $y0) * $to_dbu)}] [expr {round(($x + $x1) * $to_dbu)}] [expr {round(($y + $y1) * $to_dbu)}]
+            $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+            incr copied
+        }
     }
-}
-set scan_clock_x [expr {[ord::dbu_to_microns [[$corner_macro getBBox] xMax]] + $halo + $::env(SCAN_CLOCK_PIN_GAP)}]
-place_pin -pin_name scan_clk -layer $::env(PIN_LAYER_V) -location [list $scan_clock_x 0] -force_to_die_boundary
-
-set west_ports {}
-set east_ports {}
-set south_ports {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {core_clk dfe_clk scan_clk}} continue
-    if {[string match s_axis_* $name]} {
-        lappend west_ports $name
-    } elseif {[string match m_dfe_* $name]} {
-        lappend east_ports $name
-    } else {
-        lappend south_ports $name
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no pin in $::env(FLOORPLAN_DEF)"
+        }
     }
+    puts "pins copied: $copied"
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance 5
+
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+    copy_pins [lrange $def_lines [lsearch -regexp $def_lines {^PINS }] end] $def_units
+} else {
+    # pins by edge
+    set die_mid_y [expr {$die_height / 2}]
+    place_pin -pin_name core_clk -layer $::env(PIN_LAYER_H) -location [list 0 $die_mid_y] -force_to_die_boundary
+    place_pin -pin_name dfe_clk -layer $::env(PIN_LAYER_H) -location [list $die_width $die_mid_y] -force_to_die_boundary
+
+    # scan_clk just east of the keep-out of the macro in the south-west corner
+    # That is the nearest point of the south edge to the core_clk mux that has rows beside it for the pin's buffer.
+    # The dfe_clk leg is the longer one, and the dfe_clk tree needs less delay to match.
+    set corner_macro ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$corner_macro eq "" || [$box xMin] + [$box yMin] < [[$corner_macro getBBox] xMin] + [[$corner_macro getBBox] yMin]} {
+            set corner_macro $inst
+        }
+    }
+    set scan_clock_x [expr {[ord::dbu_to_microns [[$corner_macro getBBox] xMax]] + $halo + $::env(SCAN_CLOCK_PIN_GAP)}]
+    place_pin -pin_name scan_clk -layer $::env(PIN_LAYER_V) -location [list $scan_clock_x 0] -force_to_die_boundary
+
+    set west_ports {}
+    set east_ports {}
+    set south_ports {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {core_clk dfe_clk scan_clk}} continue
+        if {[string match s_axis_* $name]} {
+            lappend west_ports $name
+        } elseif {[string match m_dfe_* $name]} {
+            lappend east_ports $name
+        } else {
+            lappend south_ports $name
+        }
+    }
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set_io_pin_constraint -pin_names $south_ports -region bottom:*
+    place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -corner_avoidance 5
+}
 
 # routing layers, with a third of M7 kept for routes over the block
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
