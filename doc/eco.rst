@@ -535,8 +535,10 @@ resized and moved. The ``layers`` item fails on every VIA12 that the fix adds
 or removes, because each via has an M1 pad, and every pin of the kit's cells
 is on M1, so no connection to a spare can do without one. Each pad lies inside
 the cell pin that it lands on, and the drawn M1 of 1.3 equals that of 1.2
-(``make mask-xor``). The item stays open in ``signoff/pending`` as a fault of
-the sign-off command, with the mask comparison standing in for it.
+(``make mask-xor``). The sign-off command documents that ``layers`` covers
+the wires, vias and fill on a layer, so it counts a VIA12 onto an unchanged pin
+as an M1 change and can't state that the M1 mask is unchanged. The item stays
+open in ``signoff/pending``, with the mask comparison standing in for it.
 
 Room for later changes
 ----------------------
