@@ -261,11 +261,6 @@ team-tools-present:
 net_paths_command = PATHS_DB=$(1)/final.odb PATHS_SPEF=$(1)/final.spef PATHS_NETS=$(NET_PATHS_LIST) \
   PATHS_REPORT=$(2) $(LAYPNR) -threads $(THREADS) -exit flow/net_paths.tcl > $(basename $(2)).log 2>&1
 
-# failing paths by class on the placed layout, at the slow corner
-.PHONY: path-classes
-
-path-classes: $(FLOW_BUILD)/placed.odb
-	@mkdir -p $(FLOW_BUILD)/reports
-	CLASSES_DB=$< CLASSES_REPORT=$(FLOW_BUILD)/reports/path_classes.txt $(LAYPNR) -threads $(THREADS) \
-	  -exit flow/path_classes.tcl > $(FLOW_BUILD)/path_classes.log 2>&1 || { tail -5 $(FLOW_BUILD)/path_classes.log; exit 1; }
-	cat $(FLOW_BUILD)/reports/path_classes.txt
+# failing paths by class at the slow corner: $(1) the database, $(2) the report
+path_classes_command = mkdir -p $(dir $(2)) && CLASSES_DB=$(1) CLASSES_REPORT=$(2) $(LAYPNR) -threads $(THREADS) \
+  -exit flow/path_classes.tcl > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; exit 1; }
