@@ -325,7 +325,8 @@ SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELE
   ECO_SOURCE_BUILD=$(BUILD)/eco SYNTH_DIR=$(BUILD)/eco/synth
 ADDRESS_MAKE = $(MAKE) --no-print-directory ECO=address BUILD=$(BUILD)/address RELEASE_BUILD=$(BUILD)/spares
 # release 2.0: the grade's own layout, and its spares added on the routed database by the stage of 1.2
-FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast BUILD=$(BUILD)/fast FLOORPLAN_DEF=$(BUILD)/layout/final.def
+FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast BUILD=$(BUILD)/fast FLOORPLAN_DEF=$(BUILD)/layout/final.def \
+  RELEASE_PLACED=$(BUILD)/layout/placed.odb
 FAST_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=fast ECO=spares BUILD=$(BUILD)/fast/spares \
   RELEASE_BUILD=$(BUILD)/fast ECO_SOURCE_BUILD=$(BUILD)/fast SYNTH_DIR=$(BUILD)/fast/synth \
   FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_REFERENCE=$(BUILD)/address/handoff/salamis_dlm.lef
@@ -756,6 +757,18 @@ fast-ci:
 	$(FAST_MAKE) sdc-compare sdc-compare-fails
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
 	$(FAST_MAKE) flow-ci check-floorplan own-checks early
+
+# failing paths by class at the grade's period: the placed layout of 1.0, and the grade's own placement before
+# and after its timing repair
+.PHONY: path-classes
+
+CLASSES_DIR = $(FLOW_BUILD)/classes
+
+path-classes: $(FLOW_BUILD)/placed.odb
+	$(call path_classes_command,$(RELEASE_PLACED),$(CLASSES_DIR)/release_placed.txt)
+	$(call path_classes_command,$(FLOW_BUILD)/global_electrical.odb,$(CLASSES_DIR)/before_repair.txt)
+	$(call path_classes_command,$(FLOW_BUILD)/placed.odb,$(CLASSES_DIR)/placed.txt)
+	for report in release_placed before_repair placed; do echo "$$report"; cat $(CLASSES_DIR)/$$report.txt; done
 
 .PHONY: early-netlist
 

@@ -14,6 +14,7 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 set_dont_touch [get_nets scan_clk]
 repair_design
+write_db $::env(FLOW_BUILD)/global_electrical.odb
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 report_design_area
