@@ -41,8 +41,8 @@ set_dont_touch [get_cells {u_*_gate.*}]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# A late derate 5% above the layout's leaves room for what placement loses.
-set_timing_derate -late 1.10
+# a late derate above the layout's, for what placement loses
+set_timing_derate -late $::env(SYNTH_LATE_DERATE)
 
 synthesize -effort high -stages $out/stages
 report_results > $out/synth_results.txt
