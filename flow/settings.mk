@@ -5,6 +5,8 @@ export THREADS ?= 4
 
 # synthesis
 export TWIDDLE_MULTIPLIERS ?= 4
+# late derate in synthesis, 5% above the layout's 1.05, for what placement loses
+export SYNTH_LATE_DERATE = 1.10
 
 # floorplan
 export CORE_UTILIZATION = 0.52
