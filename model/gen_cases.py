@@ -2,9 +2,11 @@
 """Write the stimulus and expected output of every testbench run into tests/cases/."""
 
 import argparse
+import math
 import os
 import sys
 from collections import Counter
+from fractions import Fraction
 
 import numpy as np
 
@@ -45,6 +47,32 @@ MEASURE_OVERHEAD = 16
 MEASURE_IDLE = 32
 
 NOMINAL_DFE_PS = 2790
+
+# core_clk period, set from the command line; dfe_clk of the back-to-back run at each period
+CORE_PS = 1000
+BACK_TO_BACK_DFE_PS = {1000: 1750, 909: 1600}
+
+
+def core_cycles(ns):
+    """core_clk cycles that last at least ns nanoseconds."""
+    return math.ceil(Fraction(ns * 1000, CORE_PS))
+
+
+def frame_blocks(blocks):
+    """DOWNLINK_LENGTH for a downlink at least as long as that many blocks at 1.0 GHz."""
+    return math.ceil(Fraction(blocks * 1000, CORE_PS))
+
+
+def lead_window(n, dfe_ps):
+    """The output unit chapter's START_LEAD window at N points: (lowest, highest), lowest None if any."""
+    rate = Fraction(2 * CORE_PS, dfe_ps)
+    start = n + 41
+    samples = 9 * n // 8
+    # one dfe_clk period of phase and two of the reader's bursts
+    allowance = math.ceil(Fraction(3 * NOMINAL_DFE_PS, CORE_PS))
+    if rate >= Fraction(9, 8):
+        return None, math.floor(samples + start - allowance - samples / rate)
+    return math.ceil(rate * (start + n + 5) - samples), math.floor(rate * (start - allowance))
 
 
 def header_symbol(number, preamble=False):
@@ -128,6 +156,7 @@ class Case:
         self.flags = flags
         self.block = model.Block()
         self.ops = []
+        self.frame_shift = 0
         self.header_op = None
         self.core_ns = 0.0
         self.gap_chance = 0.0
@@ -188,7 +217,8 @@ class Case:
         self.op(OP_WAIT_DONE, (extra << 32) | len(self.block.symbols))
 
     def wait_frame(self, cycles):
-        self.op(OP_WAIT_FRAME, cycles)
+        # a wait keeps its distance from the end of the downlink
+        self.op(OP_WAIT_FRAME, cycles + self.frame_shift)
 
     def mark(self, number):
         self.op(OP_MARK, number)
@@ -206,6 +236,11 @@ class Case:
     # packets
 
     def config(self, address, value, tag=0):
+        # runs give the downlink in blocks at 1.0 GHz, and it keeps its time at another period
+        if address == model.DOWNLINK_LENGTH:
+            blocks = frame_blocks(value)
+            self.frame_shift = 1024 * (blocks - value)
+            value = blocks
         self.beat(header_config(address, value), 0x80 | tag, 1)
 
     def carrier(self, carrier, n=None, mode=None, offset=None, segment=None, pilot=None,
@@ -242,6 +277,9 @@ class Case:
         entries = model.Symbol(tag, 0, 0, settings, self.block.table0, None).entries()
         needed = units(settings.size, settings.mode)
         assert sorted(entries[:needed]) == list(range(needed)), "table 0 is no permutation here"
+        highest = lead_window(settings.size, self.dfe_ps)[1]
+        assert self.block.start_lead <= highest, "START_LEAD %d drops %d-point symbols above %d at %d ps" % (
+            self.block.start_lead, settings.size, highest, CORE_PS)
         self.beat(header_symbol(number), 0x80 | tag, 0)
         for i, (re, im) in enumerate(samples):
             self.beat(sample_word(re, im), 0, i == count - 1)
@@ -314,15 +352,15 @@ def standard_setup(case, table0):
     case.standard_twiddles()
 
 
-def run_workload(ofdma_symbols):
-    case = Case("workload", 11, flags=CHECK_EVENTS | CHECK_CONTINUOUS | MEASURE_RATE)
+def run_workload(ofdma_symbols, name="workload", lead=1024):
+    case = Case(name, 11, flags=CHECK_EVENTS | CHECK_CONTINUOUS | MEASURE_RATE)
     n, mode = 2048, model.PUSC
     bits = [int(b) for b in case.rng.integers(0, 2, 2048)]
     standard_setup(case, table0_words(pusc=(tables_for("random", n, mode), None), bits=(bits, None)))
     scale = 2340
     pilot = int(round(4 / 3 * np.sqrt(42) * scale))
     case.carrier(0, n=n, mode=mode, offset=17, segment=1, pilot=pilot, preamble=24000, shift=5)
-    case.config(model.START_LEAD, 1024)
+    case.config(model.START_LEAD, lead)
     antenna_ns = 2304 / 2 * NOMINAL_DFE_PS / 1000.0
     downlink = int(32 * (ofdma_symbols + 1) * antenna_ns / 1024) + 12
     case.config(model.DOWNLINK_LENGTH, downlink)
@@ -338,8 +376,8 @@ def run_workload(ofdma_symbols):
     return case
 
 
-def run_carriers():
-    case = Case("carriers", 12)
+def run_carriers(name="carriers", lead=512, flags=CHECK_EVENTS | CHECK_CONTINUOUS):
+    case = Case(name, 12, flags=flags)
     n = 1024
     bits0 = [int(b) for b in case.rng.integers(0, 2, 2048)]
     bits1 = [int(b) for b in case.rng.integers(0, 2, 2048)]
@@ -348,7 +386,7 @@ def run_carriers():
     standard_setup(case, table0)
     case.carrier(0, n=n, mode=model.PUSC, offset=5, segment=0, pilot=9000, preamble=20000, shift=4)
     case.carrier(1, n=n, mode=model.FUSC, offset=9, segment=2, pilot=12000, preamble=16000, shift=6)
-    case.config(model.START_LEAD, 512)
+    case.config(model.START_LEAD, lead)
     for antenna in range(4):
         for carrier in (0, 1):
             case.preamble(antenna | (carrier << 5), 0)
@@ -358,6 +396,23 @@ def run_carriers():
                 case.symbol(antenna | (carrier << 5), number, order=16 if carrier else 64)
     case.end()
     return case
+
+
+def lead_runs(ofdma_symbols):
+    """Workload and carriers runs with START_LEAD at both ends of its window, at a period other than 1.0 ns."""
+    if CORE_PS == 1000:
+        return {}
+    runs = {}
+    for end in ("low", "high"):
+        name = "lead_2048_" + end
+        lead = lead_window(2048, NOMINAL_DFE_PS)[end == "high"]
+        runs[name] = lambda name=name, lead=lead: run_workload(ofdma_symbols, name, lead)
+    for end in ("low", "high"):
+        name = "lead_1024_" + end
+        lead = lead_window(1024, NOMINAL_DFE_PS)[end == "high"]
+        flags = CHECK_EVENTS | CHECK_CONTINUOUS | MEASURE_RATE
+        runs[name] = lambda name=name, lead=lead: run_carriers(name, lead, flags)
+    return runs
 
 
 def run_sizes():
@@ -395,11 +450,12 @@ def run_sizes():
 
 
 def run_back_to_back():
-    case = Case("back_to_back", 14, dfe_ps=1750, flags=CHECK_EVENTS | MEASURE_OVERHEAD)
+    case = Case("back_to_back", 14, dfe_ps=BACK_TO_BACK_DFE_PS[CORE_PS], flags=CHECK_EVENTS | MEASURE_OVERHEAD)
     bits = [int(b) for b in case.rng.integers(0, 2, 2048)]
     standard_setup(case, table0_words(pusc=(nested_table("random", model.PUSC, case.rng), None), bits=(bits, None)))
     # the largest lead that still empties a slot before the next symbol reaches it, for each size
-    # at 1.75 ns (the output chapter's window); each change waits for the symbols before it to leave
+    # at 1.75 ns (the output chapter's window), and inside the window at 1.60 ns with core_clk at
+    # 909 ps; each change waits for the symbols before it to leave
     case.config(model.START_LEAD, 2336)
     case.carrier(0, n=2048, mode=model.PUSC, offset=2, pilot=11000, shift=4)
     for index in range(8):
@@ -587,7 +643,7 @@ def run_uplink():
     case.wait_done()
     case.wait_frame(downlink * 1024 + 600)
     case.mark(1)
-    case.idle(8000)
+    case.idle(core_cycles(8000))
     case.mark(2)
     case.strobe()
     for index in range(2):
@@ -847,10 +903,16 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--ofdma-symbols", type=int, default=2, help="data OFDMA symbols in the workload")
     parser.add_argument("--only", nargs="*", help="runs to write")
+    parser.add_argument("--core-period-ps", type=lambda text: int(float(text)), default=1000,
+                        choices=sorted(BACK_TO_BACK_DFE_PS),
+                        help="core_clk period; other than 1000 also writes the lead_* runs")
     args = parser.parse_args()
+    global CORE_PS
+    CORE_PS = args.core_period_ps
     runs = {
         "workload": lambda: run_workload(args.ofdma_symbols),
         "carriers": run_carriers,
+        **lead_runs(args.ofdma_symbols),
         "sizes": run_sizes,
         "back_to_back": run_back_to_back,
         "config": run_config,
