@@ -412,10 +412,10 @@ $(addprefix signoff-judged-,$(SIGNOFF_LEVELS)): signoff-judged-%: signoff-routed
 LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRADE),,register-paths)) handoff $(if $(ECO),equivalence) \
   clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
   check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
-  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails)
+  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench)
 CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
 
-signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_DIR)/edited.v))
+signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_DIR)/edited.v)) $(if $(GRADE),grade-runs)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & run=$$!; \
 	$(CHECK_MAKE) $(LEVEL_CHECKS) SCAN_NETLIST=$(FLOW_BUILD)/final.v SLVT_DEF=$(FLOW_BUILD)/final.def; checks=$$?; \
 	wait $$run; whole=$$?; tail -3 $(BUILD)/signoff.log; \
@@ -428,11 +428,11 @@ signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_D
 power-ratio: power-full power-idle
 	python3 scripts/power_ratio.py --full $(BUILD)/signoff/power_full/report.json --idle $(BUILD)/signoff/power_idle/report.json
 
-power-full: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
+power-full: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST) $(if $(GRADE),grade-runs)
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_full > /dev/null 2>&1 || true
 
-power-idle: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_idle -D power_run=test=uplink \
+power-idle: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST) $(if $(GRADE),grade-runs)
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(BUILD)/signoff/power_idle -D power_run=test=$(RUN_PREFIX)uplink \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns > /dev/null 2>&1 || true
 
 # the ratio must reject an idle power above the limit
@@ -754,7 +754,7 @@ address-mutants-fails:
 .PHONY: fast-ci
 
 fast-ci:
-	$(FAST_MAKE) sdc-compare sdc-compare-fails
+	$(FAST_MAKE) sdc-compare sdc-compare-fails grade-bench
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
 	$(FAST_MAKE) flow-ci check-floorplan own-checks early
 
@@ -775,6 +775,48 @@ path-classes: $(FLOW_BUILD)/placed.odb
 early-netlist: $(SYNTH_DIR)/edited.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/edited.v
 
+# release 2.0: the grade's runs beside those of 1.3
+# The released bench of 1.3 reads each run from the case folder of the 1.3 copy, relative to the project root,
+# so each of the grade's runs is linked there under its name with RUN_PREFIX. The 1.3 copy is made first if
+# it is missing.
+.PHONY: grade-runs
+
+BENCH_CASES := build/address/source/tests/cases
+GRADE_RUNS = $(notdir $(wildcard $(ECO_SOURCE)/tests/cases/*))
+
+grade-runs: $(ECO_SOURCE_BUILD)/source.stamp
+	$(MAKE) --no-print-directory ECO=address BUILD=build/address RELEASE_BUILD=build/spares eco-source
+	for run in $(GRADE_RUNS); do \
+	  test -f $(ECO_SOURCE)/tests/cases/$$run/params.hex || continue; \
+	  ln -sfn $$(realpath --relative-to=$(BENCH_CASES) $(ECO_SOURCE)/tests/cases/$$run) $(BENCH_CASES)/$(RUN_PREFIX)$$run; \
+	done
+	test -f $(BENCH_CASES)/$(RUN_PREFIX)workload/params.hex
+	mkdir -p $(ECO_SOURCE)/build/address
+	ln -sfn ../.. $(ECO_SOURCE)/build/address/source
+
+# every run of the grade's copy, the released ones and those with the start lead at each end of the derived
+# windows, at the grade's period, with the bench built and run in the copy (where the 1.3 bench's case folder
+# is the copy's own)
+.PHONY: grade-bench bench-runs-fails
+
+BENCH_MODELS = tb/cells/ICGx1_ASAP7_75t.v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(MACRO_MODELS)
+LEAD_RUNS := lead_2048_low lead_2048_high lead_1024_low lead_1024_high
+
+grade-bench: grade-runs
+	python3 scripts/bench_runs.py --root $(ECO_SOURCE) --period-ns $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)') \
+	  --work $(BUILD)/bench_runs --models $(BENCH_MODELS) --min workload:output_msps=716.8 \
+	  --max back_to_back:symbol_overhead_cycles=32 $(foreach run,$(LEAD_RUNS),--min $(run):output_msps=716.8) \
+	  --runs workload carriers sizes back_to_back config malformed gating uplink resets bfp symbols conjugate $(LEAD_RUNS)
+
+# the runs must reject a case whose expected symbol is never sent
+bench-runs-fails:
+	mkdir -p $(BUILD)/bench_runs_fails
+	python3 scripts/bench_runs.py --root . --period-ns 1 --work $(BUILD)/bench_runs_fails --models $(BENCH_MODELS) \
+	  --runs bench_runs/missing_symbol > $(BUILD)/bench_runs_fails/report.txt; \
+	  status=$$?; cat $(BUILD)/bench_runs_fails/report.txt; test $$status -eq 1
+	grep -q '^bench_runs/missing_symbol  FAIL  BENCH FAIL' $(BUILD)/bench_runs_fails/report.txt
+
 # release 2.0: its func SDC against the released one, which it may differ from only in the period and the
 # values set from it
 .PHONY: sdc-compare sdc-compare-fails
@@ -792,7 +834,7 @@ sdc-compare-fails:
 	grep "^FAIL line 33: '400' became '364'" $(BUILD)/sdc_compare/scaled_budget.txt
 
 # the sign-off command's lock, design, bench, coverage and mutant checks
-bench-check: $(if $(ECO),$(ECO_SOURCE_BUILD)/source.stamp)
+bench-check: $(if $(ECO),$(ECO_SOURCE_BUILD)/source.stamp) $(if $(GRADE),grade-runs)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 model-check:

@@ -17,18 +17,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=carriers",
-      "+test=sizes",
-      "+test=back_to_back",
-      "+test=config",
-      "+test=malformed",
-      "+test=gating",
-      "+test=uplink",
-      "+test=resets",
-      "+test=bfp",
-      "+test=symbols",
-      "+test=conjugate"
+      "+test=fast_workload",
+      "+test=fast_carriers",
+      "+test=fast_sizes",
+      "+test=fast_back_to_back",
+      "+test=fast_config",
+      "+test=fast_malformed",
+      "+test=fast_gating",
+      "+test=fast_uplink",
+      "+test=fast_resets",
+      "+test=fast_bfp",
+      "+test=fast_symbols",
+      "+test=fast_conjugate"
     ]
   },
   "spec": "doc/specification.rst",

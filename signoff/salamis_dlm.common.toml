@@ -1,6 +1,5 @@
 # the full-load window by default; the idle window is the uplink run's, chosen with -D
 [vars]
-power_run = "test=workload"
 power_from = "burst_start_ns"
 power_to = "burst_end_ns"
 

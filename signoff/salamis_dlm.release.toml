@@ -1,4 +1,7 @@
-# the 1.0 GHz levels: their modes, and the status budget that their limits leave out
+# the 1.0 GHz levels: their modes, their workload run, and the status budget that their limits leave out
+[vars]
+power_run = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/salamis_dlm.sdc"]

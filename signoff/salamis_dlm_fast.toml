@@ -9,6 +9,11 @@ synth = "build/fast/synth/synth.v"
 def = "build/fast/spares/layout/final.def"
 gds = "build/fast/spares/layout/salamis_dlm.gds"
 
+# The released bench of 1.3 reads its runs from the case folder of the 1.3 copy, so the grade's runs are linked
+# there under names of their own (make grade-runs).
+[vars]
+power_run = "test=fast_workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/salamis_dlm_fast.sdc"]
