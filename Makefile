@@ -542,7 +542,7 @@ CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:
   address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
-  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails fast-ci:flow-ci
+  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails fast-ci:flow-ci bench-runs-fails
 CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
