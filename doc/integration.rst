@@ -393,3 +393,37 @@ function in the fix or ``-``. Eight gates are used, six in ``spare_c13`` and
 two in ``spare_c14``; the other 22 clusters are whole. ``spare_c13`` keeps its
 two inverters, XOR2, AOI22, buffer and two flip-flops, and ``spare_c14``
 everything but its two NAND2, for a later fix near the parser.
+
+Configuration of release 2.0
+----------------------------
+
+Release 2.0 runs ``core_clk`` at 909 ps (1.1 GHz) with the function of
+release 1.3. Two registers are set differently from releases 1.0 to 1.3,
+because they count core_clk cycles or depend on them. Every other register
+is set as in release 1.3.
+
+================= ============================ ===================================
+Register          Releases 1.0 to 1.3          Release 2.0
+================= ============================ ===================================
+DOWNLINK_LENGTH   downlink subframe / 1,024 ns downlink subframe / 930.816 ns,
+                                               rounded up
+START_LEAD        the window below for the     the window below for the smallest
+                  smallest FFT size in use     FFT size in use
+================= ============================ ===================================
+
+========== ===================== =====================
+FFT size   Releases 1.0 to 1.3   Release 2.0
+========== ===================== =====================
+2,048      666 to 1,491          395 to 1,354
+1,024      350 to 756            213 to 687
+512        192 to 389            122 to 353
+256        112 to 206            76 to 187
+128        73 to 114             53 to 103
+========== ===================== =====================
+
+These windows hold at the nominal dfe_clk (358.4 MHz). A value from 666 to
+756 serves both 2,048 and 1,024 points at 1.0 GHz, and one from 395 to 687 at
+909 ps. Releases 1.0 to 1.3 first gave 761 as the top at 1,024 points, and a
+lead from 758 up can drop symbols there. A lead chosen for 1.0 GHz above 687,
+and the reset value of 1,024, lie outside the 1,024-point window of release
+2.0, where symbols can then be dropped.

@@ -364,9 +364,12 @@ after the end of the larger one. The samples still to leave count those of a
 symbol still arriving from the IFFT and, for a slot waiting behind the other
 slot, the other slot's unsent samples as well. R must lie in the window that
 the output unit chapter derives for the smallest FFT size in use and the
-dfe_clk rate: 665 to 1,495 at 2,048 points and 349 to 761 at 1,024 points at
-the nominal dfe_clk, and at most 2,374 at 2,048 points with dfe_clk at
-571.4 MHz. A smaller R never causes a drop but can leave gaps in the output.
+dfe_clk rate: 666 to 1,491 at 2,048 points and 350 to 756 at 1,024 points at
+the nominal dfe_clk, and at most 2,368 at 2,048 points with dfe_clk at
+571.4 MHz. In release 2.0, with core_clk at 909 ps, the window is 395 to
+1,354 at 2,048 points and 213 to 687 at 1,024 points at the nominal dfe_clk,
+and R is at most 2,355 at 2,048 points with dfe_clk at 625 MHz. A smaller R
+never causes a drop but can leave gaps in the output.
 A value of 4,095 is reserved. A symbol
 whose output would reach a slot that still has unsent samples is dropped and
 raises ``status_event[2]``; with R inside the window of the specification this

@@ -236,6 +236,31 @@ and no chain ends on a synchronizer's first stage. Scan flip-flops are
 swapped in after the floorplan and stitched by location after a first
 placement, so the RTL ties ``scan_out`` low.
 
+Release 2.0 at 1.1 GHz
+----------------------
+
+Release 2.0 runs ``core_clk`` at 909 ps, with ``dfe_clk`` at 2.790 ns and the
+function of release 1.3. Cycle counts that the logic sets are unchanged:
+Ls(N), L(N), the 32 cycles of symbol overhead, the wake and hold cycles of
+the region gating and the minimum core reset of 16 cycles. A value counted
+in core_clk cycles that stands for a time keeps that time and is rounded up
+to whole units. Two such values exist: DOWNLINK_LENGTH, whose unit of 1,024
+cycles is now 930.816 ns, and the uplink run's 8 us without traffic in the
+testbench cases (8,801 cycles). START_LEAD counts samples, but its window
+moves because Ls(N) is shorter in time, and the output unit chapter derives
+it (Start lead at 909 ps).
+
+======================================= ====================================
+Value at 909 ps                         Derived
+======================================= ====================================
+DOWNLINK_LENGTH for a downlink          T / 930.816 ns, rounded up (345 for
+subframe of length T                    the workload's 313 at 1.0 GHz)
+start interval at the nominal dfe_clk   3,536 cycles for each 2,048-point
+                                        antenna symbol
+one symbol every N + 32 cycles          with dfe_clk at 620 MHz or faster
+START_LEAD for 2,048 and 1,024 points   395 to 687
+======================================= ====================================
+
 Budgets
 -------
 

@@ -76,7 +76,10 @@ Cases
 ``python3 model/gen_cases.py`` writes one folder per run under
 ``tests/cases/`` and prints, for each run, its symbols, beats, expected
 status pulses and longest bank run. The output is the same on every call.
-Each folder holds four files that ``$readmemh`` reads.
+It stops with an error at a symbol that would be sent while START_LEAD lies
+above the top of the window for the symbol's size (output unit chapter,
+Start lead), at the run's dfe_clk and the core_clk period given. Each folder
+holds four files that ``$readmemh`` reads.
 
 ================ =========================================================
 File             Contents
@@ -389,8 +392,9 @@ carriers     two 1,024-point carriers with tags alternating between them, carrie
 sizes        every size in PUSC and FUSC with even and odd symbol numbers, offsets beyond
              U, a preamble at every size and segment, and register corners (size codes 5
              to 7, segment 3, amplitude bit 15, unused addresses, the other carrier)
-back_to_back dfe_clk at 1.750 ns and START_LEAD 2,304, eight 2,048-point then eight
-             512-point symbols back to back; ``FIGURE symbol_overhead_cycles``
+back_to_back dfe_clk at 1.750 ns, eight 2,048-point symbols back to back with START_LEAD
+             2,336, then eight 512-point symbols with 600 and a 128-point and a 256-point
+             symbol with 160; ``FIGURE symbol_overhead_cycles``
 config       a zone change (PUSC to FUSC with a new offset and gain) and loads of table 0
              and of both twiddle tables (perturbed by up to 2 LSB) while symbols are queued
              and in flight; earlier symbols keep their settings and tables
@@ -495,7 +499,10 @@ downlink burst of the workload run. A continuous burst at 2.790 ns gives
 
 ``FIGURE symbol_overhead_cycles`` is the largest start-to-start interval at
 the generator, minus N, over every pair of consecutive symbols of one size in
-the back_to_back run. The generator cannot be seen, so the interval is taken
+the back_to_back run. For release 2.0, at 909 ps, it is taken with dfe_clk at
+620 MHz or faster, because a slower output can't drain a symbol of N + N/8
+samples in N + 32 cycles. The grade's back_to_back case runs dfe_clk at
+1.600 ns (625 MHz). The generator cannot be seen, so the interval is taken
 at the input. In a back-to-back stream the packet of symbol j + 2 is held
 until the generator releases the slot of symbol j with its last read, which
 comes a fixed number of cycles after that symbol's start. The beat that ends
@@ -723,14 +730,71 @@ of ``config_start``) is not in the set. It differs only for a write without
 TLAST, which ``header_abort`` already aborts in the same cycle, so the pulse
 is the same.
 
+Start lead probes
+-----------------
+
+The window of START_LEAD (output unit chapter, Start lead) was probed at
+1.0 GHz with runs outside the released set, which the case generator wrote
+with its lead check turned off. They are the workload run (2,048 points) and
+the carriers run (1,024 points) with START_LEAD changed, streams of one size
+(a preamble and two data symbols for 32 antennas, 96 symbols) and mixed
+streams (a 2,048-point or 1,024-point symbol followed by three smaller ones,
+48 symbols). The streams started up to 47 core_clk cycles late, which moves
+the phase of dfe_clk, and the tops at 2,048 and 1,024 points also ran with
+dfe_clk at 2.791 ns, where the phase drifts through every value in a run. A
+lead passes when the run passes, with every symbol whole, no
+``status_event[2]`` and 716.85 Msps at the nominal dfe_clk. Every top and
+every one-size search for the first drop ran on the RTL of releases 1.0 and
+1.3 with the same result. The wider phase sweeps and the searches in the
+mixed streams ran on release 1.3 only.
+
+========== ====== ====== ========= ==================== ==========================
+dfe_clk    N      Top    Released  Highest lead         First drop
+                         top       passing every probe
+========== ====== ====== ========= ==================== ==========================
+358.4 MHz  2,048  1,491  1,495     1,499                1,500
+358.4 MHz  1,024  756    761       757                  758 (760 in the carriers
+                                                        run)
+358.4 MHz  512    389    none      393                  394
+358.4 MHz  256    206    none      211                  212
+358.4 MHz  128    114    none      119                  120
+571.4 MHz  2,048  2,368  2,374     4,094                none
+571.4 MHz  512    616    622       633                  634 after a 2,048-point
+                                                        symbol
+571.4 MHz  128    178    184       201                  202 after a 2,048-point
+                                                        symbol
+========== ====== ====== ========= ==================== ==========================
+
+Every top passed in every probe, and the lowest R of each nominal window
+kept 716.85 Msps, as did the released 665 and 349. At 571.4 MHz a stream of
+one size never decides a start while the claimed slot is still being
+written, because the generator keeps two starts N + 32 cycles apart, so
+those streams pass with any lead (up to 2,000 at 512 points and 1,000 at 128
+points). Only the mixed streams reach that case there. At the nominal
+dfe_clk the mixed streams drop no earlier than the streams of their smaller
+size.
+
 Not covered
 -----------
 
 Only ``TWIDDLE_MULTIPLIERS`` = 4, the design's setting, is simulated, since
 the testbench may not override parameters. The model covers 2 and 3.
-Symbol drops at the cyclic-prefix buffer (``status_event[2]``) are never
-provoked, because the window of START_LEAD is derived in the output unit
-chapter and every run keeps R inside it. Scan and ``test_mode`` are not
+
+The released runs never provoke a symbol drop at the cyclic-prefix buffer
+(``status_event[2]``). The window of START_LEAD that releases 1.0 to 1.3 gave
+was not safe at 1,024 points: with its top of 761, probe runs at 1.0 GHz
+dropped symbols, from a lead of 758 in runs of 96 symbols (Start lead
+probes). The output unit chapter now derives the corrected window, and the
+other chapters quote it. The released runs are not affected, because none
+of their leads lies above the corrected top for a size that it is used with.
+The workload run uses 1,024 at 2,048 points (top 1,491) and the carriers run
+512 at 1,024 points (756). The back_to_back run uses 2,336 at 2,048 points,
+600 at 512 points and 160 at 128 and 256 points, against tops of 2,368, 616,
+178 and 324 at 1.750 ns. The other runs use at most 256 at 512 points or
+more, 128 at 256 points and 64 at 128 points, below the tops of 389, 206 and
+114.
+
+Scan and ``test_mode`` are not
 exercised, so the gates' SE pins stay at 0. The wake of a region is judged
 only for packets that find the block idle in the uplink: three in the
 gating run and one in the resets run. The uplink run's one such header

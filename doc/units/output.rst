@@ -135,14 +135,21 @@ dfe_clk. R must satisfy two conditions.
 
 The slot must be empty when the first sample is decided, one cycle after it
 arrives. With the FIFO at its level the reader issues one beat for every beat
-that the DFE takes, so R samples leave in R/r cycles, plus up to one dfe_clk
-period of phase, for which 3 cycles are allowed. For R up to S this gives
+that the DFE takes, so R samples leave in about R/r cycles. The last of them
+can leave later for two reasons. The phase between the clocks adds up to one
+dfe_clk period. The reader also issues in bursts, because ``full`` rises at a
+level of 12 while up to five beats are still in the read pipeline. It issues
+up to seven beats in consecutive cycles and then none until the FIFO has room
+again, so the last beat of a slot can leave up to about two more dfe_clk
+periods after R/r. The allowance A covers three periods of the nominal
+dfe_clk, A = ceil(3 × 2,790 ps / T) cycles at a core_clk period T, which is
+9 cycles at 1.0 ns. For R up to S this gives
 
-  R ≤ r × (Ls(N) − 3)
+  R ≤ r × (Ls(N) − A)
 
 A value above S lets a start be decided while the claimed slot is still being
 written. Its last samples then arrive one per cycle, and the reader needs S/r
-cycles after them, which gives R ≤ S + Ls(N) − 3 − S/r. This holds only where
+cycles after them, which gives R ≤ S + Ls(N) − A − S/r. This holds only where
 the reader empties a slot faster than the generator fills one (r ≥ 9/8), as
 in the back-to-back run.
 
@@ -154,23 +161,64 @@ previous symbol, which gives
 
   R ≥ r × (Ls(N) + N + 5) − S
 
+Each bound is rounded inward to a whole sample. At 1.0 ns the window is:
+
 ================= ======= ======== ========== ==========
 dfe_clk           N       Ls(N)    Lowest R   Highest R
 ================= ======= ======== ========== ==========
-358.4 MHz         2,048   2,089    665        1,495
-358.4 MHz         1,024   1,065    349        761
-571.4 MHz         2,048   2,089    none       2,374
-571.4 MHz         512     553      none       622
-571.4 MHz         128     169      none       184
+358.4 MHz         2,048   2,089    666        1,491
+358.4 MHz         1,024   1,065    350        756
+358.4 MHz         512     553      192        389
+358.4 MHz         256     297      112        206
+358.4 MHz         128     169      73         114
+571.4 MHz         2,048   2,089    none       2,368
+571.4 MHz         512     553      none       616
+571.4 MHz         128     169      none       178
 ================= ======= ======== ========== ==========
 
-One value from 665 to 761 serves both nominal sizes. The reset value of
+One value from 666 to 756 serves both nominal sizes. The reset value of
 START_LEAD (1,024) lies in the 2,048-point window only. At 571.4 MHz
 (dfe_clk period 1.75 ns) the reader is faster than the generator, so the
-output has gaps between symbols and only the upper bound applies. A smaller R
-is always safe against drops and only costs throughput. A symbol that finds
-its slot occupied, because R is too large or because the output was stopped by
-a reset, is dropped as described above.
+output has gaps between symbols and only the upper bound applies. The
+back-to-back run's leads of 2,336, 600 and 160 lie inside this window. A
+smaller R is always safe against drops and only costs throughput. A symbol
+that finds its slot occupied, because R is too large or because the output
+was stopped by a reset, is dropped as described above.
+
+An allowance for the phase alone is not enough. Releases 1.0 to 1.3 allowed
+3 cycles and gave 761 as the top at 1,024 points, and a 1,024-point stream at
+1.0 GHz drops symbols from a lead of 758. At 909 ps, 4 cycles would end the
+2,048-point window at 1,358, and a run of the workload kind with that lead
+drops a symbol. The verification chapter lists the probes at 1.0 GHz (Start
+lead probes).
+
+Start lead at 909 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs core_clk at 909 ps with the same dfe_clk. Ls(N) keeps its
+cycle count, r falls to 2 × 0.909 / 2.79 = 0.6516 samples a cycle at the
+nominal dfe_clk, and A rises to ceil(3 × 2,790 / 909) = 10 cycles, so the
+window moves:
+
+================= ======= ======== ========== ==========
+dfe_clk           N       Ls(N)    Lowest R   Highest R
+================= ======= ======== ========== ==========
+358.4 MHz         2,048   2,089    395        1,354
+358.4 MHz         1,024   1,065    213        687
+358.4 MHz         512     553      122        353
+358.4 MHz         256     297      76         187
+358.4 MHz         128     169      53         103
+625.0 MHz         2,048   2,089    none       2,355
+625.0 MHz         512     553      none       612
+625.0 MHz         128     169      none       176
+================= ======= ======== ========== ==========
+
+One value from 395 to 687 serves both nominal sizes, and the reset value of
+START_LEAD again lies in the 2,048-point window only. The back-to-back case
+of the grade runs dfe_clk at 1.60 ns (625 MHz, r = 1.136), where its leads of
+2,336, 600 and 160 lie inside the window. The runs ``lead_2048_low``,
+``lead_2048_high``, ``lead_1024_low`` and ``lead_1024_high`` take START_LEAD
+at each end of the two nominal windows.
 
 Output FIFO
 -----------
