@@ -10,8 +10,10 @@ release 1.1 ECO plan against the released interface and unit chapters, RTL
 and model, and the rows SP-1 to SP-5 from the review of the release 1.2 plan
 against the ECO and integration chapters and the project's own checks. The
 rows MF-1 to MF-5 come from the review of the release 1.3 plan against the
-project as released in 1.2 and the sign-off command's documented behaviour.
-R4, R5 and R6 rows are findings on a release after it was signed off.
+project as released in 1.2 and the sign-off command's documented behaviour,
+and the rows SG-1 to SG-5 from the review of the release 2.0 plan against
+the project as released in 1.3. R4 to R7 rows are findings on a release
+after it was released.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +327,63 @@ R4, R5 and R6 rows are findings on a release after it was signed off.
        run at a time, and writes each level's times to
        ``build/signoff_times.txt``.
      - the release run of 1.3, with its times
+   * - SG-1
+     - The released back-to-back case runs dfe_clk at 1,750 ps, so at
+       909 ps the output drains 1.039 samples a core_clk cycle. A
+       2,048-point symbol then takes 2,218 cycles to leave (an overhead of
+       at least 170 cycles), and its lead of 2,336 is above the no-drop
+       bound of 2,167, so symbols are dropped.
+     - high
+     - The grade's back-to-back case runs dfe_clk at 1.60 ns (625 MHz),
+       where its leads of 2,336, 600 and 160 lie inside the window. The
+       figure is defined for the grade with dfe_clk at 620 MHz or faster.
+     - bench run ``fast_back_to_back`` and its ``symbol_overhead_cycles``
+       figure (22 cycles); ``make grade-bench``
+   * - SG-2
+     - Two levels judged at once need about 60 GB with their own checks,
+       more than the machine's 48 GiB.
+     - medium
+     - ``make signoff`` builds the grade beside the chain of 1.0 to 1.3 on
+       the cores that the running sign-off leaves, and judges it after 1.3,
+       one whole sign-off at a time.
+     - the release run of 2.0, with its times in
+       ``build/signoff_times.txt``
+   * - SG-3
+     - ``scan_clk`` is placed from the south-west macro's edge, and the
+       other pins by pin placement on the netlist, so a moved macro or a new
+       netlist moves pins that the top level has routed to.
+     - high
+     - The grade's floorplan copies the outline and every pin's shape,
+       layer, place and status from the routed DEF of 1.0. The frozen check
+       keeps pins, pin order and outline against that DEF, and the floorplan
+       check compares them too.
+     - the frozen check of ``salamis_dlm_fast``; ``make check-floorplan``
+       with ``--pins-def``; ``make check-floorplan-pins-fails`` (scan_clk
+       moved 10 um)
+   * - SG-4
+     - The lead window allows 3 core_clk cycles for one dfe_clk period,
+       which is 3.07 cycles at 909 ps, so a lead chosen at 1.0 GHz can drop
+       symbols on the grade.
+     - high
+     - The output unit chapter derives the grade's windows. The allowance
+       covers one dfe_clk period of phase and two of the reader's bursts,
+       which probe runs showed the plan's 4 cycles to miss at 2,048 points.
+       The integration notes give the windows for software.
+     - runs ``lead_2048_low``, ``lead_2048_high``, ``lead_1024_low`` and
+       ``lead_1024_high`` of ``make grade-bench`` at 909 ps
+   * - SG-5
+     - The plan counted as failing every path within 91 ps of the critical
+       one, which takes in paths with 91 to 121 ps of slack that still pass.
+     - low
+     - A path fails at 909 ps when its slack at 1.0 GHz is below 91 ps.
+     - ``make path-classes``: the placed layout of 1.0 timed at 909 ps, by
+       class
+   * - R7-1
+     - The README called the open M1 item of 1.3 a fault of the sign-off
+       command, though the command documents that ``layers`` covers the
+       wires, vias and fill on a layer.
+     - minor
+     - The README and the ECO chapter say that the item counts a VIA12 onto
+       an unchanged pin as an M1 change and can't state that the mask is
+       unchanged. The row stays, with the mask comparison standing in.
+     - ``make mask-xor`` on the 1.3 GDS
