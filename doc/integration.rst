@@ -394,8 +394,64 @@ two in ``spare_c14``; the other 22 clusters are whole. ``spare_c13`` keeps its
 two inverters, XOR2, AOI22, buffer and two flip-flops, and ``spare_c14``
 everything but its two NAND2, for a later fix near the parser.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 GHz grade: the function of release 1.3 with
+``core_clk`` at 909 ps, laid out anew from its own synthesis (physical design
+chapter, Release 2.0 at 909 ps). It drops into the place of releases 1.0 to
+1.3: the outline, every pin's shape, layer and place, the pin order and the
+M7 bands are those of release 1.0, which the frozen check, the floorplan
+check and the LEF check (against the abstract of 1.3) confirm. The top level
+changes the following:
+
+============================ ===================================================
+Item                         Change for release 2.0
+============================ ===================================================
+views                        replaced by those of release 2.0, with the file
+                             names above, from ``build/fast/spares/handoff/``;
+                             the timing models and standalone SDCs are timed
+                             at 909 ps
+``core_clk``                 909 ps, 30 ps setup and 10 ps hold uncertainty;
+                             ``dfe_clk`` and ``scan_clk`` as before
+port budgets                 unchanged in absolute time, so the top level's
+                             share of each core port path is unchanged
+scan chains                  new chains, see the table below
+spares                       a new spare list, 24 clusters of 15 cells at new
+                             places, none used
+test patterns                regenerated for the new netlist and chains
+configuration software       DOWNLINK_LENGTH and START_LEAD, see below
+============================ ===================================================
+
+The scan shift script traced and shifted these chains on the routed netlist
+of release 2.0. No chain inverts.
+
+===== ========= ======= =================================================
+Chain Length    Clock   First and last flip-flop
+===== ========= ======= =================================================
+0     1,100     core    ``u_ifft_front.u_delay_line1.hold_low[9]``,
+                        ``u_map_writer.holding_data[124]``
+1     1,100     core    ``u_ifft_front.u_delay_line1.read_word[29]``,
+                        ``u_map_writer.holding_data[222]``
+2     1,100     core    ``u_ifft_front.u_delay_line2.read_word[8]``,
+                        ``u_map_writer.holding_data[232]``
+3     1,100     core    ``u_ifft_front.u_delay_line2.read_word[2]``,
+                        ``u_map_writer.holding_data[248]``
+4     1,100     core    ``u_ifft_front.u_delay_line2.read_word[16]``,
+                        ``u_cp_buffer.holding_word[80]``
+5     1,100     core    ``u_ifft_front.u_delay_line4.read_word[5]``,
+                        ``u_cp_buffer.holding_word[107]``
+6     1,096     core    ``u_out_fifo.entry[6][64]``,
+                        ``u_out_fifo.entry[1][38]``
+7     98        dfe     ``u_dfe_tx.tdata[41]``,
+                        ``u_out_fifo.read_gray[0]``
+===== ========= ======= =================================================
+
+The eleven conjugate registers of release 1.1 are on the chains as every
+other flip-flop is, and the 48 spare flip-flops are on none.
+
 Configuration of release 2.0
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 runs ``core_clk`` at 909 ps (1.1 GHz) with the function of
 release 1.3. Two registers are set differently from releases 1.0 to 1.3,

@@ -466,3 +466,43 @@ so that shift and capture paths are both timed. ``scan_in``, ``scan_en`` and
 ``scan_out`` have a budget of 0 to 3,000 ps, and the tester drives and samples
 every functional port with the same budget. Shift mode has no exception but
 the case analysis.
+
+Release 2.0 at 909 ps
+---------------------
+
+Release 2.0 is laid out anew from its own synthesis with ``core_clk`` at
+909 ps, by the same stage scripts, with the settings that differ in
+``flow/fast.mk``. The outline and every pin's shape, layer, place and status
+are copied from the routed DEF of release 1.0, so the die, the pins, their
+order and the M7 bands are those of releases 1.0 to 1.3. The macros, the
+regional gates, the clock trunk, the power grid and the scan plan follow the
+rules above unchanged, and nothing had to move: no path at 909 ps asked for
+another macro or gate place. The spare clusters are added on the routed
+database by the stage of release 1.2, at sites chosen by the same rules.
+
+Synthesis takes a late derate of 1.05, the layout's own, in place of 1.10.
+With 1.10 the routed layout held 6,447 um2 of cells, 42 um2 over the
+utilization window, and the grade's placement closed with room to spare, so
+the extra margin only sized cells up (record "First runs of release 2.0").
+
+The failing paths after placement, by class, at the slow corner on placement
+parasitics, with ideal clocks (``make path-classes``):
+
+=============================== ================== ================== ==============
+Class                           Release 1.0 layout Grade, before       Grade, placed
+                                at 909 ps          timing repair
+=============================== ================== ================== ==============
+twiddle multipliers             268, -61.1 ps      424, -148.5 ps     none
+delay-memory reads              none               none               none
+map-buffer reads                none               none               none
+ports                           none               84, -372.7 ps      none
+region enables                  none               none               none
+others                          11, -21.8 ps       302, -102.0 ps     none
+=============================== ================== ================== ==============
+
+Each entry gives the failing endpoints and the worst slack. The grade's
+failing paths before timing repair are those of a netlist synthesized for
+909 ps and placed without sizing, and the placement stage's repair (threshold
+voltage, sizing and buffering) closed every class. The layout of release 1.0
+shows that every path with less than 91 ps of slack at 1.0 GHz fails at
+909 ps.
