@@ -538,11 +538,11 @@ gate-model-check-fails:
 # so that the ECO targets need not wait for placement, and eco-mutants-fails builds the ECO sources, which
 # eco-mutants and eco-ci would otherwise rebuild at the same time. CI_WIDE names the targets that run eight
 # jobs and get eight cores.
-CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth eco-ci:synth,eco-mutants-fails \
-  address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
+CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth fast-ci:flow-ci \
+  eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
-  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails fast-ci:flow-ci bench-runs-fails
+  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails bench-runs-fails
 CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
