@@ -73,7 +73,40 @@ cells and 4,955 um2, 70 um2 less, and the routed layout kept its setup slack
     failing               810
     fast-derate, placed: failing 0, worst slack +33.9 ps
 
-The derate of 1.05 is the grade's setting.
+The derate of 1.05 is the grade's setting. With the 24 clusters that the
+spare rules then placed, the routed utilization is 54.0%, 14.7 um2 under
+the window's edge:
+
+::
+
+    final            6391       193      14724     39485     12488       54.0%
+    utilization margin: 14.7 um2, 0.04 points to 54%, spares included
+    pins: 146 equal to build/layout/final.def in shape, layer, place and order
+
+Whole sign-off
+--------------
+
+The level's whole sign-off and own checks ran on fast-derate (``make
+signoff-level`` in the grade's spare build, 43 minutes with the build). Every
+check passed but the record check, which had no row for the level yet:
+
+::
+
+    PASS  bench        17 of 17 items passed, 687 s
+    PASS  slack        45 of 45 items passed, 408 s
+    PASS  gatesim      24 of 24 items passed, 1509 s
+    PASS  drc          3 of 3 items passed, 1855 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for salamis_dlm_fast: run once with --record, and commit it
+    SIGNOFF FAIL salamis_dlm_fast (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Setup slack was +23.4 ps (func, SS) and hold +9.2 ps (FF), static IR drop
+2.13% on VDD and 1.85% on VSS with the macro powers for 1.1 GHz, and the
+idle-to-full power ratio 4.61%. Every own check passed: clock report, power
+ratio, floorplan check with the pins of 1.0, scan shift on eight chains, the
+reset check, SLVT share (9.7%), the LEF check against the abstract of 1.3,
+the SDC comparison and the grade's sixteen bench runs. The row is recorded by
+the release run.
 
 Bench
 -----
