@@ -774,6 +774,33 @@ points). Only the mixed streams reach that case there. At the nominal
 dfe_clk the mixed streams drop no earlier than the streams of their smaller
 size.
 
+Release 2.0 at 909 ps
+---------------------
+
+Release 2.0 is judged by the released testbench with the patches of 1.1 and
+1.3, unchanged, at ``+period_ns=0.909``. The case generator writes the
+grade's cases into the grade's copy with ``--core-period-ps 909``: the
+released runs with the values that the specification derives for 909 ps,
+the back-to-back run with dfe_clk at 1.60 ns, and four runs with START_LEAD
+at each end of the grade's windows (``lead_2048_low`` at 395,
+``lead_2048_high`` at 1,354, ``lead_1024_low`` at 213 and ``lead_1024_high``
+at 687). The patched testbench reads every run from the case folder of the
+1.3 copy, so ``make grade-runs`` links each of the grade's runs there as
+``fast_NAME``, and the grade's design description names its twelve sign-off
+runs so. ``make grade-bench`` builds the testbench from the grade's copy and
+runs all sixteen there at 909 ps (``scripts/bench_runs.py``), and fails
+unless each ends in BENCH PASS, the workload and lead runs print
+``output_msps`` of at least 716.8 and the back-to-back run
+``symbol_overhead_cycles`` of at most 32. ``make bench-runs-fails`` shows
+the script failing on a case whose expected symbol is never sent.
+
+On the layout of run fast-derate the sign-off command's twelve runs passed
+on the RTL and in gate-level simulation of the synthesized and routed
+netlists, with 716.85 Msps and an overhead of 22 cycles, and the grade-bench
+runs gave the same figures in all five rate runs. Coverage was 1,077 of
+1,077 lines and 655 of 656 branches, and the mutant draws caught 29 of 30 and
+20 of 20, the survivor being the equivalent output scaling constant above.
+
 Not covered
 -----------
 
