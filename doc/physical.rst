@@ -476,9 +476,22 @@ Release 2.0 is laid out anew from its own synthesis with ``core_clk`` at
 are copied from the routed DEF of release 1.0, so the die, the pins, their
 order and the M7 bands are those of releases 1.0 to 1.3. The macros, the
 regional gates, the clock trunk, the power grid and the scan plan follow the
-rules above unchanged, and nothing had to move: no path at 909 ps asked for
-another macro or gate place. The spare clusters are added on the routed
-database by the stage of release 1.2, at sites chosen by the same rules.
+rules above unchanged, since no path at 909 ps asked for another place. The
+macros stand where they stand in 1.0, and each regional gate at the centroid
+of its own sinks in the grade's placement, within 3.4 um of its place in 1.0:
+
+=============================== ======================= =======================
+Gate                            Release 2.0 (um)        Release 1.0 (um)
+=============================== ======================= =======================
+``u_map_gate``                  70.47, 98.55            70.47, 98.01
+``u_ifft_front_gate``           124.52, 48.33           124.96, 48.33
+``u_ifft_back_gate``            113.51, 72.36           116.86, 72.36
+``u_output_gate``               200.56, 80.46           200.56, 80.46
+=============================== ======================= =======================
+
+The spare clusters are added on the routed database by the stage of release
+1.2, at sites chosen by the same rules: 24 clusters of 15 cells, every
+register within 32.4 um of one.
 
 Synthesis takes a late derate of 1.05, the layout's own, in place of 1.10.
 With 1.10 the routed layout held 6,447 um2 of cells, 42 um2 over the
