@@ -17,4 +17,4 @@ release-1.2,main 1eef066 (patched),4,GDS (ECO on release-1.1),22.10,0,10.26,incr
 address-first,main 866dd26 (patched),4,GDS (metal fix on release-1.2),22.10,0,10.26,fix nets only,0,21296,42609,runs/address_first.rst
 release-1.3,main b7fffb2 (patched),4,GDS (metal fix on release-1.2),22.10,0,10.26,fix nets only,0,21296,42609,runs/release_1_3.rst
 fast-trial,main 9244fad (patched),4,GDS (grade at 909 ps; sign-off timing groups only),13.91,0,7.71,not kept,not run,21321,,runs/fast_first.rst
-fast-derate,main 7ab1b6f (patched),4,GDS (grade at 909 ps; whole sign-off),14.15,0,9.49,5 edges over by 1 track and 0 short,0,21307,42816,runs/fast_first.rst
+fast-derate,main 7ab1b6f (patched),4,GDS (grade at 909 ps; whole sign-off),14.15,0,9.49,5 edges over by 1 track and 0 short,0,21307,42456,runs/fast_first.rst
