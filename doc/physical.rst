@@ -519,3 +519,32 @@ failing paths before timing repair are those of a netlist synthesized for
 voltage, sizing and buffering) closed every class. The layout of release 1.0
 shows that every path with less than 91 ps of slack at 1.0 GHz fails at
 909 ps.
+
+On the routed layout of the release run of 2.0 (run release-2.0) 9.7% of
+the placed cells are SLVT, against 7.1% in release 1.3 and the cap of 25%.
+The most used are INVx1 (1,120), FAx1 (506), INVx2 (221) and BUFx12f (194),
+the last being the clock tree's buffers. The latest
+clock arrivals, late derate included, are these (first to last register or
+macro clock pin, in ps):
+
+=============================== ================ ================ ================
+Region                          SS               TT               FF
+=============================== ================ ================ ================
+always-on branch                287.6 to 296.5   223.1 to 230.7   188.6 to 195.5
+``u_ifft_back_gate``            272.1 to 284.1   208.2 to 219.2   174.2 to 186.0
+``u_ifft_front_gate``           273.2 to 288.6   211.3 to 223.8   178.3 to 189.0
+``u_map_gate``                  273.1 to 293.6   210.2 to 228.9   176.9 to 195.1
+``u_output_gate``               271.4 to 299.6   210.7 to 235.4   178.5 to 202.2
+``core_clk``, all regions       271.4 to 299.6   208.2 to 235.4   174.2 to 202.2
+``dfe_clk``                     187.6 to 188.8   139.6 to 140.8   113.6 to 114.8
+``scan_clk``, shift, all six    302.5 to 330.7   232.1 to 259.4   194.6 to 222.6
+regions
+=============================== ================ ================ ================
+
+The largest insertion is 330.7 ps, in shift mode, and the largest skew
+28.2 ps, both under the 350 ps and 80 ps of every corner and mode. No useful
+skew was set: the tree balances every region to the same target as in 1.0.
+The ``region_enable`` group keeps at least 623.8 ps of setup slack at SS and
+130.0 ps of hold slack at FF. The sign-off timer found +23.4 ps of setup
+slack at SS and +9.2 ps of hold slack at FF.
+
