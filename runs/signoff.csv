@@ -75,3 +75,22 @@ salamis_dlm-spares,setup_slack_ns,0.029454
 salamis_dlm-spares,synth_cells,36347
 salamis_dlm-spares,timed_endpoints,43022
 salamis_dlm-spares,wire_length_um,292724
+salamis_dlm_fast,bench_burst_end_ns,313073
+salamis_dlm_fast,bench_burst_start_ns,4521
+salamis_dlm_fast,bench_idle_end_ns,13946
+salamis_dlm_fast,bench_idle_start_ns,5937
+salamis_dlm_fast,bench_output_msps,716.85
+salamis_dlm_fast,bench_symbol_overhead_cycles,22
+salamis_dlm_fast,cell_area_um2,6390.52
+salamis_dlm_fast,core_area_um2,39485.4
+salamis_dlm_fast,die_area_um2,41245.2
+salamis_dlm_fast,excepted_endpoints,180
+salamis_dlm_fast,exceptions,9
+salamis_dlm_fast,hold_slack_ns,0.009218
+salamis_dlm_fast,max_delays_ns,0.909
+salamis_dlm_fast,period_ns,0.909
+salamis_dlm_fast,power_mw,200.501
+salamis_dlm_fast,setup_slack_ns,0.023371
+salamis_dlm_fast,synth_cells,36728
+salamis_dlm_fast,timed_endpoints,43022
+salamis_dlm_fast,wire_length_um,300398
