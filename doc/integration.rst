@@ -448,7 +448,14 @@ Chain Length    Clock   First and last flip-flop
 ===== ========= ======= =================================================
 
 The eleven conjugate registers of release 1.1 are on the chains as every
-other flip-flop is, and the 48 spare flip-flops are on none.
+other flip-flop is, and the 48 spare flip-flops are on none. The spare list
+has the columns of release 1.2.
+
+The views of release 2.0 come from the release run of 2.0, release-2.0, from
+commit f1251d5 (record "Release 2.0" in runs/). Its timing models are timed
+at 909 ps with the grade's standalone SDCs, and the block's clock arrives at
+its registers 271.4 to 299.6 ps after the pin at SS (physical design
+chapter, Release 2.0 at 909 ps).
 
 Configuration of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,3 +18,4 @@ address-first,main 866dd26 (patched),4,GDS (metal fix on release-1.2),22.10,0,10
 release-1.3,main b7fffb2 (patched),4,GDS (metal fix on release-1.2),22.10,0,10.26,fix nets only,0,21296,42609,runs/release_1_3.rst
 fast-trial,main 9244fad (patched),4,GDS (grade at 909 ps; sign-off timing groups only),13.91,0,7.71,not kept,not run,21321,,runs/fast_first.rst
 fast-derate,main 7ab1b6f (patched),4,GDS (grade at 909 ps; whole sign-off),14.15,0,9.49,5 edges over by 1 track and 0 short,0,21307,42456,runs/fast_first.rst
+release-2.0,main f1251d5 (patched),4,GDS (grade at 909 ps),14.15,0,9.49,5 edges over by 1 track and 0 short,0,21307,42456,runs/release_2_0.rst
