@@ -39,6 +39,15 @@ link_design salamis_dlm
 # the regional clock gates are kept as instantiated
 set_dont_touch [get_cells {u_*_gate.*}]
 
+# clock gates on shared enables, for a level whose settings name the cell and the registers
+# Registers of the named instances may get a gate, those of the excepted ones never. The gates' test enables
+# are tied low here and joined to test_mode with the scan flip-flops.
+if {[info exists ::env(SYNTH_CLOCK_GATE_CELL)]} {
+    unset_dont_use $::env(SYNTH_CLOCK_GATE_CELL)
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+        -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) -except $::env(SYNTH_CLOCK_GATE_EXCEPT) $::env(SYNTH_CLOCK_GATE_UNITS)
+}
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # a late derate above the layout's, for what placement loses
