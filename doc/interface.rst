@@ -109,6 +109,15 @@ twice, first for the packet that was cut and one cycle later for the header.
 The second pulse comes later only while the last word taken of a cut table
 load still waits for its table.
 
+Releases 1.3 and 2.0 meet this rule. When the last word of a cut load waits,
+the header that cut it is decided in the cycle in which that word is written,
+and its pulse follows one cycle later. In the run ``cut_load``, where loads of one word are cut
+while symbols that use their table are queued, the second pulse came 1,393
+to 1,938 cycles after the first at 1.0 GHz and 1,466 to 2,013 cycles after
+it at 909 ps (verification chapter, Table loads cut while they wait). The
+testbench of release 1.3 takes the two pulses one cycle apart in every case,
+so it reports these pairs as errors.
+
 Backpressure
   ``s_axis_tready`` may go low at any time. It is low while ``core_rst_n`` is
   low and for the cycles until the reset synchronizer releases, while a data

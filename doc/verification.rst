@@ -539,14 +539,51 @@ take the reading below.
   packet and runs late itself, are not generated, because each would need
   two rulings. From release 1.3 the interface chapter rules the second
   (two pulses one cycle apart), and the malformed run of 1.3 sends it. No
-  table load that it cuts waits for its table, which would delay the second
-  pulse.
+  table load that it cuts there waits for its table, which would delay the
+  second pulse. The run ``cut_load`` (below) covers that case.
 * The one-cycle hold of a data header that finds the map region stopped is
   checked as one cycle of TREADY low in all over the packet, sent with no
   gaps. The input buffer takes the header and the beats after it before the
   hold reaches TREADY, so the low cycle falls on a later beat of the packet.
 * A header that arrives in the cycles between a frame strobe and the start
   of its frame is not checked for a hold.
+
+Table loads cut while they wait
+-------------------------------
+
+The run ``cut_load`` is not among the sign-off runs. It queues three
+512-point symbols before each of five table loads, so that the load's first
+word waits for its table, and cuts the load with a configuration write to an
+address without a register (0x06, 0x1F, 0x2A, 0x7E and 0xFF). The loads are
+one word of table 0, one of table 1, one of table 2, three words of table 0
+and a header of table 0 alone, and their words are written as they already
+stood. A sixth load is cut by a write to OUTPUT_SHIFT, which takes place once
+the word has been written. The generator of the 1.3 copy writes the run with
+25 symbols and 11 abort pulses, two of them from each of five beats.
+
+``make cut-load`` runs it with ``scripts/bench_runs.py`` on the 1.3 copy at
+1.0 ns and on the grade's copy at 0.909 ns. Both runs sent every symbol whole
+and saw all 11 pulses, and both ended in BENCH FAIL with three errors, one
+for each load of one word:
+
+========= ================================================================
+core_clk  Second pulse of the pair, in cycles after the first
+========= ================================================================
+1.0 ns    1,393 (table 0), 1,801 (table 1), 1,938 (table 2)
+0.909 ns  1,466 (table 0), 1,862 (table 1), 2,013 (table 2)
+========= ================================================================
+
+The testbench of release 1.3 fails a second pulse that does not come in the
+cycle after the first, while the interface chapter allows it later as long as
+the cut load's last word waits. A copy of the bench with a monitor bound to
+the parser showed that each of these pulses comes in the cycle after that
+word is written, and that the word had waited since the header that cut the
+load reached the parser. The load of three words, the header alone and the
+write to OUTPUT_SHIFT raised their pulses as the rule states, the pairs one
+cycle apart, although the first word of the three waited as well. The target
+therefore passes only when the runs fail with exactly those three errors and
+the counts above. The behaviour meets the interface's rule in 1.3 and 2.0,
+and the released testbench can't judge this case.
 
 Coverage
 --------
@@ -733,46 +770,71 @@ is the same.
 Start lead probes
 -----------------
 
-The window of START_LEAD (output unit chapter, Start lead) was probed at
-1.0 GHz with runs outside the released set, which the case generator wrote
-with its lead check turned off. They are the workload run (2,048 points) and
-the carriers run (1,024 points) with START_LEAD changed, streams of one size
-(a preamble and two data symbols for 32 antennas, 96 symbols) and mixed
-streams (a 2,048-point or 1,024-point symbol followed by three smaller ones,
-48 symbols). The streams started up to 47 core_clk cycles late, which moves
-the phase of dfe_clk, and the tops at 2,048 and 1,024 points also ran with
-dfe_clk at 2.791 ns, where the phase drifts through every value in a run. A
-lead passes when the run passes, with every symbol whole, no
-``status_event[2]`` and 716.85 Msps at the nominal dfe_clk. Every top and
-every one-size search for the first drop ran on the RTL of releases 1.0 and
-1.3 with the same result. The wider phase sweeps and the searches in the
-mixed streams ran on release 1.3 only.
+The window of START_LEAD (output unit chapter, Start lead) is probed with
+streams outside the released runs, which the case generator writes with
+``--lead-probe NAME N LEAD`` and without its window check. At the nominal
+dfe_clk a probe is the workload run's traffic at N points: a preamble and two
+data symbols for 32 antennas, 96 symbols in a frame. With dfe_clk at
+571.4 MHz or 625 MHz (``--dfe-ps``) a stream of one size never decides a start
+while the claimed slot is still being written, because the generator keeps
+two starts N + 32 cycles apart. The rows at 512 and 128 points are therefore
+probed there with mixed streams (``--first-size 2048``), 12 groups of a 2,048-point symbol on
+carrier 0 and three N-point symbols on carrier 1, 48 symbols in all.
 
-========== ====== ====== ========= ==================== ==========================
-dfe_clk    N      Top    Released  Highest lead         First drop
-                         top       passing every probe
-========== ====== ====== ========= ==================== ==========================
-358.4 MHz  2,048  1,491  1,495     1,499                1,500
-358.4 MHz  1,024  756    761       757                  758 (760 in the carriers
-                                                        run)
-358.4 MHz  512    389    none      393                  394
-358.4 MHz  256    206    none      211                  212
-358.4 MHz  128    114    none      119                  120
-571.4 MHz  2,048  2,368  2,374     4,094                none
-571.4 MHz  512    616    622       633                  634 after a 2,048-point
-                                                        symbol
-571.4 MHz  128    178    184       201                  202 after a 2,048-point
-                                                        symbol
-========== ====== ====== ========= ==================== ==========================
+``make lead-probes`` (``scripts/lead_probes.py``) writes two probes for each
+row below, at the highest lead that passes and at the first that drops a
+symbol. It writes them with the generator of the 1.3 copy into that copy's
+case folder, and runs them through that copy's testbench from the project
+root at 1.0 ns. It does the same with the grade's copy at 0.909 ns, from that
+copy as ``make grade-bench`` does. A passing lead must end in BENCH PASS. A
+dropping lead must end in BENCH FAIL with "status_event[2]: a symbol was
+dropped" as its first error. The target fails on any other outcome, and on a
+probe or testbench that can't be built or run. ``make lead-probes-fails``
+claims a drop at a lead of 119 at 128 points, which passes, and expects the
+script to report it.
 
-Every top passed in every probe, and the lowest R of each nominal window
-kept 716.85 Msps, as did the released 665 and 349. At 571.4 MHz a stream of
-one size never decides a start while the claimed slot is still being
-written, because the generator keeps two starts N + 32 cycles apart, so
-those streams pass with any lead (up to 2,000 at 512 points and 1,000 at 128
-points). Only the mixed streams reach that case there. At the nominal
-dfe_clk the mixed streams drop no earlier than the streams of their smaller
-size.
+The table is from a run of ``make lead-probes`` on a clean checkout, in which
+all 30 probes gave the expected outcome in 110 s. The top is that of the
+output unit chapter's window. Every passing lead at the nominal dfe_clk kept
+716.85 Msps.
+
+========= ========== ====== ====== ============== ==========================
+core_clk  dfe_clk    N      Top    Highest lead   First drop
+                                   passing
+========= ========== ====== ====== ============== ==========================
+1.0 ns    358.4 MHz  2,048  1,491  1,499          1,500
+1.0 ns    358.4 MHz  1,024  756    757            758
+1.0 ns    358.4 MHz  512    389    393            394
+1.0 ns    358.4 MHz  256    206    211            212
+1.0 ns    358.4 MHz  128    114    119            120
+1.0 ns    571.4 MHz  2,048  2,368  4,094          none
+1.0 ns    571.4 MHz  512    616    633            634 after a 2,048-point
+                                                  symbol
+1.0 ns    571.4 MHz  128    178    201            202 after a 2,048-point
+                                                  symbol
+0.909 ns  358.4 MHz  2,048  1,354  1,357          1,358
+0.909 ns  358.4 MHz  1,024  687    691            692
+0.909 ns  358.4 MHz  512    353    361            362
+0.909 ns  358.4 MHz  256    187    195            196
+0.909 ns  358.4 MHz  128    103    111            112
+0.909 ns  625.0 MHz  2,048  2,355  4,094          none
+0.909 ns  625.0 MHz  512    612    633            634 after a 2,048-point
+                                                  symbol
+0.909 ns  625.0 MHz  128    176    201            202 after a 2,048-point
+                                                  symbol
+========= ========== ====== ====== ============== ==========================
+
+Every top lies 1 to 25 samples below the highest passing lead of its row,
+apart from 2,048 points with the faster dfe_clk, where no lead drops. The
+tops that releases 1.0 to 1.3 gave at 1.0 GHz were 1,495 and 761 at the
+nominal dfe_clk, and 2,374, 622 and 184 at 571.4 MHz, so 761 lies above the
+first drop at 1,024 points. An allowance of 4 cycles at 909 ps would end the
+2,048-point window at 1,358, the first drop there. With the faster dfe_clk
+the drops after a 2,048-point symbol come at the same leads at both periods.
+
+Each probe runs at the testbench's one offset between the clocks, so other
+phases of dfe_clk at the first decision are not probed. The lower ends of the
+windows are run only at 909 ps, by ``lead_2048_low`` and ``lead_1024_low``.
 
 Release 2.0 at 909 ps
 ---------------------

@@ -149,6 +149,9 @@ def nested_table(kind, mode, rng):
 class Case:
     """One bench run: the operations, with the model fed as they are written."""
 
+    # lead probes are written outside the START_LEAD window on purpose
+    lead_check = True
+
     def __init__(self, name, seed, dfe_ps=NOMINAL_DFE_PS, flags=CHECK_EVENTS | CHECK_CONTINUOUS):
         self.name = name
         self.rng = np.random.default_rng(seed)
@@ -278,8 +281,9 @@ class Case:
         needed = units(settings.size, settings.mode)
         assert sorted(entries[:needed]) == list(range(needed)), "table 0 is no permutation here"
         highest = lead_window(settings.size, self.dfe_ps)[1]
-        assert self.block.start_lead <= highest, "START_LEAD %d drops %d-point symbols above %d at %d ps" % (
-            self.block.start_lead, settings.size, highest, CORE_PS)
+        assert not self.lead_check or self.block.start_lead <= highest, \
+            "START_LEAD %d drops %d-point symbols above %d at %d ps" % (
+                self.block.start_lead, settings.size, highest, CORE_PS)
         self.beat(header_symbol(number), 0x80 | tag, 0)
         for i, (re, im) in enumerate(samples):
             self.beat(sample_word(re, im), 0, i == count - 1)
@@ -413,6 +417,94 @@ def lead_runs(ofdma_symbols):
         flags = CHECK_EVENTS | CHECK_CONTINUOUS | MEASURE_RATE
         runs[name] = lambda name=name, lead=lead: run_carriers(name, lead, flags)
     return runs
+
+
+def run_lead_probe(name, n, lead, dfe_ps, first_size=None):
+    """A stream at one START_LEAD, in or out of the window: the workload's preamble and two data symbols for
+    32 antennas at N points, or with first_size 12 groups of one symbol of that size and three of N."""
+    nominal = dfe_ps == NOMINAL_DFE_PS
+    flags = CHECK_EVENTS | CHECK_CONTINUOUS | MEASURE_RATE if nominal else CHECK_EVENTS
+    case = Case(name, 22, dfe_ps=dfe_ps, flags=flags)
+    case.lead_check = False
+    mode = model.PUSC
+    bits = [int(b) for b in case.rng.integers(0, 2, 2048)]
+    scale = 2340
+    pilot = int(round(4 / 3 * np.sqrt(42) * scale))
+
+    # the larger symbols go on carrier 0 and the probed size on carrier 1
+    if first_size:
+        table0 = table0_words(pusc=(tables_for("random", first_size, mode), tables_for("random", n, mode)),
+                              bits=(bits, bits))
+        standard_setup(case, table0)
+        case.carrier(0, n=first_size, mode=mode, offset=17, segment=1, pilot=pilot, preamble=24000, shift=5)
+        case.carrier(1, n=n, mode=mode, offset=3, segment=2, pilot=pilot, preamble=24000, shift=5)
+        case.config(model.START_LEAD, lead)
+        for group in range(12):
+            case.symbol(group % 32, group % 2, order=64, scale=scale)
+            for index in range(3):
+                case.symbol(32 | (4 * group + index) % 32, group % 2, order=64, scale=scale)
+        case.end()
+        return case
+
+    standard_setup(case, table0_words(pusc=(tables_for("random", n, mode), None), bits=(bits, None)))
+    case.carrier(0, n=n, mode=mode, offset=17, segment=1, pilot=pilot, preamble=24000, shift=5)
+    case.config(model.START_LEAD, lead)
+    antenna_ns = 9 * n / 16 * dfe_ps / 1000.0
+    downlink = int(96 * antenna_ns / 1024) + 12
+    case.config(model.DOWNLINK_LENGTH, downlink)
+    case.strobe()
+    for antenna in range(32):
+        case.preamble(antenna, 0)
+    for number in (1, 2):
+        for antenna in range(32):
+            case.symbol(antenna, number, order=64, scale=scale)
+    case.wait_done()
+    case.wait_frame(downlink * 1024 + 2000)
+    case.end()
+    return case
+
+
+def run_cut_load():
+    """Table loads cut by a configuration write while their words wait for symbols that use the table."""
+    case = Case("cut_load", 23)
+    n, mode = 512, model.PUSC
+    bits = [int(b) for b in case.rng.integers(0, 2, 2048)]
+    table0 = table0_words(pusc=(tables_for("random", n, mode), None), bits=(bits, None))
+    standard_setup(case, table0)
+    twiddles = model.standard_twiddles()
+    case.config(model.START_LEAD, 64)
+    case.carrier(0, n=n, mode=mode, offset=5, pilot=9000, shift=4)
+    tag = 0
+
+    def queue(count):
+        nonlocal tag
+        for _ in range(count):
+            case.symbol(tag, tag % 32)
+            tag += 1
+
+    # The words are rewritten as they were, so the symbols after a cut show no change. Each load is cut
+    # while symbols that use its table are queued, so its first word waits in the parser.
+    cuts = [
+        (0, 20, table0[20:21], 0x06),
+        (1, 40, twiddles[40:41], 0x1F),
+        (2, 200, twiddles[200:201], 0x2A),
+        (0, 130, table0[130:133], 0x7E),
+        (0, 60, [], 0xFF),
+    ]
+    for table, first, words, address in cuts:
+        queue(3)
+        case.packet(header_table(table, first), 0, words)
+        case.packet(header_config(address, 0x5A5A), 0, [], last_at=0)
+        queue(1)
+        case.wait_done()
+
+    # a write to a register cuts a waiting load, and takes place once the word has been written
+    queue(3)
+    case.packet(header_table(0, 21), 0, table0[21:22])
+    case.config(model.OUTPUT_SHIFT, 6)
+    queue(2)
+    case.end()
+    return case
 
 
 def run_sizes():
@@ -906,9 +998,25 @@ def main():
     parser.add_argument("--core-period-ps", type=lambda text: int(float(text)), default=1000,
                         choices=sorted(BACK_TO_BACK_DFE_PS),
                         help="core_clk period; other than 1000 also writes the lead_* runs")
+    parser.add_argument("--lead-probe", nargs=3, metavar=("NAME", "N", "LEAD"),
+                        help="write only a stream of N-point symbols at this START_LEAD, without the window check")
+    parser.add_argument("--dfe-ps", type=int, default=NOMINAL_DFE_PS, help="dfe_clk period of the lead probe")
+    parser.add_argument("--first-size", type=int, choices=model.SIZES,
+                        help="lead probe in groups of one symbol of this size and three of N")
     args = parser.parse_args()
     global CORE_PS
     CORE_PS = args.core_period_ps
+
+    if args.lead_probe:
+        name, n, lead = args.lead_probe[0], int(args.lead_probe[1]), int(args.lead_probe[2])
+        if n not in model.SIZES or not 0 <= lead < 4096:
+            parser.error("a lead probe takes an FFT size and a START_LEAD below 4,096")
+        case = run_lead_probe(name, n, lead, args.dfe_ps, args.first_size)
+        symbols, beats, ops = case.write(args.out)
+        print("%s: %d symbols %d beats %d operations, START_LEAD %d at %d ps, dfe_clk %d ps"
+              % (name, symbols, beats, ops, lead, CORE_PS, args.dfe_ps))
+        return 0
+
     runs = {
         "workload": lambda: run_workload(args.ofdma_symbols),
         "carriers": run_carriers,
@@ -917,6 +1025,7 @@ def main():
         "back_to_back": run_back_to_back,
         "config": run_config,
         "malformed": run_malformed,
+        "cut_load": run_cut_load,
         "gating": run_gating,
         "uplink": run_uplink,
         "resets": run_resets,

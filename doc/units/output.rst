@@ -189,8 +189,8 @@ An allowance for the phase alone is not enough. Releases 1.0 to 1.3 allowed
 3 cycles and gave 761 as the top at 1,024 points, and a 1,024-point stream at
 1.0 GHz drops symbols from a lead of 758. At 909 ps, 4 cycles would end the
 2,048-point window at 1,358, and a run of the workload kind with that lead
-drops a symbol. The verification chapter lists the probes at 1.0 GHz (Start
-lead probes).
+drops a symbol. The verification chapter lists the probes at 1.0 GHz and at
+909 ps (Start lead probes).
 
 Start lead at 909 ps
 ~~~~~~~~~~~~~~~~~~~~
@@ -395,40 +395,44 @@ a whole symbol written since then, and ``m_dfe_tvalid`` must stay high inside
 a symbol unless a reset intervened. Each handshake is timed against the bound
 above and must end with both pointers at 0.
 
-====================================================== =========================
-Case                                                   Result
-====================================================== =========================
-power-up with both resets, symbol right after release  pass
-three 2,048-point symbols, the third dropped           pass
-mixed sizes back to back and with gaps                 fail
-a 128-point and two 2,048-point symbols, a fourth      not reached
-dropped, a fifth dropped while only the other slot is
-free, a sixth stored in the other slot
-uplink, output region stopping between symbols         not reached
-DFE reset, core reset and both, in mid-symbol, with a  not reached
+============================================================ ======================
+Case                                                         Result
+============================================================ ======================
+power-up with both resets, symbol right after release        pass
+three 2,048-point symbols, the third dropped                 pass, 1 dropped
+mixed sizes back to back and with gaps                       pass, 1 to 5 dropped
+a 128-point and two 2,048-point symbols, a fourth dropped,   pass, 2 dropped
+a fifth dropped while only the other slot is free, a sixth
+stored in the other slot
+uplink, output region stopping between symbols               pass
+DFE reset, core reset and both, in mid-symbol, with a        pass
 symbol right after the release
-each reset and both while idle, pointers at 8 or 24,   not reached
-DFE reset with the output region stopped
-the same with both pointers at 13                      not reached
-core reset 0 to 8 core_clk cycles and DFE reset 0 to   not reached
-3 dfe_clk cycles after a write-pointer change
-core reset 0 to 3 core_clk cycles and DFE reset 0 to   not reached
-2 dfe_clk cycles after a read-pointer change
-16 rounds of random resets, 1 cycle to twice the       not reached
-minimum, during random traffic
-====================================================== =========================
+each reset and both while idle, pointers at 8 or 24, DFE     pass
+reset with the output region stopped
+the same with both pointers at 13                            pass
+core reset 0 to 8 core_clk cycles and DFE reset 0 to 3       pass
+dfe_clk cycles after a write-pointer change
+core reset 0 to 3 core_clk cycles and DFE reset 0 to 2       pass
+dfe_clk cycles after a read-pointer change
+16 rounds of random resets, 1 cycle to twice the minimum,    pass
+during random traffic
+============================================================ ======================
 
-The buffer fails the slot order after a drop. The reader still takes the
-slots in turn, so after the drop of the fourth symbol it waits on slot 1 while
-the fifth symbol is stored in slot 0, and it sends the sixth symbol first. The
-first error is a ``next_remaining`` that counts the other slot for a slot
-that is being read (864 instead of 288 with seed 1). The run stops there, and
-the cases after it are not reached.
+The results are those of a run of the output unit testbench at commit
+dbd73e3 (``make -f tools/out.mk out-test``, 41 s). Every case passed with
+seeds 1 to 4 in both simulators, and from random register states as well as
+from unknown. Each run started 138 symbols, of which 125 to 130 were stored
+and 5 to 12 dropped, every drop as the reference predicted.
+``next_remaining`` matched the reference in 113,624 to 124,770 cycles of each
+run, and each of its five cases (claimed, free, written, read and waiting)
+was reached. The 46 handshakes of each run, after 27 to 33 core resets and 23
+to 26 DFE resets, took at most 22.53 ns against the bound of 29.54 ns. After
+the two drops of the fourth case, the sixth symbol is stored in the slot that
+the second symbol left, as the reference predicts.
 
-Resets in the directed cases have the interface's minimum lengths. The runs
-use several seeds, start from unknown and from random register states, and
-run in both simulators (see tools/). Three bad inputs are seen to fail: a
-symbol with two samples swapped, a core reset that clears the write pointer
-directly with both pointers at 13, which makes the DFE port send a stale
-entry, and a buffer that adds the other slot's samples while the claimed slot
-is being read.
+Resets in the directed cases have the interface's minimum lengths. Three bad
+inputs are seen to fail in both simulators: a symbol with two samples
+swapped, a core reset that clears the write pointer directly with both
+pointers at 13, which makes the DFE port send a stale entry, and a buffer
+that adds the other slot's samples while the claimed slot is being read
+(``next_remaining`` at 864 instead of 288 with seed 1).
