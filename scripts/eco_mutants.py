@@ -114,10 +114,83 @@ ADDRESS_NO_OP = [
      ("malformed",)),
 ]
 
+# release 2.1: the macro clock gates, whose open gate changes no port value, so the macro clock checker is
+# bound into the bench to catch a gate that opens in the wrong cycles. The delay lines of the 64-word
+# register files read and write in the same cycles, so the mutants that tell a read from a write go in the
+# 128-word file, whose banks see a read without a write at each bank boundary.
+POWER_RUNS = ("gating", "sizes")
+POWER_MUTANTS = [
+    ("ram_gate_open", "dlm_sram_256x128.v",
+     ".enable      (enable),", ".enable      (1'b1),",
+     POWER_RUNS),
+    ("ram_gate_shut", "dlm_sram_256x32.v",
+     ".enable      (enable),", ".enable      (1'b0),",
+     POWER_RUNS),
+    ("ram_gate_on_write", "dlm_sram_256x128.v",
+     ".enable      (enable),", ".enable      (write),",
+     POWER_RUNS),
+    ("ram_test_open", "dlm_sram_256x32.v",
+     ".test_enable (test_mode),", ".test_enable (1'b1),",
+     POWER_RUNS),
+    ("ram_clock_ungated", "dlm_sram_256x128.v",
+     ".clk     (macro_clock),", ".clk     (clock),",
+     POWER_RUNS),
+    ("regfile_gate_open", "dlm_rf_64x64.v",
+     ".enable      (read | write),", ".enable      (1'b1),",
+     POWER_RUNS),
+    ("regfile_gate_shut", "dlm_rf_128x64.v",
+     ".enable      (read | write),", ".enable      (1'b0),",
+     POWER_RUNS),
+    ("regfile_write_only", "dlm_rf_128x64.v",
+     ".enable      (read | write),", ".enable      (write),",
+     POWER_RUNS),
+    ("regfile_read_only", "dlm_rf_128x64.v",
+     ".enable      (read | write),", ".enable      (read),",
+     POWER_RUNS),
+    ("regfile_both", "dlm_rf_128x64.v",
+     ".enable      (read | write),", ".enable      (read & write),",
+     POWER_RUNS),
+    ("regfile_test_open", "dlm_rf_128x64.v",
+     ".test_enable (test_mode),", ".test_enable (1'b1),",
+     POWER_RUNS),
+    ("regfile_write_ungated", "dlm_rf_64x64.v",
+     ".wclk      (macro_clock),", ".wclk      (clock),",
+     POWER_RUNS),
+    ("regfile_read_ungated", "dlm_rf_128x64.v",
+     ".rclk      (macro_clock),", ".rclk      (clock),",
+     POWER_RUNS),
+    ("front_mode_high", "dlm_ifft_front.v",
+     ".test_mode  (test_mode),", ".test_mode  (1'b1),",
+     POWER_RUNS),
+    ("back_mode_high", "dlm_ifft_back.v",
+     ".test_mode     (test_mode),", ".test_mode     (1'b1),",
+     POWER_RUNS),
+    ("top_mode_high", "salamis_dlm.v",
+     ".test_mode          (test_mode),", ".test_mode          (1'b1),",
+     POWER_RUNS),
+]
+
+POWER_NO_OP = [
+    ("enable_no_op", "dlm_rf_64x64.v",
+     ".enable      (read | write),", ".enable      (write | read),",
+     ("gating",)),
+]
+
 SETS = {
     "conjugate": (MUTANTS, NO_OP),
     "address": (ADDRESS_MUTANTS, ADDRESS_NO_OP),
+    "power": (POWER_MUTANTS, POWER_NO_OP),
 }
+
+# The copy of release 2.1 is the grade's, whose bench reads its cases below the copy's own root and runs at
+# the grade's period, which must be given. Its runs must show the checker's report with every clock pin of
+# the 20 macros.
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BENCH = {
+    "power": {"sources": (os.path.join(PROJECT_ROOT, "eco", "power", "macro_clock_check.sv"),),
+              "period_ns": None, "in_source": True, "report": "- macro clock check: 29 clock pins,"},
+}
+DEFAULT_BENCH = {"sources": (), "period_ns": "1", "in_source": False, "report": None}
 
 
 class CheckError(Exception):
@@ -163,6 +236,7 @@ def build(work, rtl_dir, args):
                "--Mdir", os.path.join(work, "obj"), "-o", "bench"]
     command += args.models
     command += sorted(os.path.join(rtl_dir, name) for name in os.listdir(rtl_dir) if name.endswith(".v"))
+    command += args.bench["sources"]
     command.append(os.path.join(args.source, "tb", "salamis_dlm_tb.sv"))
     with open(os.path.join(work, "build.log"), "w") as log:
         log.write(" ".join(command) + "\n")
@@ -174,14 +248,20 @@ def build(work, rtl_dir, args):
     return result.returncode == 0 and os.path.exists(os.path.join(work, "obj", "bench"))
 
 
-def run(work, name):
+def run(work, name, args):
     """Run the bench once; returns None on a pass, else the reason it failed."""
     # The bench runs in the caller's folder, which must be the project root, because the patched bench
-    # reads its cases by a path from there.
+    # reads its cases by a path from there, unless the set's copy holds them itself.
     log_path = os.path.join(work, name + ".log")
-    command = [os.path.join(work, "obj", "bench"), "+test=" + name, "+period_ns=1"]
+    binary = os.path.join(work, "obj", "bench")
+    folder = None
+    if args.bench["in_source"]:
+        binary = os.path.abspath(binary)
+        folder = args.source
+    command = [binary, "+test=" + name, "+period_ns=" + args.bench["period_ns"]]
     try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT)
+        result = subprocess.run(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                timeout=RUN_TIMEOUT)
     except subprocess.TimeoutExpired as hang:
         with open(log_path, "wb") as log:
             log.write(hang.stdout or b"")
@@ -200,6 +280,9 @@ def run(work, name):
         return f"exit code {result.returncode}"
     if not lines or lines[-1] != "BENCH PASS":
         return "last line is not BENCH PASS"
+    report = args.bench["report"]
+    if report and not any(line.startswith(report) for line in output.splitlines()):
+        return f"no line '{report}'"
     return None
 
 
@@ -216,7 +299,7 @@ def check(name, replacements, runs, args):
         return {"built": False, "log": os.path.join(work, "build.log")}
     failures = []
     for run_name in runs:
-        reason = run(work, run_name)
+        reason = run(work, run_name, args)
         if reason is not None:
             failures.append((run_name, reason))
             if name != "unmutated":
@@ -232,17 +315,26 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models for the bench")
     parser.add_argument("--no-op", action="store_true", help="plant only a rewrite that changes nothing")
     parser.add_argument("--set", choices=sorted(SETS), default="conjugate",
-                        help="the mutants of release 1.1 (conjugate) or of release 1.3 (address)")
+                        help="the mutants of release 1.1 (conjugate), 1.3 (address) or 2.1 (power)")
+    parser.add_argument("--period-ns", help="core_clk period of the runs, for a set of a speed grade")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--build-threads", type=int, default=2)
     args = parser.parse_args()
 
     started = time.time()
+    args.bench = dict(BENCH.get(args.set, DEFAULT_BENCH))
     mutants = SETS[args.set][1] if args.no_op else SETS[args.set][0]
     try:
+        if args.period_ns:
+            if not args.period_ns.replace(".", "", 1).isdigit():
+                raise CheckError(f"'{args.period_ns}' is not a period in ns")
+            args.bench["period_ns"] = args.period_ns
+        if args.bench["period_ns"] is None:
+            raise CheckError(f"the set {args.set} needs the core_clk period (--period-ns)")
         if shutil.which("verilator") is None:
             raise CheckError("verilator is not on the path")
-        for path in [args.patch, os.path.join(args.source, "tb", "salamis_dlm_tb.sv")] + args.models:
+        for path in [args.patch, os.path.join(args.source, "tb", "salamis_dlm_tb.sv")] + args.models + \
+                list(args.bench["sources"]):
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         added = added_lines(args.patch)
