@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion and skew by region, and the region_enable group, on a routed layout."""
+"""Clock insertion and skew by region, and the enable timing of the clock gates, on a routed layout."""
 
 import argparse
 import csv
@@ -14,6 +14,7 @@ MODES = {"func": ("constraints/salamis_dlm.sdc", ["core_clk", "dfe_clk"]),
          "shift": ("constraints/salamis_dlm_shift.sdc", ["scan_clk"])}
 GATES = ["u_map_gate", "u_ifft_front_gate", "u_ifft_back_gate", "u_output_gate"]
 REGIONS = GATES + ["always_on", "dfe"]
+KINDS = ["region", "macro", "enable", "gate_enable"]
 FIELDS = ["mode", "corner", "kind", "name", "clock", "count", "early_ps", "late_ps", "mean_ps"]
 
 MEASURE_TCL = r"""
@@ -36,18 +37,21 @@ if {![file exists $spef_file]} {
 read_spef $spef_file
 set_propagated_clock [all_clocks]
 
-# region of a clock pin: the gate, branch or root above it
-proc region_of {iterm} {
+# region of a clock pin: the regional gate, branch or root above it, through any other clock gate
+proc region_of {iterm gates} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[string match core_clock_branch_always_on* [$net getName]]} { return always_on }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return unknown }
         set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [lindex [split [$inst getName] .] 0] }
-        if {[$inst getName] eq "u_dfe_clock_mux.u_cell"} { return dfe }
-        if {[$inst getName] eq "u_core_clock_mux.u_cell"} { return core_root }
-        set input [$inst findITerm A]
+        set name [string map {\\ {}} [$inst getName]]
+        foreach gate $gates {
+            if {$name eq "$gate.u_cell"} { return $gate }
+        }
+        if {$name eq "u_dfe_clock_mux.u_cell"} { return dfe }
+        if {$name eq "u_core_clock_mux.u_cell"} { return core_root }
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
         if {$input eq "NULL"} { return unknown }
         set net [$input getNet]
     }
@@ -56,20 +60,32 @@ proc region_of {iterm} {
 
 sta::worst_slack_cmd max
 foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set master [[$db_pin getInst] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    set kind [expr {[$master isBlock] ? "macro" : "register"}]
     set vertex [lindex [$pin vertices] 0]
     set early [::clock_arrival::edges $vertex rise min]
     set late [::clock_arrival::edges $vertex rise max]
-    set region [region_of [sta::sta_to_db_pin $pin]]
+    set region [region_of $db_pin $gates]
     dict for {key time} $late {
         lassign $key clock corner edge
         if {$edge ne "rise"} continue
         set low [expr {[dict exists $early $key] ? [dict get $early $key] : $time}]
-        puts [format "SINK\t%s\t%s\t%s\t%.3f\t%.3f" $region $clock [get_full_name $pin] [expr {$low * 1e12}] [expr {$time * 1e12}]]
+        puts [format "SINK\t%s\t%s\t%s\t%s\t%.3f\t%.3f" $kind $region $clock [get_full_name $pin] [expr {$low * 1e12}] [expr {$time * 1e12}]]
     }
 }
+
+# enables of the regional gates, then of every other clock gate
 foreach gate $gates {
     set pin [get_pins $gate.u_cell/ENA]
     puts [format "ENABLE\t%s\t%s\t%s" $gate [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[regexp {^(.*)\.u_cell$} $name -> gate] && $gate in $gates} continue
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+    puts [format "GATE\t%s\t%s\t%s" $name [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 puts "DONE"
 """
@@ -132,25 +148,31 @@ def measure_session(def_file, spef_file, mode, corner, work, timeout):
         raise RuntimeError(f"{mode}/{corner}: the timing session failed (exit {result.returncode}), see {log}")
 
     rows = []
+    gates = []
     sinks = {}
     for line in lines:
         fields = line.split("\t")
         if fields[0] == "SINK":
-            _, region, clock, pin, early, late = fields
+            _, kind, region, clock, pin, early, late = fields
             if clock not in clocks:
                 continue
-            sinks.setdefault((region, clock), []).append((float(early), float(late)))
-        elif fields[0] == "ENABLE":
+            sinks.setdefault(("region", region, clock), []).append(float(late))
+            if kind == "macro":
+                sinks.setdefault(("macro", region, clock), []).append(float(late))
+        elif fields[0] in ("ENABLE", "GATE"):
             _, gate, setup, hold = fields
-            rows.append({"mode": mode, "corner": corner, "kind": "enable", "name": gate, "clock": "core_clk",
-                         "count": 1, "early_ps": float(hold), "late_ps": float(setup), "mean_ps": ""})
+            row = {"mode": mode, "corner": corner, "kind": "enable" if fields[0] == "ENABLE" else "gate_enable",
+                   "name": gate, "clock": "core_clk", "count": 1, "early_ps": float(hold), "late_ps": float(setup),
+                   "mean_ps": ""}
+            (rows if fields[0] == "ENABLE" else gates).append(row)
     if not sinks:
         raise RuntimeError(f"{mode}/{corner}: no clock pin was timed, see {log}")
-    for (region, clock), times in sorted(sinks.items()):
-        lates = [late for _, late in times]
-        rows.append({"mode": mode, "corner": corner, "kind": "region", "name": region, "clock": clock,
-                     "count": len(times), "early_ps": min(lates), "late_ps": max(lates),
-                     "mean_ps": sum(lates) / len(lates)})
+    rows += sorted(gates, key=lambda row: row["name"])
+    for kind in ("region", "macro"):
+        for (_, region, clock), lates in sorted(item for item in sinks.items() if item[0][0] == kind):
+            rows.append({"mode": mode, "corner": corner, "kind": kind, "name": region, "clock": clock,
+                         "count": len(lates), "early_ps": min(lates), "late_ps": max(lates),
+                         "mean_ps": sum(lates) / len(lates)})
     return rows
 
 
@@ -182,7 +204,7 @@ def read_measurements(path):
                 row["late_ps"] = float(row["late_ps"])
             except (TypeError, ValueError):
                 raise ValueError(f"{path}, line {number}: unreadable figures")
-            if row["mode"] not in MODES or row["corner"] not in CORNERS or row["kind"] not in ("region", "enable"):
+            if row["mode"] not in MODES or row["corner"] not in CORNERS or row["kind"] not in KINDS:
                 raise ValueError(f"{path}, line {number}: unknown mode, corner or kind")
             rows.append(row)
     return rows
@@ -191,11 +213,13 @@ def read_measurements(path):
 def judge(rows, insertion_limit, skew_limit):
     failures = []
     lines = []
+    macro_lines = []
     for mode in MODES:
         for corner in CORNERS:
             for clock in MODES[mode][1]:
-                regions = [row for row in rows if row["mode"] == mode and row["corner"] == corner
-                           and row["kind"] == "region" and row["clock"] == clock]
+                selected = {kind: [row for row in rows if row["mode"] == mode and row["corner"] == corner
+                                   and row["kind"] == kind and row["clock"] == clock] for kind in ("region", "macro")}
+                regions = selected["region"]
                 if not regions:
                     failures.append(f"{mode}/{corner}/{clock}: no measurement")
                     continue
@@ -205,17 +229,32 @@ def judge(rows, insertion_limit, skew_limit):
                 expected = {"core_clk": set(GATES + ["always_on"]), "dfe_clk": {"dfe"}, "scan_clk": set(REGIONS)}[clock]
                 if names != expected:
                     failures.append(f"{mode}/{corner}/{clock}: regions {sorted(names)}, expected {sorted(expected)}")
-                insertion = max(row["late_ps"] for row in regions)
-                skew = insertion - min(row["early_ps"] for row in regions)
+                macros = {row["name"] for row in selected["macro"]}
+                if macros - names:
+                    failures.append(f"{mode}/{corner}/{clock}: macro pins outside the regions: {sorted(macros - names)}")
+
+                # macro pins are in the region rows as well; they are judged again in case a table disagrees
+                timed = regions + selected["macro"]
+                insertion = max(row["late_ps"] for row in timed)
+                skew = insertion - min(row["early_ps"] for row in timed)
                 for row in regions:
                     lines.append(f"{mode:6} {corner:8} {clock:9} {row['name']:18} {row['count']:6d} "
                                  f"{row['early_ps']:8.1f} {row['late_ps']:8.1f} {row['late_ps'] - row['early_ps']:7.1f}")
                 lines.append(f"{mode:6} {corner:8} {clock:9} {'all':18} {sum(r['count'] for r in regions):6d} "
                              f"{insertion - skew:8.1f} {insertion:8.1f} {skew:7.1f}")
+                for row in selected["macro"]:
+                    macro_lines.append(f"{mode:6} {corner:8} {clock:9} {row['name']:18} {row['count']:6d} "
+                                       f"{row['early_ps']:8.1f} {row['late_ps']:8.1f} {row['late_ps'] - row['early_ps']:7.1f}")
                 if insertion > insertion_limit:
                     failures.append(f"{mode}/{corner}/{clock}: insertion {insertion:.1f} ps over {insertion_limit} ps")
                 if skew > skew_limit:
                     failures.append(f"{mode}/{corner}/{clock}: skew {skew:.1f} ps over {skew_limit} ps")
+
+    if macro_lines:
+        lines.append("")
+        lines.append("macro clock pins by region, counted in the rows above as well (ps)")
+        lines.append("mode   corner   clock     region               pins    first     last  spread")
+        lines += macro_lines
 
     lines.append("")
     lines.append("region_enable: setup and hold slack at the gates' enable pins (ps)")
@@ -227,6 +266,21 @@ def judge(rows, insertion_limit, skew_limit):
             lines.append(f"{corner:8} {row['name']:18} setup {row['late_ps']:8.1f} hold {row['early_ps']:8.1f}")
             if row["late_ps"] < 0 or row["early_ps"] < 0:
                 failures.append(f"region_enable/{corner}/{row['name']}: slack below 0")
+
+    gates = [row for row in rows if row["kind"] == "gate_enable" and row["mode"] == "func"]
+    if gates:
+        names = {row["name"] for row in gates}
+        width = max(len(name) for name in names)
+        lines.append("")
+        lines.append("gate_enable: setup and hold slack at the enable pins of the clock gates below the regions (ps)")
+        for corner in ("slow", "fast"):
+            enables = sorted((row for row in gates if row["corner"] == corner), key=lambda row: row["name"])
+            if {row["name"] for row in enables} != names:
+                failures.append(f"gate_enable/{corner}: {len(enables)} of {len(names)} clock gates measured")
+            for row in enables:
+                lines.append(f"{corner:8} {row['name']:{width}} setup {row['late_ps']:8.1f} hold {row['early_ps']:8.1f}")
+                if row["late_ps"] < 0 or row["early_ps"] < 0:
+                    failures.append(f"gate_enable/{corner}/{row['name']}: slack below 0")
     return lines, failures
 
 
