@@ -9,7 +9,7 @@ EQCHECK ?= eqcheck
 SYNTH_COMMAND = SYNTH_OUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SDC_FUNC) \
   $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
-$(SYNTH_DIR)/synth.stamp: tools/synth.tcl $(RTL_SOURCES) $(SDC_FUNC) flow/settings.mk
+$(SYNTH_DIR)/synth.stamp: tools/synth.tcl $(RTL_SOURCES) $(SDC_FUNC) flow/settings.mk $(GRADE_SETTINGS)
 	$(call run_stamped,$@,$(SYNTH_COMMAND),$(SYNTH_NETLIST))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp ;
