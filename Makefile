@@ -12,8 +12,9 @@ SDC_FUNC := constraints/salamis_dlm.sdc
 SDC_SHIFT := constraints/salamis_dlm_shift.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
-# a speed grade's constraints and settings
-GRADE_SETTINGS := $(if $(GRADE),flow/$(GRADE).mk)
+# a speed grade's constraints and settings, after those of the grade that it builds on
+GRADE_BASE_fast_lp := fast
+GRADE_SETTINGS := $(if $(GRADE),$(patsubst %,flow/%.mk,$(GRADE_BASE_$(GRADE)) $(GRADE)))
 ifneq ($(GRADE),)
 include $(GRADE_SETTINGS)
 endif
@@ -26,6 +27,8 @@ endif
 # metal-only fix on the spares of 1.2, from its own copy of the sources with the patches of 1.1 and then those
 # of eco/address/ applied. Release 2.0 (GRADE=fast) is the function of 1.3 laid out anew at 909 ps from that
 # copy, with the outline and pins of 1.0, and its spares added by the stage of 1.2 (ECO=spares GRADE=fast).
+# Release 2.1 (GRADE=fast_lp) is the grade with the power patch in eco/power/ applied last to its own copy, built
+# the same way with its own settings.
 ECO ?=
 GRADE ?=
 RELEASE_BUILD ?= $(BUILD)
@@ -303,11 +306,15 @@ clock-report: $(FLOW_BUILD)/final.def
 	python3 scripts/clock_report.py --def $(FLOW_BUILD)/final.def --work $(CLOCK_DIR) \
 	  --measurements $(CLOCK_DIR)/measurements.tsv > $(CLOCK_DIR)/report.txt; status=$$?; cat $(CLOCK_DIR)/report.txt; exit $$status
 
-# the report must reject a region that arrives late
+# the report must reject a region that arrives late, and a clock gate below the regions that misses hold at its
+# enable
 clock-report-fails:
 	! python3 scripts/clock_report.py --measurements tests/cases/clock/late_region.tsv > $(BUILD)/clock_report_fails.txt
 	cat $(BUILD)/clock_report_fails.txt
 	grep -q '^func/slow/core_clk: insertion .* over 350' $(BUILD)/clock_report_fails.txt
+	! python3 scripts/clock_report.py --measurements tests/cases/clock/gate_enable.tsv > $(BUILD)/clock_report_gate_fails.txt
+	cat $(BUILD)/clock_report_gate_fails.txt
+	grep -q '^gate_enable/fast/u_ifft_back.clockgate.*: slack below 0' $(BUILD)/clock_report_gate_fails.txt
 
 # the whole sign-off on the routed layout, with the project's own checks, the hand-off views and the picture
 # beside it; SIGNOFF_ARGS=--record after a change that moves the recorded figures
@@ -319,6 +326,7 @@ ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ADDRESS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
@@ -330,6 +338,13 @@ FAST_MAKE = $(MAKE) --no-print-directory GRADE=fast BUILD=$(BUILD)/fast FLOORPLA
 FAST_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=fast ECO=spares BUILD=$(BUILD)/fast/spares \
   RELEASE_BUILD=$(BUILD)/fast ECO_SOURCE_BUILD=$(BUILD)/fast SYNTH_DIR=$(BUILD)/fast/synth \
   FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_REFERENCE=$(BUILD)/address/handoff/salamis_dlm.lef
+# release 2.1: the same two steps from its own copy, with the abstract of 2.0 as the reference
+LP_MAKE = $(MAKE) --no-print-directory GRADE=fast_lp BUILD=$(BUILD)/fast_lp FLOORPLAN_DEF=$(BUILD)/layout/final.def \
+  RELEASE_PLACED=$(BUILD)/fast/layout/placed.odb
+LP_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=fast_lp ECO=spares BUILD=$(BUILD)/fast_lp/spares \
+  RELEASE_BUILD=$(BUILD)/fast_lp ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/fast_lp/synth \
+  FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_REFERENCE=$(BUILD)/fast/spares/handoff/salamis_dlm.lef \
+  POWER_REFERENCE=$(BUILD)/fast/spares/signoff/power_full/report.json
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
@@ -341,19 +356,22 @@ endif
 endif
 
 # levels in order, with the make and the build folder of each
-SIGNOFF_LEVELS := release eco spares address fast
+SIGNOFF_LEVELS := release eco spares address fast lp
 LEVEL_MAKE_release = $(MAKE) --no-print-directory
 LEVEL_MAKE_eco = $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
 LEVEL_MAKE_spares = $(SPARES_MAKE) SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)"
 LEVEL_MAKE_address = $(ADDRESS_MAKE) SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)"
 LEVEL_MAKE_fast = $(FAST_SPARES_MAKE) SIGNOFF_ARGS="$(FAST_SIGNOFF_ARGS)"
+LEVEL_MAKE_lp = $(LP_SPARES_MAKE) SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)"
 LEVEL_BUILD_release = $(BUILD)
 LEVEL_BUILD_eco = $(BUILD)/eco
 LEVEL_BUILD_spares = $(BUILD)/spares
 LEVEL_BUILD_address = $(BUILD)/address
 LEVEL_BUILD_fast = $(BUILD)/fast/spares
+LEVEL_BUILD_lp = $(BUILD)/fast_lp/spares
 # the grade's own layout comes first, then its spares
 LEVEL_FIRST_fast = $(FAST_MAKE) $(BUILD)/fast/layout/final.odb &&
+LEVEL_FIRST_lp = $(LP_MAKE) $(BUILD)/fast_lp/layout/final.odb &&
 SIGNOFF_RECORDS = $(BUILD)/signoff_records
 
 # cores and jobs
@@ -392,10 +410,12 @@ signoff-routed-eco: signoff-routed-release
 signoff-routed-spares: signoff-routed-eco
 signoff-routed-address: signoff-routed-spares
 signoff-routed-fast: signoff-routed-address
+signoff-routed-lp: signoff-routed-fast
 signoff-judged-eco: signoff-judged-release
 signoff-judged-spares: signoff-judged-eco
 signoff-judged-address: signoff-judged-spares
 signoff-judged-fast: signoff-judged-address
+signoff-judged-lp: signoff-judged-fast
 
 $(addprefix signoff-routed-,$(SIGNOFF_LEVELS)): signoff-routed-%:
 	@start=$$(date +%s); taskset -c $(check_cores) sh -c '$(LEVEL_FIRST_$*) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb'; status=$$?; \
@@ -412,7 +432,8 @@ $(addprefix signoff-judged-,$(SIGNOFF_LEVELS)): signoff-judged-%: signoff-routed
 LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRADE),,register-paths)) handoff $(if $(ECO),equivalence) \
   clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
   check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
-  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench)
+  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench) \
+  $(if $(filter fast_lp,$(GRADE)),power-compare power-compare-fails trace-compare trace-compare-fails power-mutants)
 CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
 
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_DIR)/edited.v)) $(if $(GRADE),grade-runs)
@@ -438,6 +459,25 @@ power-idle: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST) $(if $(GRADE),grade-runs)
 # the ratio must reject an idle power above the limit
 power-ratio-fails:
 	! python3 scripts/power_ratio.py --full tests/cases/power/full.json --idle tests/cases/power/idle_too_high.json
+
+# release 2.1: its full-load power against that of 2.0, by class, with the targets of 2.1
+.PHONY: power-compare power-compare-fails
+
+POWER_REFERENCE ?=
+
+power-compare: power-full
+	test -n "$(POWER_REFERENCE)"
+	python3 scripts/power_compare.py --base $(POWER_REFERENCE) --new $(BUILD)/signoff/power_full/report.json \
+	  > $(FLOW_BUILD)/power_compare.txt; status=$$?; cat $(FLOW_BUILD)/power_compare.txt; exit $$status
+
+# the comparison must reject a level over 80 % of the base's full-load power
+power-compare-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/power_compare.py --base tests/cases/power/compare/base/report.json \
+	  --base-limits tests/cases/power/compare/macro.limits.toml --new tests/cases/power/compare/over/report.json \
+	  --new-limits tests/cases/power/compare/macro.limits.toml > $(BUILD)/power_compare_fails.txt; test $$? -eq 1
+	cat $(BUILD)/power_compare_fails.txt
+	grep -q '^full-load power  *FAIL' $(BUILD)/power_compare_fails.txt
 
 # timing groups alone, between layouts
 signoff-timing: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST)
@@ -520,10 +560,17 @@ GATE_MODEL_CELLS = ICGx1_ASAP7_75t_R=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RV
 gate_model_proof = python3 scripts/gate_model_check.py --model $(1) --work $(2) --reference '$(GATE_MODEL_REFERENCE)' \
   $(addprefix --cell ,$(GATE_MODEL_CELLS)) $(addprefix --instance ,$(GATE_MODEL_INSTANCES))
 
+# the gate of drive 4 that release 2.1 takes from synthesis, which is never a regional gate
+GATE_MODEL_CELLS_X4 = ICGx4_ASAP7_75t_R=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  ICGx4_ASAP7_75t_SL=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib
+gate_model_proof_x4 = python3 scripts/gate_model_check.py --model $(1) --work $(2) --reference '$(GATE_MODEL_REFERENCE)' \
+  $(addprefix --cell ,$(GATE_MODEL_CELLS_X4)) --instance u_cell
+
 .PHONY: gate-model-check gate-model-check-fails
 
 gate-model-check:
 	$(call gate_model_proof,tb/cells/ICGx1_ASAP7_75t.v,$(GATE_MODEL_DIR)/model)
+	$(call gate_model_proof_x4,eco/power/cells/ICGx4_ASAP7_75t.v,$(GATE_MODEL_DIR)/model_x4)
 
 # the proof must reject a model whose latch ignores SE; exit 2 would be a proof that did not decide
 gate-model-check-fails:
@@ -538,11 +585,13 @@ gate-model-check-fails:
 # so that the ECO targets need not wait for placement, and eco-mutants-fails builds the ECO sources, which
 # eco-mutants and eco-ci would otherwise rebuild at the same time. CI_WIDE names the targets that run eight
 # jobs and get eight cores.
-CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth fast-ci:flow-ci \
+CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth release-route:flow-ci \
+  lp-source:address-mutants-fails fast-ci:release-route,address-mutants-fails lp-ci:release-route,lp-source \
+  power-mutants:lp-source power-mutants-fails:lp-source trace-compare-fails:lp-source \
   eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
-  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails bench-runs-fails
+  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails bench-runs-fails power-compare-fails
 CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
@@ -556,9 +605,11 @@ ci:
 # patched netlist, against the release's, and become the edit script of the first ECO stage.
 ifneq ($(ECO)$(GRADE),)
 ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
-# the patches of 1.1 alone for 1.1 and 1.2, and then those of 1.3 for its own copy and the grade's
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO))$(GRADE),$(sort $(wildcard eco/address/*.patch)))
-ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed)
+# the patches of 1.1 alone for 1.1 and 1.2, then those of 1.3 for its own copy and the grades',
+# and the power patch last for release 2.1
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO))$(GRADE),$(sort $(wildcard eco/address/*.patch))) \
+  $(if $(filter fast_lp,$(GRADE)),$(sort $(wildcard eco/power/*.patch)))
+ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed cut_load)
 # the grade's copy gets every case again, with the values that the specification derives for its period
 CASE_OPTIONS := $(if $(GRADE),--core-period-ps $(GRADE_PERIOD_PS),--only $(ECO_CASES))
 ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && \
@@ -749,14 +800,24 @@ address-mutants-fails:
 	  status=$$?; cat $(BUILD)/address/mutants_fails/report.txt; test $$status -eq 1
 	grep -q '^range_no_op  survived' $(BUILD)/address/mutants_fails/report.txt
 
-# release 2.0: its SDC against the released one, and its flow through placement with the project's checks and
-# the early sign-off run, on the outline and pins of the routed layout of 1.0
-.PHONY: fast-ci
+# releases 2.0 and 2.1: the grade's SDC against the released one (2.1 uses the same file), and the flow of each
+# through placement with the project's checks and the early sign-off run, on the outline and pins of the routed
+# layout of 1.0, which release-route builds once for both
+.PHONY: release-route fast-ci lp-source lp-ci
+
+release-route:
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
 
 fast-ci:
 	$(FAST_MAKE) sdc-compare sdc-compare-fails grade-bench
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
 	$(FAST_MAKE) flow-ci check-floorplan own-checks early
+
+lp-source:
+	$(LP_MAKE) grade-runs
+
+lp-ci:
+	$(LP_MAKE) grade-bench
+	$(LP_MAKE) flow-ci check-floorplan own-checks early
 
 # failing paths by class at the grade's period: the placed layout of 1.0, and the grade's own placement before
 # and after its timing repair
@@ -778,14 +839,16 @@ early-netlist: $(SYNTH_DIR)/edited.v
 # release 2.0: the grade's runs beside those of 1.3
 # The released bench of 1.3 reads each run from the case folder of the 1.3 copy, relative to the project root,
 # so each of the grade's runs is linked there under its name with RUN_PREFIX. The 1.3 copy is made first if
-# it is missing.
+# it is missing, by a make that names its own grade, build and source folders, since a grade's make passes its
+# own down.
 .PHONY: grade-runs
 
 BENCH_CASES := build/address/source/tests/cases
 GRADE_RUNS = $(notdir $(wildcard $(ECO_SOURCE)/tests/cases/*))
 
 grade-runs: $(ECO_SOURCE_BUILD)/source.stamp
-	$(MAKE) --no-print-directory ECO=address BUILD=build/address RELEASE_BUILD=build/spares eco-source
+	$(MAKE) --no-print-directory GRADE= ECO=address BUILD=build/address RELEASE_BUILD=build/spares \
+	  ECO_SOURCE_BUILD=build/address eco-source
 	for run in $(GRADE_RUNS); do \
 	  test -f $(ECO_SOURCE)/tests/cases/$$run/params.hex || continue; \
 	  ln -sfn $$(realpath --relative-to=$(BENCH_CASES) $(ECO_SOURCE)/tests/cases/$$run) $(BENCH_CASES)/$(RUN_PREFIX)$$run; \
@@ -816,6 +879,103 @@ bench-runs-fails:
 	  --runs bench_runs/missing_symbol > $(BUILD)/bench_runs_fails/report.txt; \
 	  status=$$?; cat $(BUILD)/bench_runs_fails/report.txt; test $$status -eq 1
 	grep -q '^bench_runs/missing_symbol  FAIL  BENCH FAIL' $(BUILD)/bench_runs_fails/report.txt
+
+# start lead probes, outside CI: for each row of the verification chapter's table of probes, the highest lead
+# that passes and the next, which must drop a symbol, through the bench of the 1.3 copy at 1.0 GHz, run from
+# the project root like the released bench, and of the grade's copy at 909 ps
+.PHONY: lead-probes lead-probes-fails
+
+LEAD_PROBES_1000 := 2048:2790:1499:1500 1024:2790:757:758 512:2790:393:394 256:2790:211:212 128:2790:119:120 \
+  2048:1750:4094:none 512:1750:633:634:2048 128:1750:201:202:2048
+LEAD_PROBES_909 := 2048:2790:1357:1358 1024:2790:691:692 512:2790:361:362 256:2790:195:196 128:2790:111:112 \
+  2048:1600:4094:none 512:1600:633:634:2048 128:1600:201:202:2048
+LEAD_PROBE = python3 scripts/lead_probes.py --models $(BENCH_MODELS) --jobs 4 --cases $(BENCH_CASES)
+
+lead-probes:
+	$(MAKE) --no-print-directory ECO=address BUILD=build/address RELEASE_BUILD=build/spares eco-source
+	$(FAST_MAKE) grade-runs
+	$(LEAD_PROBE) --source build/address/source --root . --period-ns 1 --work $(BUILD)/lead_probes/1000 \
+	  $(addprefix --probe ,$(LEAD_PROBES_1000))
+	$(LEAD_PROBE) --source $(BUILD)/fast/source --root $(BUILD)/fast/source --period-ns 0.909 \
+	  --work $(BUILD)/lead_probes/909 $(addprefix --probe ,$(LEAD_PROBES_909))
+
+# the probes must reject a drop claimed at a lead that passes
+lead-probes-fails:
+	$(MAKE) --no-print-directory ECO=address BUILD=build/address RELEASE_BUILD=build/spares eco-source
+	mkdir -p $(BUILD)/lead_probes/fails
+	$(LEAD_PROBE) --source build/address/source --root . --period-ns 1 --work $(BUILD)/lead_probes/fails \
+	  --probe 128:2790:118:119 > $(BUILD)/lead_probes/fails/report.txt; \
+	  status=$$?; cat $(BUILD)/lead_probes/fails/report.txt; test $$status -eq 1
+	grep -q '^FAIL  128 points, dfe_clk 2790 ps: 119 should drop a symbol and passed' $(BUILD)/lead_probes/fails/report.txt
+
+# table loads cut by misaddressed writes while their words wait for the table, on the 1.3 copy at 1.0 GHz and
+# on the grade's copy at 909 ps
+# The bench of 1.3 takes every pair of abort pulses one cycle apart, while the interface delays the second for
+# as long as the cut load's last word waits, so each run must fail on exactly the three loads whose word waits.
+.PHONY: cut-load
+
+cut-load:
+	$(MAKE) --no-print-directory ECO=address BUILD=build/address RELEASE_BUILD=build/spares eco-source
+	$(FAST_MAKE) grade-runs
+	mkdir -p build/address/source/build/address
+	ln -sfn ../.. build/address/source/build/address/source
+	python3 scripts/bench_runs.py --root build/address/source --period-ns 1 --work $(BUILD)/cut_load/1000 \
+	  --models $(BENCH_MODELS) --runs cut_load; test $$? -eq 1
+	python3 scripts/bench_runs.py --root $(BUILD)/fast/source --period-ns 0.909 --work $(BUILD)/cut_load/909 \
+	  --models $(BENCH_MODELS) --runs cut_load; test $$? -eq 1
+	for level in 1000 909; do \
+	  log=$(BUILD)/cut_load/$$level/cut_load.log; \
+	  test $$(grep -c '^ERROR' $$log) -eq 3 && \
+	  test $$(grep -c '^ERROR at .*: second abort pulse of one beat [0-9]* cycles after the first$$' $$log) -eq 3 && \
+	  grep -q ' 11 abort pulses, ' $$log && grep -q '; 5 beats with two abort pulses$$' $$log \
+	  || { echo "cut_load at $$level: other than the three late pulses of the waiting loads"; exit 1; }; \
+	done
+
+# release 2.1: its port traces against those of 2.0, and the mutants of its power patch, in the make of 2.1,
+# which a make without a grade calls
+.PHONY: trace-compare trace-compare-fails power-mutants power-mutants-fails
+
+ifeq ($(GRADE),fast_lp)
+GRADE_PERIOD_NS = $(shell python3 -c 'print($(GRADE_PERIOD_PS) / 1000)')
+
+# the port traces of the copy of 2.0 and of this level's own, edge by edge over the runs of grade-bench
+# The copy of 2.0 is made by a make that names its own grade and folders.
+RELEASE_GRADE_BUILD = $(dir $(BUILD))fast
+TRACE_COMPARE = python3 scripts/trace_compare.py --monitor eco/power/port_trace.sv --models $(BENCH_MODELS) \
+  --period-ns $(GRADE_PERIOD_NS) --jobs 4
+
+trace-compare: grade-runs
+	$(MAKE) --no-print-directory GRADE=fast BUILD=$(RELEASE_GRADE_BUILD) ECO_SOURCE_BUILD=$(RELEASE_GRADE_BUILD) grade-runs
+	$(TRACE_COMPARE) --release $(RELEASE_GRADE_BUILD)/source --patched $(ECO_SOURCE) --work $(BUILD)/trace_compare \
+	  --runs workload carriers sizes back_to_back config malformed gating uplink resets bfp symbols conjugate $(LEAD_RUNS)
+
+# the comparison must report the drop event inverted in one cycle of a run
+trace-compare-fails: grade-runs
+	mkdir -p $(BUILD)/trace_compare_fails
+	$(TRACE_COMPARE) --release $(ECO_SOURCE) --patched $(ECO_SOURCE) --change tests/cases/power_patch/status_flip.patch \
+	  --work $(BUILD)/trace_compare_fails --runs uplink > $(BUILD)/trace_compare_fails/report.txt; \
+	  status=$$?; cat $(BUILD)/trace_compare_fails/report.txt; test $$status -eq 1
+	grep -q '^uplink  FAIL  core cycle 1022: port status_event is 0 in the release copy, 4 in the patched copy' \
+	  $(BUILD)/trace_compare_fails/report.txt
+
+# mutants of the macro clock gates, planted only in lines that eco/power/rtl.patch adds, with the macro clock
+# checker bound into the bench; four copies at a time, each built on one thread
+POWER_MUTANT_CHECK = python3 scripts/eco_mutants.py --set power --source $(ECO_SOURCE) --patch eco/power/rtl.patch \
+  --period-ns $(GRADE_PERIOD_NS) --jobs 4 --build-threads 1 --models $(BENCH_MODELS)
+
+power-mutants: grade-runs
+	$(POWER_MUTANT_CHECK) --work $(BUILD)/power_mutants
+
+# the check must report a survivor for the register file's enable written in the other order
+power-mutants-fails: grade-runs
+	mkdir -p $(BUILD)/power_mutants_fails
+	$(POWER_MUTANT_CHECK) --work $(BUILD)/power_mutants_fails --no-op > $(BUILD)/power_mutants_fails/report.txt; \
+	  status=$$?; cat $(BUILD)/power_mutants_fails/report.txt; test $$status -eq 1
+	grep -q '^enable_no_op  survived' $(BUILD)/power_mutants_fails/report.txt
+else
+trace-compare trace-compare-fails power-mutants power-mutants-fails:
+	$(LP_MAKE) $@
+endif
 
 # release 2.0: its func SDC against the released one, which it may differ from only in the period and the
 # values set from it

@@ -79,20 +79,23 @@ set core_root [[$core_mux findITerm Y] getNet]
 $core_root rename core_clock_root
 set dfe_root [[$dfe_mux findITerm Y] getNet]
 
-# loads of core_root: the four gates and the always-on registers
+# loads of core_root: the four regional gates and the always-on registers
+set regional_names {u_map_gate.u_cell u_ifft_front_gate.u_cell u_ifft_back_gate.u_cell u_output_gate.u_cell}
 set gates {}
 set always_on {}
 foreach iterm [$core_root getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[$inst getName] in $regional_names} {
         lappend gates $inst
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        error "core_root reaches the clock gate [$inst getName], which is no regional gate"
     } else {
         lappend always_on $iterm
     }
 }
 if {[llength $gates] != 4} {
-    error "core_root reaches [llength $gates] clock gates, not 4"
+    error "core_root reaches [llength $gates] regional clock gates, not 4"
 }
 
 # trunk centre
@@ -248,14 +251,29 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held back: [llength $macro_pins]"
 
-# local trees below the gates, the always-on branch and dfe_clk
+# clock gates below the regional gates
+# Every other gate leaves the tree, as the macro pins did, and takes its clock from it afterwards.
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $gates} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || $net ni $tree_nets} {
+        error "clock gate [$inst getName] is not below a regional gate"
+    }
+    lappend held_gates [list $inst $net]
+    $clock_pin disconnect
+}
+puts "clock gates held back: [llength $held_gates]"
+
+# local trees below the regional gates, the always-on branch and dfe_clk
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -buf_list $::env(CTS_BUFFERS) -no_inverters \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 # macros onto their region's tree
 # Each macro clock pin gets its own buffer, fed from the net that feeds the nearest leaf buffer of the same
 # tree, so the macro sees the registers' depth and its 25 fF pin loads no register leaf.
-proc tree_of {root} {
+proc tree_of {root {through_gates 0}} {
     set nets [list $root]
     set leaves {}
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -264,6 +282,10 @@ proc tree_of {root} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
+            if {$through_gates && [string match ICG* [$master getName]]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+                continue
+            }
             if {[$master isSequential] || [$master isBlock]} {
                 if {$net ni $leaves} {
                     lappend leaves $net
@@ -302,8 +324,99 @@ foreach entry $macro_pins {
     set net [clock_buffer macro_clock_[incr count] $macro_buffer $feed $x $pin_y]
     $pin connect $net
 }
+
+# gates onto their region's tree
+# A register gate stands at the centroid of its flip-flops and takes the net that feeds the nearest leaf
+# buffer, in place of a leaf buffer. A gate can't drive a macro clock pin, so the pin keeps its buffer behind
+# the gate, and the gate takes the net one level further up, so that the gate and the buffer stand in place
+# of two tree levels and the pin keeps its depth.
+proc nearest_feed {root x y levels} {
+    global gates
+    set best ""
+    foreach leaf [tree_of $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] in $gates} continue
+        set feed [[[$driver getInst] findITerm A] getNet]
+        if {$levels == 2} {
+            set upper [$feed getFirstOutput]
+            if {$upper eq "NULL" || [$upper getInst] in $gates} continue
+            set feed [[[$upper getInst] findITerm A] getNet]
+        }
+        lassign [iterm_centre $driver] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $feed]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf of [$root getName] with [expr {$levels - 1}] buffers above it"
+    }
+    return [lindex $best 1]
+}
+set macro_gates 0
+set register_gates 0
+set gate_feeds {}
+foreach entry $held_gates {
+    lassign $entry gate root
+    set output [[$gate findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$output getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        }
+    }
+    if {$pins eq ""} {
+        set count_sinks 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [iterm_centre $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count_sinks
+        }
+        place_at $gate [expr {$sum_x / $count_sinks}] [expr {$sum_y / $count_sinks}]
+        lassign [iterm_centre [$gate findITerm CLK]] x y
+        dict lappend gate_feeds [nearest_feed $root $x $y 1] $gate
+        incr register_gates
+        continue
+    }
+    lassign [iterm_centre [$gate findITerm CLK]] x y
+    [$gate findITerm CLK] connect [nearest_feed $root $x $y 2]
+    foreach pin $pins {
+        lassign [iterm_centre $pin] pin_x pin_y
+        set macro_box [[$pin getInst] getBBox]
+        set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - [microns 3.0] : $pin_x + [microns 3.0]}]
+        $pin disconnect
+        $pin connect [clock_buffer macro_clock_[incr count] $macro_buffer $output $x $pin_y]
+    }
+    incr macro_gates
+}
 global_connect
-puts "macro clock buffers: $count"
+puts "macro clock buffers: $count, $macro_gates of them behind a macro clock gate"
+puts "register clock gates at the centroid of their flip-flops: $register_gates"
+
+
+# The gates that share a feed net get a buffer of their own beside that net's driver and fed like it, so that
+# the buffer and the gates stand in place of the driver and the leaf buffers, and the net above gains no long
+# wire. Gates whose feed net comes straight from the regional gate take that net.
+set count 0
+dict for {feed members} $gate_feeds {
+    set driver [[$feed getFirstOutput] getInst]
+    if {$driver in $gates} {
+        foreach gate $members {
+            [$gate findITerm CLK] connect $feed
+        }
+        continue
+    }
+    lassign [iterm_centre [$driver findITerm Y]] x y
+    set net [clock_buffer gate_feed_[incr count] $::env(CTS_GATE_FEED_CELL) [[$driver findITerm A] getNet] $x $y]
+    foreach gate $members {
+        [$gate findITerm CLK] connect $net
+    }
+}
+puts "buffers that feed register clock gates: $count"
 
 # region balance
 # Every region's mean register latency at the slow corner is brought up to the latest region's with delay
@@ -311,7 +424,7 @@ puts "macro clock buffers: $count"
 # which reaches both roots in shift mode, so it is shorter by the lag of the dfe_clk leg.
 proc sinks_of {root} {
     set pins {}
-    foreach leaf [tree_of $root] {
+    foreach leaf [tree_of $root 1] {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [[$iterm getInst] getMaster]

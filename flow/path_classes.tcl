@@ -14,6 +14,9 @@ proc path_class {start end} {
     if {[string match {u_*_gate.*/ENA} $end]} {
         return enables
     }
+    if {[string match */ENA $end]} {
+        return gate_enables
+    }
     if {[string match {*u_multiply.*} $start] || [string match {*u_multiply.*} $end] || [string match {*u_rotate*.product*} $end]} {
         return multipliers
     }
@@ -28,7 +31,7 @@ proc path_class {start end} {
     return others
 }
 
-set classes {multipliers delay_memories map_buffer ports enables others}
+set classes {multipliers delay_memories map_buffer ports enables gate_enables others}
 foreach class $classes {
     set count($class) 0
     set worst($class) ""

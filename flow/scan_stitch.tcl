@@ -213,8 +213,15 @@ set held {}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+set regional_gates {}
+foreach name {u_map_gate.u_cell u_ifft_front_gate.u_cell u_ifft_back_gate.u_cell u_output_gate.u_cell} {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+        error "regional clock gate $name is missing"
+    }
+    lappend regional_gates $gate
+}
+foreach gate $regional_gates {
     set sinks [[$gate findITerm GCLK] getNet]
     set count 0
     set sum_x 0
@@ -248,6 +255,40 @@ foreach gate [$block getInsts] {
     }
     set flop $cell
     puts "gate [$gate getName]: $count sinks, enable from [$flop getName]"
+}
+
+# macro clock gates
+# A gate whose clock reaches a macro stands outside the macro's halo at the height of its clock pins, so the
+# buffer that the tree stage puts between them has a short wire on both sides.
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $regional_gates} continue
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
+        }
+    }
+    if {$pins eq ""} continue
+    set macro [[lindex $pins 0] getInst]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pin_x [expr {$sum_x / [llength $pins]}]
+    set pin_y [expr {$sum_y / [llength $pins]}]
+    set macro_box [$macro getBBox]
+    set offset [ord::microns_to_dbu $::env(MACRO_GATE_OFFSET)]
+    set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - $offset : $pin_x + $offset}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+    $gate setLocation $x $y
+    $gate setOrient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    $gate setPlacementStatus PLACED
+    lappend held $gate
+    puts "macro gate [$gate getName]: [llength $pins] clock pins of [$macro getName]"
 }
 
 # legal sites for the gates and their enables, which then stay for the timed placement

@@ -36,5 +36,34 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan flip-flops: $swapped"
 
+# test enables of the clock gates from synthesis
+# Synthesis ties them low. They join test_mode, as the regional gates do, so every gated register shifts.
+set test_mode [[$block findBTerm test_mode] getNet]
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $test_mode} continue
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        error "clock gate [$inst getName] has its test enable neither on test_mode nor on a tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $test_mode
+    if {$net ni $ties} {
+        lappend ties $net
+    }
+    incr joined
+}
+foreach net $ties {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock gate test enables joined to test_mode: $joined"
+
 write_db $::env(FLOW_BUILD)/scan_swap.odb
 write_def $::env(FLOW_BUILD)/scan_swap.def

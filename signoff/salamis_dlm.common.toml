@@ -24,22 +24,11 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
-# the project's model of the regional clock gate cell, in the RTL and both netlists: the kit's function,
-# and a probe that reports each gate's enable and edges to the bench (tb/cells/ICGx1_ASAP7_75t.v)
-[sim]
-models = ["tb/cells/ICGx1_ASAP7_75t.v"]
-
 # the reserved header bit of TUSER is not read
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tuser[6]"]
 reason = "bit 6 of TUSER on a header beat is reserved, and the parser reads only bits 7 and 5:0"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains after a first placement"
 
 [[crossing]]
 scheme = "synchroniser"

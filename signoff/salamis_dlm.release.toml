@@ -2,6 +2,17 @@
 [vars]
 power_run = "test=workload"
 
+# the project's model of the regional clock gate cell, in the RTL and both netlists: the kit's function,
+# and a probe that reports each gate's enable and edges to the bench (tb/cells/ICGx1_ASAP7_75t.v)
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains after a first placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/salamis_dlm.sdc"]

@@ -14,6 +14,17 @@ gds = "build/fast/spares/layout/salamis_dlm.gds"
 [vars]
 power_run = "test=fast_workload"
 
+# the project's model of the regional clock gate cell, in the RTL and both netlists: the kit's function,
+# and a probe that reports each gate's enable and edges to the bench (tb/cells/ICGx1_ASAP7_75t.v)
+[sim]
+models = ["tb/cells/ICGx1_ASAP7_75t.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains after a first placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/salamis_dlm_fast.sdc"]
