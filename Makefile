@@ -586,9 +586,10 @@ gate-model-check-fails:
 # eco-mutants and eco-ci would otherwise rebuild at the same time. CI_WIDE names the targets that run eight
 # jobs and get eight cores.
 CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth release-route:flow-ci \
+  early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   lp-source:address-mutants-fails fast-ci:release-route,address-mutants-fails lp-ci:release-route,lp-source \
   power-mutants:lp-source power-mutants-fails:lp-source trace-compare-fails:lp-source \
-  eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
+  eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
   gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails bench-runs-fails power-compare-fails
@@ -909,7 +910,7 @@ lead-probes-fails:
 	grep -q '^FAIL  128 points, dfe_clk 2790 ps: 119 should drop a symbol and passed' $(BUILD)/lead_probes/fails/report.txt
 
 # table loads cut by misaddressed writes while their words wait for the table, on the 1.3 copy at 1.0 GHz and
-# on the grade's copy at 909 ps
+# on the copies of 2.0 and 2.1 at 909 ps
 # The bench of 1.3 takes every pair of abort pulses one cycle apart, while the interface delays the second for
 # as long as the cut load's last word waits, so each run must fail on exactly the three loads whose word waits.
 .PHONY: cut-load
@@ -923,7 +924,10 @@ cut-load:
 	  --models $(BENCH_MODELS) --runs cut_load; test $$? -eq 1
 	python3 scripts/bench_runs.py --root $(BUILD)/fast/source --period-ns 0.909 --work $(BUILD)/cut_load/909 \
 	  --models $(BENCH_MODELS) --runs cut_load; test $$? -eq 1
-	for level in 1000 909; do \
+	$(LP_MAKE) grade-runs
+	python3 scripts/bench_runs.py --root $(BUILD)/fast_lp/source --period-ns 0.909 --work $(BUILD)/cut_load/909_lp \
+	  --models $(BENCH_MODELS) --runs cut_load; test $$? -eq 1
+	for level in 1000 909 909_lp; do \
 	  log=$(BUILD)/cut_load/$$level/cut_load.log; \
 	  test $$(grep -c '^ERROR' $$log) -eq 3 && \
 	  test $$(grep -c '^ERROR at .*: second abort pulse of one beat [0-9]* cycles after the first$$' $$log) -eq 3 && \

@@ -11,9 +11,11 @@ and model, and the rows SP-1 to SP-5 from the review of the release 1.2 plan
 against the ECO and integration chapters and the project's own checks. The
 rows MF-1 to MF-5 come from the review of the release 1.3 plan against the
 project as released in 1.2 and the sign-off command's documented behaviour,
-and the rows SG-1 to SG-5 from the review of the release 2.0 plan against
-the project as released in 1.3. R4 to R7 rows are findings on a release
-after it was released.
+the rows SG-1 to SG-5 from the review of the release 2.0 plan against
+the project as released in 1.3, and the rows LP-1 to LP-3 from the review of
+the release 2.1 plan against the project as released in 2.0 and the kit's
+macro and gate views. R4 to R8 rows are findings on a release after it was
+released.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +389,73 @@ after it was released.
        an unchanged pin as an M1 change and can't state that the mask is
        unchanged. The row stays, with the mask comparison standing in.
      - ``make mask-xor`` on the 1.3 GDS
+   * - LP-1
+     - A macro gate (ICGx1, 46 fF at most) can't drive a register file's two
+       clock pins (50 fF), and into a 25 fF RAM pin its edge takes about
+       174 ps. Put ahead of the macro buffer of 2.0 it adds about 25 ps at
+       SS, where ``scan_clk`` in shift mode had 19.3 ps left under 350 ps.
+     - high
+     - Each gate drives the macro's buffers of 2.0 and takes its clock one
+       tree level earlier than they did, so the gate and the buffer stand in
+       place of a tree buffer and the macro buffer. The specification derives
+       the stage budget.
+     - ``make clock-report`` in both modes at every corner, with the macro
+       pins in rows of their own; the electrical check's clock slew
+   * - LP-2
+     - Synthesis gated the always-on units, whose gates then hung on the
+       trunk root and stopped the tree stage, which took every clock gate for
+       a regional gate; the gate placement and the clock report did the same,
+       and a wrapper gate named ``u_gate`` joined the ``region_enable``
+       group.
+     - high
+     - Only the registers of the units below the regional gates may be
+       gated, and synthesis is given both lists. The tree stage, the gate
+       placement and the clock report find the four regional gates by
+       instance name. Macro gates stand beside their clock pins by a rule of
+       their own, and the wrapper gate is ``u_macro_clock``.
+     - the trial through the tree stage (run lp-trial); the clock report's
+       enable rows, which name the four regional gates and every other gate
+       apart
+   * - LP-3
+     - The ``s_axis_*`` input registers load on shared enables, so behind a
+       gate and a buffer they would arrive about 52 ps after the mean, outside
+       the 30 ps allowed for port registers, with the same shift off their
+       hold slack at FF.
+     - high
+     - No register on a port path, in an always-on unit, a synchronizer or
+       the output FIFO is gated.
+     - the clocks check's port register items and the hold slack at FF of
+       ``salamis_dlm_fast_lp``
+   * - R8-1
+     - The output unit chapter's case table and the paragraph below it still
+       said that the buffer fails the slot order after a drop and that the
+       later cases are not reached.
+     - moderate
+     - The table and paragraph give a run of the output unit testbench at
+       commit dbd73e3: every case passes with seeds 1 to 4 in both simulators
+       and from random register states, and the three bad inputs fail.
+     - ``make -f tools/out.mk out-test`` (41 s)
+   * - R8-2
+     - The start lead probes behind the verification chapter's table were
+       not in the repository.
+     - moderate
+     - The case generator writes lead probes. ``make lead-probes`` runs each
+       row's highest passing lead and first drop through the released bench
+       of the 1.3 copy at 1.0 GHz and of the grade's copy at 909 ps, and
+       fails on a pass that drops, a drop that passes, or a run that can't be
+       built or run. The table, now with the rows at 909 ps, comes from its
+       run.
+     - ``make lead-probes`` (30 of 30 probes, 110 s); ``make
+       lead-probes-fails``
+   * - R7-2
+     - No case covered a misaddressed header that cuts a table load still
+       waiting for its table, or the timing of its two status pulses.
+     - moderate
+     - The run ``cut_load`` cuts such loads. Releases 1.3 and 2.0 meet the
+       interface's rule, and so does 2.1: the second pulse comes in the cycle after the
+       waiting word is written. The released testbench expects every pair
+       one cycle apart and reports the three waiting loads, so the run is
+       not among the levels' bench runs and its own target expects exactly
+       those three reports. No miss is listed.
+     - ``make cut-load`` on the 1.3 copy at 1.0 GHz and the copies of 2.0
+       and 2.1 at 909 ps

@@ -261,6 +261,193 @@ one symbol every N + 32 cycles          with dfe_clk at 620 MHz or faster
 START_LEAD for 2,048 and 1,024 points   395 to 687
 ======================================= ====================================
 
+Release 2.1 with gated macro clocks
+-----------------------------------
+
+Release 2.1 is release 2.0 with less clock power, at the same 909 ps and with
+the same function, pins and outline. Its level is ``salamis_dlm_fast_lp``.
+Each of the 20 memory wrappers contains a clock gate, ``u_macro_clock`` (a
+``dlm_clock_gate``), that opens only in the cycles in which its macro is
+accessed: a RAM when its enable is asserted, a register file when it reads or
+writes. The gate's test enable is ``test_mode``, so every macro is clocked in
+shift mode. Inside the gated regions synthesis adds clock gates on shared
+register enables, 72 gates on 1,044 of the 7,798 register bits in the
+development build (run lp-trial, runs chapter). The macro gate is an
+ICGx1_ASAP7_75t_R in the RTL and the register gate an ICGx4_ASAP7_75t_R, and
+like every clock cell both become SLVT at the tree stage.
+
+=========================================== ====================================
+Figure                                      Target of release 2.1
+=========================================== ====================================
+power at full load, TT, on the workload     at most 160.4 mW (80% of the
+run's downlink burst                        200.5 mW of release 2.0)
+standard-cell power at full load            at most 25.0 mW (release 2.0)
+every other figure                          as for release 2.0
+=========================================== ====================================
+
+The idle-to-full limit of 15% still applies, and it tightens as the full-load
+standard-cell power falls, because the always-on logic is not gated. With the
+1.153 mW of idle power of release 2.0 the limit is met down to a full load of
+7.7 mW.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+Each macro view has one ``internal_power`` group on each clock pin (``clk``
+of the RAMs, ``rclk`` and ``wclk`` of the register files), with
+``rise_power`` and ``fall_power`` of 1.345 pJ at both slews of its table (9
+and 227 ps) and no condition on any other pin. A pin therefore takes
+2 x 1.345 pJ x 1.1 GHz = 2.96 mW whenever it is clocked, and the 29 pins took
+85.8 mW in release 2.0. A closed gate removes both edges, so a pin's expected
+power is 2.96 mW times the share of cycles in which its macro is accessed on
+the workload run's downlink burst.
+
+============================================== ===== ============ ======== ======== ===========
+Macros                                         Pins  Access share 2.0 (mW) 2.1 (mW) Saving (mW)
+============================================== ===== ============ ======== ======== ===========
+delay of 1,024 (4 x 128x64)                    8     130/1,024    23.67    3.01     20.67
+delay of 512 (2 x 128x64)                      4     130/512      11.84    3.01     8.83
+delays of 256, 128 and 64 (128x64, 2 x 64x64)  6     1/2          17.76    8.88     8.88
+map buffer (4 x 256x128)                       4     0.085        11.84    1.00     10.83
+CP buffer (4 x 256x128)                        4     0.199        11.84    2.36     9.48
+twiddle tables 1 and 2 (2 x 256x32)            2     0.87, 0.73   5.92     4.75     1.17
+permutation table (256x32)                     1     0.076        2.96     0.23     2.73
+all                                            29                 85.82    23.23    62.59
+============================================== ===== ============ ======== ======== ===========
+
+A delay line writes a word and reads the word two ahead in the same cycle,
+every second cycle, and runs freely while its region is clocked. A bank that
+holds a quarter of the 1,024-sample line is written in 128 of 1,024 cycles
+and read in 128, of which 126 are the same cycles. The two banks of the
+512-sample line are open 130 of 512 cycles each, and a single-macro line
+every second cycle. The workload's burst has one preamble symbol for every
+two data symbols, all of 2,048 points in PUSC, with a start interval of
+3,536 cycles. A data symbol makes 1,440 map-buffer reads and 360 writes over
+the four banks, and a preamble symbol none, which gives
+2 x 1,800 / (3 x 4 x 3,536) = 0.085. Every symbol makes 512 word writes and
+1,152 two-bank reads in the CP buffer, which gives 2,816 / (4 x 3,536) =
+0.199. A twiddle table is read in every cycle whose rotation is not a
+multiple of a quarter turn, 0.87 of the cycles for table 1 (stages 1 to 3)
+and 0.73 for table 2 (stages 4 and 5). The permutation table is read once for
+each 14-subcarrier unit of a data symbol (120) and once for each preamble
+subcarrier (568), which gives 808 / (3 x 3,536) = 0.076. Counted as open in
+every cycle, the three tables would bring the saving down to 58.7 mW.
+
+The saving is an estimate, because it rests on the abstract macro views,
+which are typical only. They give one energy for each clock edge at TT,
+whatever the macro does in that cycle, so the estimate counts clock edges
+and nothing else. The power check also adds the requirements' per-macro
+figure for 1.1 GHz to each macro, whether or not it is accessed, and that
+part of the macro power does not change. Of the 175.5 mW of macro power of
+release 2.0, 86.9 mW are those figures, 85.8 mW the clock pins, 2.6 mW the
+views' leakage and 0.2 mW their other pins. With the standard cells at the
+25.0 mW of release 2.0, the full load comes to about 138 mW.
+
+The gates' own power is small. From the TT library of the SLVT sequential
+cells, at 20 ps input slew, an open ICGx1_ASAP7_75t_SL takes 0.762 fJ (VDD)
+and 0.262 fJ (VSS) per cycle in the ``internal_power`` of its ``CLK`` pin
+(``ENA`` and ``GCLK`` low), and 0.695 fJ and 0.119 fJ on its arc from
+``CLK`` to ``GCLK`` into 2.88 fF, where only ``fall_power`` is non-zero.
+That is 1.84 fJ, or 2.0 uW at 1.1 GHz, with both supplies added. A closed
+gate takes 0.60 fJ per cycle, and the 2.36 fF of its clock pin add 1.3 uW of
+switching to the net that feeds it. The 20 macro gates and about 117
+register gates therefore take less than 0.5 mW even if every gate were open
+in every cycle. The 20 macro gates add 20 x 0.262 = 5.25 um2 of cells
+(0.972 x 0.27 um each in the cell LEF, the same as the Liberty area).
+
+Macro gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 each macro clock pin has one BUFx12f, fed from the net that
+feeds the nearest leaf buffer of the macro's region. An ICGx1 cannot drive
+the pins itself. Its ``GCLK`` pin allows 46.08 fF, less than the 50 fF of a
+register file's two pins, and its rising edge into one RAM pin of 25 fF takes
+about 170 ps at TT and 250 ps at SS, against 60 ps allowed at a clock pin.
+The macro gate therefore drives the macro's buffers, one for a RAM and two
+for a register file. Put ahead of the buffer at the 2.0 feed net, the gate
+would add about 25 ps at SS. The latest insertion of release 2.0 is that of
+``scan_clk`` at the CP buffer banks in shift mode at SS, 330.7 ps, which
+leaves 19.3 ps. The gate therefore takes its clock one level earlier, from
+the net that feeds the tree buffer which drives the 2.0 feed net. The gate
+and the macro buffer then stand in place of that tree buffer and the macro
+buffer of 2.0.
+
+The delays below are the SLVT SS tables for a rising edge at 20 ps input
+slew, with the macro buffer driving 28 fF (the pin and about 3 fF of wire)
+at the slew that the first cell gives it. The tree buffers of 2.0 that drive
+a macro's feed net are BUFx6f, BUFx8 and BUFx12f.
+
+================================================= =========== =============== =============== ===============
+First cell                                        Load        First cell      Macro buffer    Total
+================================================= =========== =============== =============== ===============
+2.0, BUFx6f tree buffer                           23 fF       32.3 ps         29.5 ps         61.8 ps
+2.0, BUFx8 tree buffer                            23 fF       35.6 ps         28.9 ps         64.4 ps
+2.0, BUFx12f tree buffer                          23 to 45 fF 24.6 to 33.1 ps 27.4 to 29.8 ps 51.9 to 62.9 ps
+2.1, macro gate of a RAM (one BUFx12f)            3 fF        24.2 ps         28.4 ps         52.5 ps
+2.1, macro gate of a register file (two BUFx12f)  6 fF        37.1 ps         31.2 ps         68.3 ps
+================================================= =========== =============== =============== ===============
+
+A RAM pin thus arrives up to 12 ps earlier than in release 2.0 and a register
+file pin 4 to 7 ps later. Each macro pin must land within its region's
+arrival range of release 2.0 (physical chapter), in which the macro pins
+arrived at 304.2 to 330.7 ps in shift mode at SS. By the figures above every
+pin does, except the IFFT front's twiddle table (305.5 ps in release 2.0, up
+to 12 ps below its region's first sink) and the IFFT back's register file
+(315.1 ps, up to 7 ps above its region's last sink). Even with those two, the
+latest insertion stays at or below 330.7 ps and the skew under 38 ps. The
+feed net of 2.0 loses one or two BUFx12f inputs (2.3 fF each) and the net
+above it gains the gate's clock pin (2.4 fF), which moves the registers on
+them by about 1 ps.
+
+A register gate takes the place of a leaf buffer. The tree stage holds it
+back while the regional tree is built, places it at the centroid of its
+flip-flops, and feeds it from a buffer (BUFx16f) beside the driver of the
+nearest leaf buffer's feed net, on the same input net as that driver. The
+buffer and the gate then stand in place of the driver and the leaf buffer,
+and the gate drives its flip-flops itself. An ICGx1 takes 60 to 80 ps into
+16 flip-flops at SS, against 20 to 50 ps for a leaf buffer, so the register
+gate is an ICGx4, which takes about 40 ps. Hung on the feed net itself, 10 to
+20 gates loaded a net sized for its leaf buffers and took input slews of 85 to
+185 ps. The insertion and skew limits of the clock distribution section hold
+at every corner and mode.
+
+Registers gated by synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis may gate only the registers of ``u_map_writer``, ``u_map_buffer``,
+``u_perm_gen``, ``u_pilot``, ``u_ifft_front``, ``u_ifft_back`` and
+``u_cp_buffer``, the units below the regional gates. A gate takes an enable of
+at least 8 bits, and at most 16 bits stand behind one gate. Its test enable is tied low in synthesis and
+joined to ``test_mode`` with the scan flip-flops. No gate instance name
+contains ``_gate.``, so that ``u_*_gate.*/ENA`` in the func constraints
+(group ``region_enable``) names exactly the four regional gates.
+
+========================================= ==================================================
+Registers left without a gate             Reason
+========================================= ==================================================
+always-on units (``dlm_axis_rx``,         on the ungated branch, which holds the input port
+``dlm_config``, ``dlm_frame_sched``)      and the wake decision
+synchronizers and reset synchronizers     must see every edge of their clock
+output FIFO (entries and pointers)        launch the crossing to the DFE side, whose paths
+                                          are bounded by one core_clk period without clock
+                                          latency
+regional enable registers                 one flip-flop and one inverter beside each gate,
+(``dlm_frame_sched``)                     launched from a leaf of the always-on branch
+registers on a port path (the ``s_axis``  must sit within 30 ps of the mean arrival, see
+skid and main registers of                below
+``dlm_axis_rx``, ``status_event_q``)
+``dfe_clk`` domain                        has no regional gate
+holding registers of ``u_map_writer``     each word drives the pins of all four banks, so
+and ``u_cp_buffer``                       the 16 flip-flops of one gate spread over 30 to
+                                          160 um, too far for a gate in place of a leaf
+========================================= ==================================================
+
+A port register behind a gate and a buffer for its 20 fF of clock pins
+(ICGx1 at 20 ps input slew, 20.6 ps, then BUFx6f, 30.9 ps) would arrive about
+52 ps later at SS, at about 340 ps or more. The mean arrival was at most
+299.6 ps in release 2.0, and registers at ports must sit within 30 ps of it.
+The same shift, about 29 ps at FF, would come off their hold slack.
+
 Budgets
 -------
 
