@@ -490,3 +490,67 @@ These windows hold at the nominal dfe_clk (358.4 MHz). A value from 666 to
 lead from 758 up can drop symbols there. A lead chosen for 1.0 GHz above 687,
 and the reset value of 1,024, lie outside the 1,024-point window of release
 2.0, where symbols can then be dropped.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with gated macro clocks and clock gates from
+synthesis, at the same 909 ps, with the function of release 1.3 cycle for
+cycle at the ports (physical design chapter, Release 2.1 with gated macro
+clocks). It drops into the place of release 2.0: outline, pins, pin order and
+M7 bands are those of release 1.0, which the frozen check, the floorplan check
+and the LEF check (against the abstract of 2.0) confirm, and the
+configuration of release 2.0 holds unchanged, the start lead windows
+included. Nothing changes at the pins. The top level changes the following:
+
+============================ ===================================================
+Item                         Change for release 2.1
+============================ ===================================================
+views                        replaced by those of release 2.1, with the file
+                             names above, from ``build/fast_lp/spares/handoff/``;
+                             the timing models and standalone SDCs are timed
+                             at 909 ps as for 2.0
+clock arrival                later by 10 to 30 ps at every region (latest
+                             312.7 ps at SS in func mode, 345.4 ps in shift
+                             mode), which the timing models carry
+scan chains                  new chains, see the table below; every gate passes
+                             its clock while ``test_mode`` is high
+spares                       a new spare list, 22 clusters of 15 cells, none
+                             used
+test patterns                regenerated for the new netlist and chains
+power                        about 136 mW at full load at TT, against 200.5 mW
+                             for 2.0 (an estimate, see below)
+============================ ===================================================
+
+The scan shift script traced and shifted these chains on the routed netlist
+of release 2.1. No chain inverts.
+
+===== ========= ======= =================================================
+Chain Length    Clock   First and last flip-flop
+===== ========= ======= =================================================
+0     1,100     core    ``u_ifft_front.bank1_select[1]``,
+                        ``u_map_writer.holding_data[120]``
+1     1,100     core    ``u_ifft_front.u_delay_line1.read_word[56]``,
+                        ``u_map_writer.holding_data[116]``
+2     1,100     core    ``u_ifft_back.stage[6].register_delay.u_delay.line[525]``,
+                        ``u_map_writer.holding_data[248]``
+3     1,100     core    ``u_ifft_front.u_delay_line2.hold_high[31]``,
+                        ``u_map_writer.holding_data[250]``
+4     1,100     core    ``u_ifft_front.u_delay_line3.address[2]``,
+                        ``u_cp_buffer.holding_word[14]``
+5     1,100     core    ``u_ifft_front.u_delay_line4.read_word[2]``,
+                        ``u_cp_buffer.holding_word[100]``
+6     1,096     core    ``u_out_fifo.entry[4][15]``,
+                        ``u_out_fifo.entry[15][60]``
+7     98        dfe     ``u_dfe_tx.tdata[13]``,
+                        ``u_out_fifo.u_write_pointer_sync.stage_2[0]``
+===== ========= ======= =================================================
+
+The power figure comes from the sign-off command's power check on the
+workload's downlink burst at TT, with the requirements' per-macro figures for
+1.1 GHz added to each macro. The macro views are abstract and typical only:
+they charge one energy for each clock edge at every clock pin, whatever the
+macro does in that cycle, and nothing for a closed gate. The 62.6 mW saved on
+the macros is therefore an estimate of the clock-edge power that the gates
+remove, and the top level's power budget should carry it as such until
+characterised macro views replace these.

@@ -548,3 +548,91 @@ The ``region_enable`` group keeps at least 623.8 ps of setup slack at SS and
 130.0 ps of hold slack at FF. The sign-off timer found +23.4 ps of setup
 slack at SS and +9.2 ps of hold slack at FF.
 
+Release 2.1 with gated macro clocks
+-----------------------------------
+
+Release 2.1 is laid out anew like release 2.0, from its own synthesis at
+909 ps, with the outline, pins, M7 bands, power grid and macro places of
+2.0 and the settings that differ in ``flow/fast_lp.mk``. The clock trunk and
+the four regional gates are those of 2.0. What changes is below the regional
+gates: a clock gate in each of the 20 memory wrappers and 72 gates that
+synthesis puts on shared register enables.
+
+The stage scripts find the four regional gates by instance name. The scan
+stage places them at the centroid of their sinks as before, and places each
+macro gate 6 um outside its macro's clock pins, at their height, so that the
+macro buffer that the tree stage adds between them has a short wire on both
+sides. The tree stage holds every other gate back while the regional trees
+are built and then hangs it on the built tree:
+
+- A macro gate takes the net one level above the one that feeds the nearest
+  leaf buffer, and drives the macro's buffers of 2.0 (one BUFx12f for each
+  clock pin), so the gate and the buffer stand in place of a tree buffer
+  and the macro buffer.
+- A register gate (ICGx4) stands at the centroid of its flip-flops and
+  drives them itself, in place of a leaf buffer. The gates whose nearest
+  leaf shares a feed net get a BUFx16f of their own, beside that net's driver
+  and on its input net, in place of the driver. Nine such buffers were
+  built.
+
+How the gates came to hang this way is in the record "Trial runs of release
+2.1". A single-drive gate was too weak for 16 flip-flops, gates hung one
+level up loaded the widest nets of the tree, and a tree behind each gate
+moved every register later. The holding registers of the map writer and the
+CP buffer stay ungated, since the flip-flops of one gate spread over 30 to
+160 um.
+
+The clock arrivals of the layout (run lp-trial, late derate included, first
+to last register or macro clock pin, in ps), with the macro pins apart:
+
+=============================== ================ ================ ================ ================
+Region                          SS               FF               Macro pins, SS   Shift, SS
+=============================== ================ ================ ================ ================
+always-on branch                274.0 to 282.9   179.9 to 188.9   none             306.6 to 315.5
+``u_ifft_back_gate``            279.7 to 312.7   181.4 to 206.5   295.0 to 307.7   312.3 to 345.4
+``u_ifft_front_gate``           265.1 to 300.0   168.1 to 196.8   271.8 to 293.8   297.8 to 332.7
+``u_map_gate``                  263.1 to 285.1   177.6 to 195.5   267.0 to 273.9   295.7 to 317.7
+``u_output_gate``               269.9 to 299.9   174.9 to 199.2   280.9 to 287.5   302.6 to 332.6
+``core_clk``, all regions       263.1 to 312.7   168.1 to 206.5
+``dfe_clk``                     199.8 to 201.4   119.9 to 121.6                    326.4 to 328.0
+=============================== ================ ================ ================ ================
+
+The largest insertion is 345.4 ps, ``scan_clk`` in shift mode at SS, and the
+largest skew 49.6 ps, under the 350 ps and 80 ps of every corner and mode.
+The latest register is in the IFFT back region, behind the gate of the
+delay line's read word, whose 16 flip-flops spread over 44 um, and the
+balance of the regions brought the others up to it, so every region arrives
+10 to 30 ps later than in 2.0. The macro pins stay inside their region's
+range in 2.1, but those of the IFFT back region arrive up to 25 ps after that
+region's range of 2.0 in shift mode. The ``region_enable`` group names the
+four regional gates alone and keeps at least 574.2 ps of setup slack at SS
+and 118.8 ps of hold slack at FF, and the enable of every other gate at
+least 81 ps of hold slack at SS (clock report).
+
+The power by class at full load (power check's instance table, TT, the
+workload's downlink burst; ``make power-compare``):
+
+=============================== ================ ================ ================
+Class                           Release 2.0      Release 2.1      Change
+=============================== ================ ================ ================
+macro views (clock pins         88.60 mW         25.99 mW         -62.61 mW
+mostly)
+macros, figures for 1.1 GHz     86.90 mW         86.90 mW         0
+clock tree                      5.77 mW          4.92 mW          -0.85 mW
+registers                       12.28 mW         11.56 mW         -0.73 mW
+logic                           6.95 mW          7.07 mW          +0.12 mW
+total                           200.50 mW        136.44 mW        -64.06 mW
+=============================== ================ ================ ================
+
+The macro figure is an estimate, since it rests on the abstract,
+typical-only macro views, which charge one energy for each clock edge
+whatever the macro does. The clock tree and registers lose power because
+1,044 register bits no longer see the clock while their enables are low.
+
+Synthesis removed the enable multiplexers of the gated registers and added
+72 gates of 0.306 um2, and the 20 macro gates add 5.25 um2. The routed layout
+holds 53.7% of the core with its spares, 125.7 um2 under the top of the
+window, against 54.0% and 14.7 um2 in 2.0. 15.3% of the placed cells are
+SLVT, against 9.7% in 2.0. The sign-off timer found +26.9 ps of setup slack
+at SS and +5.6 ps of hold slack at FF, with the port registers within
+28.8 ps of the mean arrival.

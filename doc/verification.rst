@@ -863,6 +863,52 @@ runs gave the same figures in all five rate runs. Coverage was 1,077 of
 1,077 lines and 655 of 656 branches, and the mutant draws caught 29 of 30 and
 20 of 20, the survivor being the equivalent output scaling constant above.
 
+Release 2.1 with gated macro clocks
+-----------------------------------
+
+Release 2.1 is judged by the same testbench and patches, unchanged, on the
+grade's cases at ``+period_ns=0.909``. Its runs are linked into the 1.3 copy
+as ``fast_lp_NAME`` by ``make grade-runs`` with its own prefix, and its
+design description names its twelve sign-off runs so. ``make grade-bench``
+runs all sixteen on its copy with the bounds of 2.0.
+
+The power patch must change no value at a port in any cycle. Whether the
+equivalence checker could prove the RTL of 2.1 equal to that of 2.0, with
+each macro gate taken as its enable, was not tried: the bench compares the
+ports instead. ``make trace-compare`` builds the testbench from the copies of
+2.0 and 2.1 with a monitor bound to the top (``eco/power/port_trace.sv``),
+which writes every port on each rising edge of ``core_clk`` and ``dfe_clk``,
+runs the sixteen runs on both, and compares the traces line by line
+(``scripts/trace_compare.py``). It fails on the first line that differs, on a
+missing, empty or short trace and on a run that fails. ``make
+trace-compare-fails`` applies a change to the copy of 2.1 that inverts
+``status_event[2]`` in one cycle, and the comparison reports it at core cycle
+1,022 of the uplink run. The sixteen runs of 2.0 and 2.1 gave equal traces, for
+example 474,884 edges in the workload run.
+
+A gate that stays open changes no port, so the functional runs can't see a
+gate whose enable is tied high. A checker bound to the four memory wrappers
+(``eco/power/macro_clock_check.sv``) therefore requires, while ``test_mode`` is
+low, that each macro clock pin rise exactly in the cycles in which its
+wrapper's access enable is high at the edge, and that each wrapper's
+``test_mode`` follow the pin. ``make power-mutants`` plants 16 mutants in the
+lines that the power patch adds (gates tied open or shut, a test enable tied
+high, a register file gated on its read or write alone, a wrapper's
+``test_mode`` tied high) and runs each with the checker bound in, and ``make
+power-mutants-fails`` shows the check reporting an equivalent rewrite of the
+register file's enable as a survivor. All 16 were caught, each by the gating
+run. The 64-word register files read and write in the same cycles, so a
+mutant that gates them on one of the two is equivalent there, and the set
+plants those in a 128-word file instead.
+
+No run holds ``test_mode`` high, so a gate's test enable tied low is caught
+by the scan shift of the routed netlist, not by the bench. The gate model
+proof covers the gate of drive 4 that synthesis adds (``make
+gate-model-check``, ICGx4_ASAP7_75t_R and ICGx4_ASAP7_75t_SL proved equal to
+the kit's cells), and the sign-off command simulates netlists with that
+model beside the regional gate's. The run ``cut_load`` gives the same pulses
+on the copy of 2.1 as on that of 2.0 (``make cut-load``).
+
 Not covered
 -----------
 
