@@ -606,8 +606,9 @@ balance of the regions brought the others up to it, so every region arrives
 range in 2.1, but those of the IFFT back region arrive up to 25 ps after that
 region's range of 2.0 in shift mode. The ``region_enable`` group names the
 four regional gates alone and keeps at least 574.2 ps of setup slack at SS
-and 118.8 ps of hold slack at FF, and the enable of every other gate at
-least 81 ps of hold slack at SS (clock report).
+and 118.8 ps of hold slack at FF. The enables of the 92 other gates keep at
+least 235.1 ps of setup slack at SS and 39.7 ps of hold slack at FF (clock
+report).
 
 The power by class at full load (power check's instance table, TT, the
 workload's downlink burst; ``make power-compare``):
