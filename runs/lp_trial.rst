@@ -117,3 +117,32 @@ shift mode at SS, inside the region's range of 2.1 but above its range of
 2.0 (303.2 to 315.2 ps). The scan shift (8 chains), the reset check and the
 equivalence of the netlist with its synthesis passed. Not run on this
 layout: the whole sign-off, DRC and LVS, which the release run gives.
+
+Equivalence
+-----------
+
+``make equivalence`` proves the routed netlist of 2.0 against its patched RTL
+in under a minute. On the routed netlist of lp-trial it ended INCONCLUSIVE
+(exit 2) after its 1,800 s, and so did five other jobs, none of which found
+a difference:
+
+============================================== ===================================================
+Job                                            Outcome
+============================================== ===================================================
+routed netlist, the job of 2.0                 no relation between the registers found; the 72
+                                               gates from synthesis paired with nothing
+routed netlist, synthesis hints (which the     the same, 1,797 registers of the RTL unknown
+synthesis writes for a gated netlist) and
+clock gates taken as enables
+synthesized netlist, the same job              the same
+synthesized netlist, the reset named and held  the budget ran out at 1,515 s, 1,800 registers
+for 16 cycles                                  unknown
+synthesized netlist, mode settled              no relation found
+synthesized netlist, registers paired by name  DFE output registers without a partner of the
+                                               same name
+============================================== ===================================================
+
+The sign-off command's rtl check proved the same routed netlist against the
+patched RTL (7 of 7, with 485 of 26,047 points of the twiddle multipliers on
+20,000 random cycles, as in 2.0), and its equiv check against the netlist of
+its synthesis (6 of 6). The miss stays in the pending list.
