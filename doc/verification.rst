@@ -909,6 +909,13 @@ the kit's cells), and the sign-off command simulates netlists with that
 model beside the regional gate's. The run ``cut_load`` gives the same pulses
 on the copy of 2.1 as on that of 2.0 (``make cut-load``).
 
+The equivalence checker did not decide the routed netlist of 2.1 against its
+patched RTL: six jobs ended INCONCLUSIVE within its budget without a
+difference, since it pairs none of the clock gates that synthesis adds (record
+"Trial runs of release 2.1", Equivalence). The sign-off command's rtl check
+proves that netlist against the patched RTL and its equiv check against the
+netlist of its synthesis, and the miss stays in the pending list.
+
 Not covered
 -----------
 
