@@ -94,3 +94,22 @@ salamis_dlm_fast,setup_slack_ns,0.023371
 salamis_dlm_fast,synth_cells,36728
 salamis_dlm_fast,timed_endpoints,43022
 salamis_dlm_fast,wire_length_um,300398
+salamis_dlm_fast_lp,bench_burst_end_ns,313073
+salamis_dlm_fast_lp,bench_burst_start_ns,4521
+salamis_dlm_fast_lp,bench_idle_end_ns,13946
+salamis_dlm_fast_lp,bench_idle_start_ns,5937
+salamis_dlm_fast_lp,bench_output_msps,716.85
+salamis_dlm_fast_lp,bench_symbol_overhead_cycles,22
+salamis_dlm_fast_lp,cell_area_um2,6279.47
+salamis_dlm_fast_lp,core_area_um2,39485.4
+salamis_dlm_fast_lp,die_area_um2,41245.2
+salamis_dlm_fast_lp,excepted_endpoints,180
+salamis_dlm_fast_lp,exceptions,9
+salamis_dlm_fast_lp,hold_slack_ns,0.005592
+salamis_dlm_fast_lp,max_delays_ns,0.909
+salamis_dlm_fast_lp,period_ns,0.909
+salamis_dlm_fast_lp,power_mw,136.438
+salamis_dlm_fast_lp,setup_slack_ns,0.026903
+salamis_dlm_fast_lp,synth_cells,35388
+salamis_dlm_fast_lp,timed_endpoints,43204
+salamis_dlm_fast_lp,wire_length_um,291343
