@@ -546,6 +546,9 @@ Chain Length    Clock   First and last flip-flop
                         ``u_out_fifo.u_write_pointer_sync.stage_2[0]``
 ===== ========= ======= =================================================
 
+The views of release 2.1 come from the release run of 2.1, release-2.1, from
+commit 5cc12f5 (record "Release 2.1" in runs/).
+
 The power figure comes from the sign-off command's power check on the
 workload's downlink burst at TT, with the requirements' per-macro figures for
 1.1 GHz added to each macro. The macro views are abstract and typical only:
