@@ -16,6 +16,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp ;
 
 # layout stages, one session each, each reading the database of the stage before
 layout_command = $(LAYPNR) -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1
+# a stage script run on its own, for the failing cases
+layout_script = $(LAYPNR) -threads $(THREADS) -exit $(1)
 
 ifeq ($(ECO),)
 $(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl flow/libraries.tcl flow/settings.mk $(SYNTH_NETLIST) $(SDC_FUNC)
@@ -39,8 +41,11 @@ $(FLOW_BUILD)/detail.stamp: flow/detail.tcl flow/libraries.tcl flow/settings.mk 
 $(FLOW_BUILD)/cts.stamp: flow/cts.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/placed.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,cts),$(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts.def)
 
-$(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/cts.odb $(SDC_FUNC)
-	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,route),$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def)
+# With ROUTE_SETUP_REPAIR = failing, setup repair on global routes changes only cells of failing paths.
+$(FLOW_BUILD)/route.stamp: flow/route.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl \
+  $(if $(filter failing,$(ROUTE_SETUP_REPAIR)),tools/route_setup.tcl) $(FLOW_BUILD)/cts.odb $(SDC_FUNC)
+	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(if $(filter failing,$(ROUTE_SETUP_REPAIR)),\
+	  ROUTE_SETUP_HOOK=tools/route_setup.tcl) $(call layout_command,route),$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def)
 
 $(FLOW_BUILD)/eco.stamp: flow/eco.tcl flow/corners.tcl flow/settings.mk tools/trunk_layers.tcl $(FLOW_BUILD)/route.odb $(SDC_FUNC)
 	$(call run_stamped,$@,TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,eco),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
