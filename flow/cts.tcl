@@ -209,6 +209,9 @@ foreach iterm $scan_loads {
     set rise [expr {abs($mux_y - $scan_y)}]
     set leg [expr {abs($mux_x - $scan_x) + $rise}]
     set repeaters [expr {$leg <= $spacing ? 0 : int(ceil(double($leg) / $spacing))}]
+    if {[info exists ::env(SCAN_FEED_UNREPEATED)] && [$mux getName] in $::env(SCAN_FEED_UNREPEATED)} {
+        set repeaters 0
+    }
     set name scan_clock_[string map {u_ {} _clock_mux.u_cell {}} [$mux getName]]
     set net $scan_port_net
     for {set index 0} {$index < $repeaters} {incr index} {

@@ -43,6 +43,14 @@ if {[info exists ::env(FLOORPLAN_DEF)]} {
         regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
         if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> x y]} break
     }
+}
+if {[info exists ::env(CORE_SITES)]} {
+    # a derivative's outline, given in sites and rows
+    set core_width [expr {$::env(CORE_SITES) * $site_width}]
+    set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+} elseif {[info exists ::env(FLOORPLAN_DEF)]} {
     set die_width [expr {double($x) / $def_units}]
     set die_height [expr {double($y) / $def_units}]
     set core_width [expr {$die_width - 2 * $margin}]
@@ -114,34 +122,42 @@ proc row_width {names channel} {
     return $width
 }
 
-# map banks on the north edge, west third; the output buffer's banks on the north edge, east third
-set map_banks [macro_names u_map_buffer.*]
-set cp_banks [macro_names u_cp_buffer.*]
-set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $map_banks 0]] getMaster] getHeight]]
-set north_y [expr {$core_y1 - $halo - $bank_height}]
-macro_row $map_banks [expr {$core_x0 + $halo}] $north_y $::env(MAP_CHANNEL)
-macro_row $cp_banks [expr {$core_x1 - $halo - [row_width $cp_banks $::env(MAP_CHANNEL)]}] $north_y $::env(MAP_CHANNEL)
+if {[info exists ::env(FLOORPLAN_PLAN)]} {
+    source $::env(FLOORPLAN_PLAN)
+} else {
+    # map banks on the north edge, west third; the output buffer's banks on the north edge, east third
+    set map_banks [macro_names u_map_buffer.*]
+    set cp_banks [macro_names u_cp_buffer.*]
+    set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $map_banks 0]] getMaster] getHeight]]
+    set north_y [expr {$core_y1 - $halo - $bank_height}]
+    macro_row $map_banks [expr {$core_x0 + $halo}] $north_y $::env(MAP_CHANNEL)
+    macro_row $cp_banks [expr {$core_x1 - $halo - [row_width $cp_banks $::env(MAP_CHANNEL)]}] $north_y $::env(MAP_CHANNEL)
 
-# delay lines along the south edge in stage order, each twiddle RAM after the stages of its multiplier
-set delay_line [concat [macro_names u_ifft_front.u_delay1*] [macro_names u_ifft_front.u_delay2*] \
-    [macro_names u_ifft_front.u_delay3*] [macro_names u_ifft_front.u_delay4*] [macro_names u_ifft_front.u_twiddle*] \
-    [macro_names u_ifft_back.u_delay5*] [macro_names u_ifft_back.u_twiddle*]]
-set delay_width [row_width $delay_line $::env(DELAY_CHANNEL)]
-macro_row $delay_line [expr {($core_x0 + $core_x1 - $delay_width) / 2}] [expr {$core_y0 + $halo}] $::env(DELAY_CHANNEL)
+    # delay lines along the south edge in stage order, each twiddle RAM after the stages of its multiplier
+    set delay_line [concat [macro_names u_ifft_front.u_delay1*] [macro_names u_ifft_front.u_delay2*] \
+        [macro_names u_ifft_front.u_delay3*] [macro_names u_ifft_front.u_delay4*] [macro_names u_ifft_front.u_twiddle*] \
+        [macro_names u_ifft_back.u_delay5*] [macro_names u_ifft_back.u_twiddle*]]
+    set delay_width [row_width $delay_line $::env(DELAY_CHANNEL)]
+    macro_row $delay_line [expr {($core_x0 + $core_x1 - $delay_width) / 2}] [expr {$core_y0 + $halo}] $::env(DELAY_CHANNEL)
 
-# the permutation table in the south-west corner, pins toward the generator
-macro_row [macro_names u_perm_gen.*] [expr {$core_x0 + $halo}] [expr {$core_y0 + $halo}] 0
+    # the permutation table in the south-west corner, pins toward the generator
+    macro_row [macro_names u_perm_gen.*] [expr {$core_x0 + $halo}] [expr {$core_y0 + $halo}] 0
 
-set macro_count [llength [concat $map_banks $cp_banks $delay_line [macro_names u_perm_gen.*]]]
+    set channel_groups [list $map_banks $cp_banks $delay_line]
+}
+
+set macro_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED}} {
         error "macro [$inst getName] has no place in the plan"
     }
+    incr macro_count
 }
 puts "macros placed: $macro_count"
 
 # soft blockages over the pin channels of facing pairs
-foreach group [list $map_banks $cp_banks $delay_line] {
+foreach group $channel_groups {
     foreach {west east} $group {
         if {$east eq ""} continue
         set west_box [[$block findInst $west] getBBox]
@@ -201,7 +217,9 @@ proc copy_pins {lines units} {
     puts "pins copied: $copied"
 }
 
-if {[info exists ::env(FLOORPLAN_DEF)]} {
+if {[info exists ::env(FLOORPLAN_PLAN)]} {
+    plan_pins [lrange $def_lines [lsearch -regexp $def_lines {^PINS }] end] $def_units
+} elseif {[info exists ::env(FLOORPLAN_DEF)]} {
     copy_pins [lrange $def_lines [lsearch -regexp $def_lines {^PINS }] end] $def_units
 } else {
     # pins by edge

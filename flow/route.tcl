@@ -89,7 +89,11 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[info exists ::env(ROUTE_SETUP_HOOK)]} {
+    source $::env(ROUTE_SETUP_HOOK)
+} else {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_shift_hold
 detailed_placement
