@@ -14,6 +14,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 
 # a speed grade's constraints and settings, after those of the grade that it builds on
 GRADE_BASE_fast_lp := fast
+GRADE_BASE_tall := fast fast_lp
 GRADE_SETTINGS := $(if $(GRADE),$(patsubst %,flow/%.mk,$(GRADE_BASE_$(GRADE)) $(GRADE)))
 ifneq ($(GRADE),)
 include $(GRADE_SETTINGS)
@@ -28,7 +29,8 @@ endif
 # of eco/address/ applied. Release 2.0 (GRADE=fast) is the function of 1.3 laid out anew at 909 ps from that
 # copy, with the outline and pins of 1.0, and its spares added by the stage of 1.2 (ECO=spares GRADE=fast).
 # Release 2.1 (GRADE=fast_lp) is the grade with the power patch in eco/power/ applied last to its own copy, built
-# the same way with its own settings.
+# the same way with its own settings. Release 3.0 (GRADE=tall) is 2.1 from 2.1's copy, laid out anew in a tall
+# outline with its own plan, and its spares added the same way.
 ECO ?=
 GRADE ?=
 RELEASE_BUILD ?= $(BUILD)
@@ -107,7 +109,7 @@ SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_s
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) $(if $(GRADE),--pins-def $(FLOORPLAN_DEF)) \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) $(if $(filter-out tall,$(GRADE)),--pins-def $(FLOORPLAN_DEF)) \
 	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
 # the check must reject a layout that breaks the targets
@@ -259,12 +261,15 @@ $(HANDOFF_DIR)/salamis_dlm_shift.sdc: scripts/handoff_sdc.py $(SDC_SHIFT) $(HAND
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/salamis_dlm_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
-# M7 bands open and M7 supply pins in the abstract, and for a grade the outline and pins of release 1.3's
+# M7 bands open and M7 supply pins in the abstract, and for a grade the outline and pins of release 1.3's, or
+# for the tall derivative the pins' edges and order of release 2.1's
 LEF_REFERENCE ?=
+
+LEF_ORDER_REFERENCE ?=
 
 check-lef: $(HANDOFF_DIR)/salamis_dlm.lef
 	python3 scripts/check_lef.py --settings flow/settings.mk $(HANDOFF_DIR)/salamis_dlm.lef \
-	  $(if $(LEF_REFERENCE),--same-as $(LEF_REFERENCE))
+	  $(if $(LEF_REFERENCE),--same-as $(LEF_REFERENCE)) $(if $(LEF_ORDER_REFERENCE),--same-order-as $(LEF_ORDER_REFERENCE))
 
 # the check must reject an obstruction across a band and a missing VSS pin; exit 2 would be a LEF it can't read
 check-lef-fails:
@@ -279,6 +284,66 @@ check-lef-fails:
 	  --same-as tests/cases/lef/band_obstruction.lef > $(BUILD)/check_lef/moved.txt; \
 	  test $$? -eq 1 || { cat $(BUILD)/check_lef/moved.txt; exit 1; }
 	grep "^pin core_clk: M4 0.000 96.112 0.084 96.136, the reference's M4 0.000 86.112" $(BUILD)/check_lef/moved.txt
+
+# the order comparison must reject two pins swapped on an edge and a pin moved to another edge
+.PHONY: check-lef-order-fails
+
+check-lef-order-fails:
+	mkdir -p $(BUILD)/check_lef
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/pin_order_tall.lef \
+	  --same-order-as tests/cases/lef/pin_order_reference.lef
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/pin_order_swapped.lef \
+	  --same-order-as tests/cases/lef/pin_order_reference.lef > $(BUILD)/check_lef/swapped.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/check_lef/swapped.txt; exit 1; }
+	grep "^pin s_axis_tready: 3rd of 4 along the west edge from the south, the reference's 2nd" $(BUILD)/check_lef/swapped.txt
+	python3 scripts/check_lef.py --settings flow/settings.mk tests/cases/lef/pin_order_other_edge.lef \
+	  --same-order-as tests/cases/lef/pin_order_reference.lef > $(BUILD)/check_lef/other_edge.txt; \
+	  test $$? -eq 1 || { cat $(BUILD)/check_lef/other_edge.txt; exit 1; }
+	grep "^pin m_dfe_tdata\[41\]: west edge, the reference's east" $(BUILD)/check_lef/other_edge.txt
+
+# density and spread of each region's cells in the placed layout
+.PHONY: region-spread region-spread-fails
+
+REGION_SPREAD_DEF ?= $(FLOW_BUILD)/placed.def
+REGIONS := map=u_axis_rx.*,u_config.*,u_frame_sched.*,u_map_writer.*,u_map_buffer.* generator=u_perm_gen.*,u_pilot.* \
+  ifft_front=u_ifft_front.* ifft_back=u_ifft_back.* output=u_cp_buffer.*,u_out_fifo.*,u_dfe_tx.*
+
+region-spread: $(REGION_SPREAD_DEF)
+	python3 scripts/region_spread.py --def $(REGION_SPREAD_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  $(addprefix --region ,$(REGIONS)) --tsv $(FLOW_BUILD)/region_spread.tsv > $(FLOW_BUILD)/region_spread.txt; \
+	  status=$$?; cat $(FLOW_BUILD)/region_spread.txt; exit $$status
+
+# the report must stop on an unknown master and on a region without cells
+region-spread-fails:
+	mkdir -p $(BUILD)/region_spread_fails
+	python3 scripts/region_spread.py --def tests/cases/region_spread/unknown_master.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --region all=u_* > $(BUILD)/region_spread_fails/unknown.txt 2>&1; \
+	  test $$? -eq 2 || { cat $(BUILD)/region_spread_fails/unknown.txt; exit 1; }
+	grep 'unknown master SDFHx9_ASAP7_75t_R' $(BUILD)/region_spread_fails/unknown.txt
+	python3 scripts/region_spread.py --def tests/cases/region_spread/small_layout.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --region none=u_none.* > $(BUILD)/region_spread_fails/none.txt 2>&1; \
+	  test $$? -eq 2 || { cat $(BUILD)/region_spread_fails/none.txt; exit 1; }
+	grep 'matches no standard cell' $(BUILD)/region_spread_fails/none.txt
+	python3 scripts/region_spread.py --def tests/cases/region_spread/small_layout.def --bin 5 \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --region left=u_left.* --region right=u_right.* \
+	  > $(BUILD)/region_spread_fails/small.txt
+	grep -E '^left +3 +2 +0 +0\.8 +3\.5 +8\.7 +1\.9 +5\.0 +8\.3 +9\.2 +1\.4 +0\.5 +2 +0\.030 +0\.017$$' \
+	  $(BUILD)/region_spread_fails/small.txt
+	grep '^all cells: peak bin density 0.030 in the 5 um bin at (0, 5), utilization 0.008 ' $(BUILD)/region_spread_fails/small.txt
+
+# the tall plan must stop on a core too narrow for its bands
+.PHONY: tall-floorplan-fails floorplan-overrun
+
+tall-floorplan-fails:
+	$(TALL_MAKE) floorplan-overrun
+
+floorplan-overrun: $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/overrun
+	CORE_SITES=3000 FLOW_BUILD=$(BUILD)/overrun $(call layout_script,flow/floorplan.tcl) > $(BUILD)/overrun/floorplan.log 2>&1; \
+	  test $$? -ne 0 || { tail -20 $(BUILD)/overrun/floorplan.log; exit 1; }
+	grep '^north band: 162.32 of 162.00 um' $(BUILD)/overrun/floorplan.log
+	grep '^ERROR north band overruns the core by 0.32 um' $(BUILD)/overrun/floorplan.log
+	grep '^ERROR south band overruns the core by 5.72 um' $(BUILD)/overrun/floorplan.log
 
 # picture of the routed layout, with the cells that an ECO added marked
 # Release 1.3 marks its used spares and the routes of the fix, and gets a picture of that area too.
@@ -327,6 +392,7 @@ SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ADDRESS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+TALL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
@@ -345,33 +411,44 @@ LP_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=fast_lp ECO=spares BUILD=$(B
   RELEASE_BUILD=$(BUILD)/fast_lp ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/fast_lp/synth \
   FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_REFERENCE=$(BUILD)/fast/spares/handoff/salamis_dlm.lef \
   POWER_REFERENCE=$(BUILD)/fast/spares/signoff/power_full/report.json
+# release 3.0: its own layout from the source copy of 2.1, its spares, and the abstract and power of 2.1 as the
+# references
+TALL_MAKE = $(MAKE) --no-print-directory GRADE=tall BUILD=$(BUILD)/tall ECO_SOURCE_BUILD=$(BUILD)/fast_lp \
+  FLOORPLAN_DEF=$(BUILD)/layout/final.def RELEASE_PLACED=$(BUILD)/fast_lp/layout/placed.odb
+TALL_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=tall ECO=spares BUILD=$(BUILD)/tall/spares \
+  RELEASE_BUILD=$(BUILD)/tall ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/tall/synth \
+  FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_ORDER_REFERENCE=$(BUILD)/fast_lp/spares/handoff/salamis_dlm.lef \
+  POWER_REFERENCE=$(BUILD)/fast_lp/spares/signoff/power_full/report.json POWER_SHARE=1.05 POWER_CELLS_SHARE=1.05
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
 # the grade's floorplan reads the outline and pins of release 1.0
 ifneq ($(GRADE),)
 ifeq ($(ECO),)
-$(FLOW_BUILD)/floorplan.stamp: $(FLOORPLAN_DEF) $(GRADE_SETTINGS)
+$(FLOW_BUILD)/floorplan.stamp: $(FLOORPLAN_DEF) $(GRADE_SETTINGS) $(FLOORPLAN_PLAN)
 endif
 endif
 
 # levels in order, with the make and the build folder of each
-SIGNOFF_LEVELS := release eco spares address fast lp
+SIGNOFF_LEVELS := release eco spares address fast lp tall
 LEVEL_MAKE_release = $(MAKE) --no-print-directory
 LEVEL_MAKE_eco = $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
 LEVEL_MAKE_spares = $(SPARES_MAKE) SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)"
 LEVEL_MAKE_address = $(ADDRESS_MAKE) SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)"
 LEVEL_MAKE_fast = $(FAST_SPARES_MAKE) SIGNOFF_ARGS="$(FAST_SIGNOFF_ARGS)"
 LEVEL_MAKE_lp = $(LP_SPARES_MAKE) SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)"
+LEVEL_MAKE_tall = $(TALL_SPARES_MAKE) SIGNOFF_ARGS="$(TALL_SIGNOFF_ARGS)"
 LEVEL_BUILD_release = $(BUILD)
 LEVEL_BUILD_eco = $(BUILD)/eco
 LEVEL_BUILD_spares = $(BUILD)/spares
 LEVEL_BUILD_address = $(BUILD)/address
 LEVEL_BUILD_fast = $(BUILD)/fast/spares
 LEVEL_BUILD_lp = $(BUILD)/fast_lp/spares
+LEVEL_BUILD_tall = $(BUILD)/tall/spares
 # the grade's own layout comes first, then its spares
 LEVEL_FIRST_fast = $(FAST_MAKE) $(BUILD)/fast/layout/final.odb &&
 LEVEL_FIRST_lp = $(LP_MAKE) $(BUILD)/fast_lp/layout/final.odb &&
+LEVEL_FIRST_tall = $(TALL_MAKE) $(BUILD)/tall/layout/final.odb &&
 SIGNOFF_RECORDS = $(BUILD)/signoff_records
 
 # cores and jobs
@@ -411,11 +488,13 @@ signoff-routed-spares: signoff-routed-eco
 signoff-routed-address: signoff-routed-spares
 signoff-routed-fast: signoff-routed-address
 signoff-routed-lp: signoff-routed-fast
+signoff-routed-tall: signoff-routed-lp
 signoff-judged-eco: signoff-judged-release
 signoff-judged-spares: signoff-judged-eco
 signoff-judged-address: signoff-judged-spares
 signoff-judged-fast: signoff-judged-address
 signoff-judged-lp: signoff-judged-fast
+signoff-judged-tall: signoff-judged-lp
 
 $(addprefix signoff-routed-,$(SIGNOFF_LEVELS)): signoff-routed-%:
 	@start=$$(date +%s); taskset -c $(check_cores) sh -c '$(LEVEL_FIRST_$*) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb'; status=$$?; \
@@ -433,7 +512,8 @@ LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRAD
   clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
   check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
   $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench) \
-  $(if $(filter fast_lp,$(GRADE)),power-compare power-compare-fails trace-compare trace-compare-fails power-mutants)
+  $(if $(filter fast_lp tall,$(GRADE)),power-compare power-compare-fails) \
+  $(if $(filter fast_lp,$(GRADE)),trace-compare trace-compare-fails power-mutants)
 CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
 
 signoff-level: $(GDS_FILE) $(SYNTH_NETLIST) $(if $(ECO),$(if $(GRADE),,$(SYNTH_DIR)/edited.v)) $(if $(GRADE),grade-runs)
@@ -460,15 +540,18 @@ power-idle: $(FLOW_BUILD)/final.def $(SYNTH_NETLIST) $(if $(GRADE),grade-runs)
 power-ratio-fails:
 	! python3 scripts/power_ratio.py --full tests/cases/power/full.json --idle tests/cases/power/idle_too_high.json
 
-# release 2.1: its full-load power against that of 2.0, by class, with the targets of 2.1
+# release 2.1: its full-load power against that of 2.0, by class, with the targets of 2.1, and release 3.0's
+# against that of 2.1 with its own
 .PHONY: power-compare power-compare-fails
 
 POWER_REFERENCE ?=
+POWER_SHARE ?= 0.8
+POWER_CELLS_SHARE ?= 1.0
 
 power-compare: power-full
 	test -n "$(POWER_REFERENCE)"
 	python3 scripts/power_compare.py --base $(POWER_REFERENCE) --new $(BUILD)/signoff/power_full/report.json \
-	  > $(FLOW_BUILD)/power_compare.txt; status=$$?; cat $(FLOW_BUILD)/power_compare.txt; exit $$status
+	  --share $(POWER_SHARE) --cells-share $(POWER_CELLS_SHARE) > $(FLOW_BUILD)/power_compare.txt; status=$$?; cat $(FLOW_BUILD)/power_compare.txt; exit $$status
 
 # the comparison must reject a level over 80 % of the base's full-load power
 power-compare-fails:
@@ -588,11 +671,13 @@ gate-model-check-fails:
 CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth release-route:flow-ci \
   early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   lp-source:address-mutants-fails fast-ci:release-route,address-mutants-fails lp-ci:release-route,lp-source \
+  tall-ci:release-route,lp-source tall-floorplan-fails:tall-ci \
   power-mutants:lp-source power-mutants-fails:lp-source trace-compare-fails:lp-source \
   eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
   own-checks-fails clock-report-fails power-ratio-fails tools-present-fails gating-probe-fails gate-model-check \
-  gate-model-check-fails check-lef-fails mask-layers-fails mask-xor-fails bench-runs-fails power-compare-fails
+  gate-model-check-fails check-lef-fails check-lef-order-fails region-spread-fails mask-layers-fails mask-xor-fails \
+  bench-runs-fails power-compare-fails
 CI_WIDE := bench-check eco-mutants eco-mutants-fails eco-ci address-ci address-mutants
 
 .PHONY: ci bench-check model-check
@@ -609,7 +694,7 @@ ECO_SOURCE := $(ECO_SOURCE_BUILD)/source
 # the patches of 1.1 alone for 1.1 and 1.2, then those of 1.3 for its own copy and the grades',
 # and the power patch last for release 2.1
 ECO_PATCHES := $(sort $(wildcard eco/*.patch)) $(if $(filter address,$(ECO))$(GRADE),$(sort $(wildcard eco/address/*.patch))) \
-  $(if $(filter fast_lp,$(GRADE)),$(sort $(wildcard eco/power/*.patch)))
+  $(if $(filter fast_lp tall,$(GRADE)),$(sort $(wildcard eco/power/*.patch)))
 ECO_CASES := sizes conjugate $(if $(filter address,$(ECO)),malformed cut_load)
 # the grade's copy gets every case again, with the values that the specification derives for its period
 CASE_OPTIONS := $(if $(GRADE),--core-period-ps $(GRADE_PERIOD_PS),--only $(ECO_CASES))
@@ -618,9 +703,19 @@ ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && cp 
   for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
   python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases $(CASE_OPTIONS) > $(ECO_SOURCE_BUILD)/cases.log 2>&1
 
+ifeq ($(GRADE),tall)
+# the derivative reads the copy of 2.1, which the make of 2.1 keeps
+.PHONY: copy-of-2.1
+
+copy-of-2.1:
+	$(MAKE) --no-print-directory GRADE=fast_lp ECO= BUILD=$(ECO_SOURCE_BUILD) ECO_SOURCE_BUILD=$(ECO_SOURCE_BUILD) eco-source
+
+$(ECO_SOURCE_BUILD)/source.stamp: copy-of-2.1 ;
+else
 $(ECO_SOURCE_BUILD)/source.stamp: $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(shell find tests/cases -type f) \
   $(if $(GRADE),$(SDC_FUNC))
 	$(call run_stamped,$@,$(ECO_SOURCE_COMMAND),$(RTL_SOURCES))
+endif
 
 $(RTL_SOURCES): $(ECO_SOURCE_BUILD)/source.stamp ;
 
@@ -804,7 +899,7 @@ address-mutants-fails:
 # releases 2.0 and 2.1: the grade's SDC against the released one (2.1 uses the same file), and the flow of each
 # through placement with the project's checks and the early sign-off run, on the outline and pins of the routed
 # layout of 1.0, which release-route builds once for both
-.PHONY: release-route fast-ci lp-source lp-ci
+.PHONY: release-route fast-ci lp-source lp-ci tall-ci
 
 release-route:
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/final.def
@@ -819,6 +914,10 @@ lp-source:
 lp-ci:
 	$(LP_MAKE) grade-bench
 	$(LP_MAKE) flow-ci check-floorplan own-checks early
+
+# release 3.0 shares the sources and bench of 2.1, so only its layout is new
+tall-ci:
+	$(TALL_MAKE) flow-ci check-floorplan own-checks early region-spread
 
 # failing paths by class at the grade's period: the placed layout of 1.0, and the grade's own placement before
 # and after its timing repair

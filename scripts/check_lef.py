@@ -7,6 +7,7 @@ import sys
 
 EPSILON = 1e-6
 SUPPLIES = (("VDD", "POWER"), ("VSS", "GROUND"))
+SUPPLY_USES = ("POWER", "GROUND")
 
 
 class LefError(Exception):
@@ -66,6 +67,7 @@ def read_abstract(path):
     size = None
     shapes = []
     pins = {}
+    directions = {}
     pin = None
     section = None
     layer = None
@@ -87,6 +89,8 @@ def read_abstract(path):
             pins[pin] = None
         elif keyword == "USE" and pin is not None and section is None:
             pins[pin] = words[1]
+        elif keyword == "DIRECTION" and pin is not None and section is None:
+            directions[pin] = words[1]
         elif keyword in ("PORT", "OBS"):
             section = keyword
             layer = None
@@ -117,7 +121,7 @@ def read_abstract(path):
         raise LefError(f"{path}: macro {macro} has no end")
     if size is None:
         raise LefError(f"{path}: macro {macro} has no size")
-    return macro, size, pins, shapes
+    return macro, size, pins, shapes, directions
 
 
 def bands(width, pitch, band_width):
@@ -148,7 +152,7 @@ def check(size, pins, shapes, pitch, band_width):
 
 def compare(size, pins, shapes, reference):
     # outline and every pin's use and shapes against another abstract of the same block
-    _, reference_size, reference_pins, reference_shapes = reference
+    _, reference_size, reference_pins, reference_shapes, _ = reference
     findings = []
     if any(abs(a - b) > EPSILON for a, b in zip(size, reference_size)):
         findings.append(f"size {size[0]:.3f} x {size[1]:.3f} um, the reference's {reference_size[0]:.3f} x {reference_size[1]:.3f}")
@@ -171,16 +175,108 @@ def compare(size, pins, shapes, reference):
     return findings
 
 
+def pin_edges(size, shapes):
+    # the edges each pin's shapes touch, with the pin's place along each edge
+    width, height = size
+    found = {}
+    for owner, _, box in shapes:
+        if owner is None:
+            continue
+        touched = found.setdefault(owner, {})
+        middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        for edge, touches, place in (("west", box[0] <= EPSILON, middle_y), ("east", box[2] >= width - EPSILON, middle_y),
+                                     ("south", box[1] <= EPSILON, middle_x), ("north", box[3] >= height - EPSILON, middle_x)):
+            if touches:
+                touched[edge] = min(place, touched.get(edge, place))
+    return found
+
+
+def out_of_order(ranks):
+    # the fewest pins whose removal leaves the rest in the reference's order (longest increasing run)
+    if not ranks:
+        return set()
+    best = [1] * len(ranks)
+    previous = [None] * len(ranks)
+    for index, rank in enumerate(ranks):
+        for before in range(index):
+            if ranks[before] < rank and best[before] + 1 > best[index]:
+                best[index] = best[before] + 1
+                previous[index] = before
+    index = max(range(len(ranks)), key=lambda position: (best[position], -position))
+    kept = set()
+    while index is not None:
+        kept.add(index)
+        index = previous[index]
+    return set(range(len(ranks))) - kept
+
+
+def ordinal(number):
+    suffix = "th" if 10 <= number % 100 <= 20 else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
+    return f"{number}{suffix}"
+
+
+def compare_order(size, pins, shapes, directions, reference):
+    # signal pins against an abstract of another outline: direction, use, layer, edge and order along each edge
+    _, reference_size, reference_pins, reference_shapes, reference_directions = reference
+    findings = []
+    edges = pin_edges(size, shapes)
+    reference_edges = pin_edges(reference_size, reference_shapes)
+    placed = {}
+    compared = 0
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins or name not in reference_pins:
+            use = reference_pins.get(name) if name in reference_pins else pins.get(name)
+            if use not in SUPPLY_USES:
+                findings.append(f"pin {name} only in the {'reference' if name in reference_pins else 'checked LEF'}")
+            continue
+        if pins[name] in SUPPLY_USES and reference_pins[name] in SUPPLY_USES:
+            continue
+        compared += 1
+        if pins[name] != reference_pins[name]:
+            findings.append(f"pin {name} of USE {pins[name]}, the reference's {reference_pins[name]}")
+        if directions.get(name) != reference_directions.get(name):
+            findings.append(f"pin {name}: direction {directions.get(name)}, the reference's {reference_directions.get(name)}")
+        layers = "/".join(sorted({layer for owner, layer, _ in shapes if owner == name})) or "none"
+        reference_layers = "/".join(sorted({layer for owner, layer, _ in reference_shapes if owner == name})) or "none"
+        if layers != reference_layers:
+            findings.append(f"pin {name}: layer {layers}, the reference's {reference_layers}")
+        own = edges.get(name, {})
+        theirs = reference_edges.get(name, {})
+        if not own or sorted(own) != sorted(theirs):
+            findings.append(f"pin {name}: {'/'.join(sorted(own)) or 'no'} edge, "
+                            f"the reference's {'/'.join(sorted(theirs)) or 'none'}")
+        elif len(own) == 1:
+            edge = next(iter(own))
+            placed.setdefault(edge, []).append((own[edge], theirs[edge], name))
+
+    # order along each edge
+    for edge in ("west", "east", "south", "north"):
+        entries = placed.get(edge, [])
+        direction = "from the south" if edge in ("west", "east") else "from the west"
+        reference_rank = {name: rank for rank, (_, _, name) in enumerate(sorted(entries, key=lambda entry: (entry[1], entry[2])))}
+        ordered = [name for _, _, name in sorted(entries, key=lambda entry: (entry[0], entry[2]))]
+        for index in sorted(out_of_order([reference_rank[name] for name in ordered])):
+            name = ordered[index]
+            findings.append(f"pin {name}: {ordinal(index + 1)} of {len(ordered)} along the {edge} edge {direction}, "
+                            f"the reference's {ordinal(reference_rank[name] + 1)}")
+    return findings, compared
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("--settings", required=True, help="layout settings with M7_BAND_PITCH and M7_BAND_WIDTH")
-    parser.add_argument("--same-as", metavar="LEF", help="abstract whose outline and pins this one must have")
+    references = parser.add_mutually_exclusive_group()
+    references.add_argument("--same-as", metavar="LEF", help="abstract whose outline and pins this one must have")
+    references.add_argument("--same-order-as", metavar="LEF",
+                            help="abstract of another outline whose signal pins this one must have with the same "
+                                 "direction, use, layers and edge, in the same order along each edge")
     arguments = parser.parse_args()
     try:
         pitch, band_width = read_settings(arguments.settings)
-        macro, size, pins, shapes = read_abstract(arguments.lef)
+        macro, size, pins, shapes, directions = read_abstract(arguments.lef)
         reference = read_abstract(arguments.same_as) if arguments.same_as else None
+        order_reference = read_abstract(arguments.same_order_as) if arguments.same_order_as else None
     except (OSError, UnicodeDecodeError, LefError) as error:
         print(f"check lef: can't read the input: {error}")
         return 2
@@ -188,6 +284,9 @@ def main():
     reserved, findings = check(size, pins, shapes, pitch, band_width)
     if reference is not None:
         findings += compare(size, pins, shapes, reference)
+    if order_reference is not None:
+        order_findings, compared = compare_order(size, pins, shapes, directions, order_reference)
+        findings += order_findings
     if not reserved:
         print(f"check lef: {macro} is {size[0]:.3f} um wide, too narrow for a band")
         return 2
@@ -196,7 +295,9 @@ def main():
     m7_shapes = sum(1 for _, layer, _ in shapes if layer == "M7")
     print(f"check lef: {macro}, {len(reserved)} M7 bands of {band_width:g} um at {pitch:g} um pitch, "
           f"{m7_shapes} M7 shapes, {len(findings)} findings"
-          + (f", outline and {len(pins)} pins compared with {arguments.same_as}" if reference is not None else ""))
+          + (f", outline and {len(pins)} pins compared with {arguments.same_as}" if reference is not None else "")
+          + (f", {compared} signal pins compared in edge and order with {arguments.same_order_as}"
+             if order_reference is not None else ""))
     return 1 if findings else 0
 
 

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--base-limits", help="limits with the base level's [power.macro_mw]")
     parser.add_argument("--new-limits", help="limits with the judged level's [power.macro_mw]")
     parser.add_argument("--share", type=float, default=0.8, help="largest full-load power as a share of the base's")
+    parser.add_argument("--cells-share", type=float, default=1.0,
+                        help="largest standard-cell power as a share of the base's")
     args = parser.parse_args()
 
     try:
@@ -115,8 +117,10 @@ def main():
     limit = args.share * base["power"]
     results.append(("full-load power", new["power"] <= limit,
                     f"{new['power']:.2f} mW, limit {limit:.2f} mW ({100 * args.share:g} % of {base['power']:.2f} mW)"))
-    results.append(("standard-cell power", new["cells"] <= base["cells"],
-                    f"{new['cells']:.2f} mW, limit {base['cells']:.2f} mW (the base's)"))
+    cells_limit = args.cells_share * base["cells"]
+    results.append(("standard-cell power", new["cells"] <= cells_limit,
+                    f"{new['cells']:.2f} mW, limit {cells_limit:.2f} mW ({100 * args.cells_share:g} % of "
+                    f"{base['cells']:.2f} mW)"))
     # the classes must account for the report's figures, or an instance went unparsed or into the wrong class
     for label, level in (("base", base), ("new", new)):
         total = sum(level["classes"].values())
