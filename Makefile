@@ -110,6 +110,7 @@ SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_s
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(SPARE_OPTIONS) $(if $(filter-out tall,$(GRADE)),--pins-def $(FLOORPLAN_DEF)) \
+	  $(if $(OUTLINE_ASPECT),--aspect $(OUTLINE_ASPECT)) \
 	  $(foreach stage,$(UTILIZATION_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).def),--stage $(stage)=$(FLOW_BUILD)/$(stage).def))
 
 # the check must reject a layout that breaks the targets

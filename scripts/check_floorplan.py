@@ -276,8 +276,9 @@ def check(design, settings, cells):
     macros = {name: component for name, component in design["components"].items()
               if cells.get(component["master"], {}).get("block")}
     aspect = die_width / die_height
-    if abs(aspect - float(settings["CORE_ASPECT"])) > 0.05:
-        failures.append(f"outline aspect {aspect:.2f} is not {settings['CORE_ASPECT']}")
+    planned = settings.get("OUTLINE_ASPECT") or settings["CORE_ASPECT"]
+    if abs(aspect - float(planned)) > 0.05:
+        failures.append(f"outline aspect {aspect:.2f} is not {planned}")
 
     # macros: orientation and keep-outs
     boxes = []
@@ -850,6 +851,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings")
+    parser.add_argument("--aspect", help="width to height of the outline, in place of the settings' CORE_ASPECT")
     parser.add_argument("--lef-dir")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
                         help="print the utilization of another stage's layout beside the check")
@@ -922,6 +924,8 @@ def main():
     settings = read_settings(arguments.settings)
     cells = read_lef(lefs)
     design = read_def(arguments.def_file)
+    if arguments.aspect:
+        settings["OUTLINE_ASPECT"] = arguments.aspect
     failures, utilization = check(design, settings, cells)
 
     report = []
