@@ -14,7 +14,9 @@ project as released in 1.2 and the sign-off command's documented behaviour,
 the rows SG-1 to SG-5 from the review of the release 2.0 plan against
 the project as released in 1.3, and the rows LP-1 to LP-3 from the review of
 the release 2.1 plan against the project as released in 2.0 and the kit's
-macro and gate views. R4 to R8 rows are findings on a release after it was
+macro and gate views, and the rows TD-1 to TD-5 from the review of the
+release 3.0 plan against the project as released in 2.1 and the kit's macro
+and technology views. R4 to R9 rows are findings on a release after it was
 released.
 
 .. list-table::
@@ -459,3 +461,92 @@ released.
        those three reports. No miss is listed.
      - ``make cut-load`` on the 1.3 copy at 1.0 GHz and the copies of 2.0
        and 2.1 at 909 ps
+   * - TD-1
+     - The ``core_clk`` mux stands at its pin's height, 118 um above the south
+       edge, so a ``scan_clk`` pin on that edge gives a leg of at least
+       117 um, which the shared rule (a repeater every 110 um) gives two
+       BUFx16f: about 64 ps at SS against 32.4 ps, and about 363 ps in shift
+       mode from 2.1's 345.4 ps.
+     - serious
+     - The pin stands at the west end of the south edge, just east of the
+       first M7 band, and the derivative's setting
+       ``SCAN_FEED_UNREPEATED`` drives the 124.3 um leg to the ``core_clk``
+       mux from the pin buffer alone. The specification derives the budget.
+       On the trial's first routed tree the shift offset was 38.9 ps, and
+       shift mode missed by 7.5 ps on the read word of the front's first
+       delay line, which now keeps its enable multiplexers.
+     - the tree stage's feed report and ``make clock-report`` in shift mode
+       at SS on the trial's routed tree (run tall-trial) and on the
+       release's
+   * - TD-2
+     - The north band needed 177 um of a 168 um core with the permutation
+       table and the front's twiddle table beside the front's nine macros.
+     - serious
+     - The eight front register files stand north in two rows of two facing
+       pairs, and both tables go south as a facing pair west of the back's
+       pair. The floorplan stage prints each band's width and stops on an
+       overrun.
+     - the floorplan log (north 162.32 um, south 167.72 um of 167.72 um);
+       ``make tall-floorplan-fails`` (a core of 3,000 sites overruns both
+       bands)
+   * - TD-3
+     - The band east of the map banks would hold the IFFT front, IFFT back,
+       output and ``dfe_clk`` logic at about 93% against a placement density
+       of 0.62.
+     - serious
+     - The IFFT back is planned in the middle band and the south band above
+       its macros, west of the CP banks, and the trial reports density and
+       spread by region.
+     - ``make region-spread`` on the trial's placement (peak bin 0.83, the
+       IFFT back west of centre) and in CI; the clock report's range by
+       region
+   * - TD-4
+     - Rounded up to 872 rows at 3,110 sites the die is 41,301 um2, over the
+       goal; rounded down the core falls below 1.0's.
+     - serious
+     - The derivative's settings give 3,106 sites by 872 rows (a core of
+       39,489 um2, a die of 41,249 um2), derived in the specification.
+     - the sign-off command's die area against the goal; ``make
+       check-floorplan`` with the outline's width to height
+   * - TD-5
+     - The equivalence job of 2.1 named only the synthesis stages, and the
+       synthesis never wrote the hints that a gated synthesis must write, so
+       no committed script could reproduce the record's hints job.
+     - serious
+     - Synthesis writes its hints in the same run as the clock gating, and
+       the job takes them, with the clock gates as enables, in two proofs:
+       the synthesized netlist against the patched RTL, then the routed
+       netlist against the synthesized one.
+     - ``make equivalence`` on 2.1 and on 3.0
+   * - R9-1
+     - The record of 2.1 listed a "synthesis hints" job that no committed
+       script can reproduce.
+     - moderate
+     - The record says what was run, and the job of TD-5 replaces it.
+     - ``make equivalence`` on 2.1 (TD-5)
+   * - R9-2
+     - The run ``cut_load`` fails in the released testbench with three
+       errors on pulse pairs that the interface allows, and the README did
+       not list it.
+     - minor
+     - The README lists it among the open items as a known limit of the
+       released testbench.
+     - ``make cut-load``
+   * - R9-3
+     - The SLVT share rose from 9.7% to 15.3% in 2.1 and no document said
+       why.
+     - minor
+     - The routing stage's setup repair sized every cell together before
+       detailed routing and moved about 1,500 cells on paths that met, most
+       on the twiddle multipliers, to SLVT. In 3.0 that repair changes only
+       the cells of failing paths (``ROUTE_SETUP_REPAIR``).
+     - ``make check-slvt`` on 3.0; the trial's runs A and B (16.5% and 13.4%)
+   * - R9-4
+     - The latest register of 2.1's IFFT back sits behind the gate of a
+       delay line's read word whose 16 flip-flops spread over 44 um.
+     - minor
+     - In 3.0 the back's line is one register file in its own channel and
+       its read word arrived at most 287.7 ps in the trial, while the read
+       word of the front's first line, between two channels, was the latest
+       sink and keeps its enable multiplexers. The specification states it.
+     - ``make clock-report`` on the trial and the release

@@ -448,6 +448,134 @@ A port register behind a gate and a buffer for its 20 fF of clock pins
 299.6 ps in release 2.0, and registers at ports must sit within 30 ps of it.
 The same shift, about 29 ps at FF, would come off their hold slack.
 
+Release 3.0 in a tall outline
+-----------------------------
+
+Release 3.0 is release 2.1 laid out anew for a slot that is taller than it is
+wide. It is built from the source copy of 2.1 and keeps its function, its
+909 ps, its clocks, modes, port names and budgets, and the edge of every pin
+and the order of the pins along each edge. Its level is ``salamis_dlm_tall``.
+The outline, the pin places, the macro places, the power grid and the clock
+trunk are new.
+
+Outline
+~~~~~~~
+
+The core of release 1.0 is 235.116 x 167.940 um (39,485 um2), or 3,110 sites
+of 0.054 um by 870.8 rows of 0.27 um when turned on its side. Whole rows and
+sites are needed, and the die keeps the margin of 2.16 um on each side.
+
+=============================== ================= ============= =============
+Outline (sites x rows)          Core (um)         Core (um2)    Die (um2)
+=============================== ================= ============= =============
+3,110 x 870                     167.940 x 234.900 39,449        41,208
+3,110 x 872                     167.940 x 235.440 39,540        41,301
+3,106 x 872                     167.724 x 235.440 39,489        41,249
+=============================== ================= ============= =============
+
+Only 3,106 sites by 872 rows keeps at least the core area of 1.0 and a die
+of at most 41,300 um2. The die is 172.044 x 239.760 um, width to height 1 to
+1.394 (1 to 1.404 for the core), and the settings give the outline as these
+numbers.
+
+Macro bands
+~~~~~~~~~~~
+
+Every macro is placed N or FN, with its pins on M4 along one long side, and
+neighbours face each other across a pin channel. The north band holds the
+four map banks at the north-west, near the input pins, and the eight
+register files of the IFFT front's delay lines at the north-east, stage 1 in
+the upper row and stages 2 to 4 in the lower row, each row two facing pairs.
+The channels of the front's rows are 12 um wide, because each carries the
+pins of four register files. The south band holds, from the east, the four
+CP banks near the output pins, the IFFT back's register file and twiddle
+table as a facing pair, and the permutation table and the IFFT front's
+twiddle table as a facing pair. Each table's read ends in a register beside
+its macro. The floorplan stage prints each band's width and stops if a band
+is wider than the core.
+
+=============== ================================================================ ==========
+Band            Groups, with the 2 um halos at the core's edges                  Width (um)
+=============== ================================================================ ==========
+north           map banks 90.88, gap 6, front register files 61.44               162.32
+south           corner 11.40, tables 24.72, gap 6, back pair 24.72, gap 6,       167.72
+                CP banks 90.88
+=============== ================================================================ ==========
+
+The logic takes the rest. Data enter at the west, pass the map banks, run
+east along the north band into the front's delay lines, come down through
+the IFFT back in the middle and the south-west, and leave through the CP
+banks at the south-east. The trial placement reports each region's density
+and spread (runs chapter, run tall-trial).
+
+Pins
+~~~~
+
+Each pin keeps its edge and its place in the order along that edge from
+release 1.0. The places are picked evenly from slots on each edge's pitch
+inside the edge's free spans, below or above that edge's clock pin.
+
+====== ===== ================================== ============ =====================================
+Edge   Pins  Clock pin                          Slot pitch   Free span
+====== ===== ================================== ============ =====================================
+west   44    ``core_clk`` at 119.88 um, the top 0.48 um (M4) 48 um below ``core_clk``
+east   75    ``dfe_clk`` at 119.88 um, the top  0.384 um (M4) from the CP banks' halo (90.16 um)
+                                                             to ``dfe_clk``
+south  25    ``scan_clk`` at 11.0 um, tenth     0.48 um (M5) the south-west corner and the two gaps
+             from the west                                   of the south band, 1 um clear of the
+                                                             macros
+====== ===== ================================== ============ =====================================
+
+The east edge below ``dfe_clk`` has 77 slots for its 74 pins and the south
+edge 26 slots east of ``scan_clk`` for 15 pins, so every pin fits at the
+pitch given. A slot of 0.384 um is eight M4 tracks.
+
+Shift-mode insertion
+~~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` mux stands 1 um inside the core at its pin's height,
+119.88 um above the south edge. Any ``scan_clk`` pin on the south edge is
+therefore at least 117 um from it, where release 1.0 had a leg of 95 um. With
+a repeater every 110 um the leg takes two BUFx16f, about 64 ps at SS against
+32.4 ps in 2.1, and shift mode would reach about 363 ps from 2.1's 345.4 ps.
+The ``scan_clk`` pin therefore stands at the west end of the south edge, just
+east of the first M7 band, and the pin buffer drives the 124.3 um leg to the
+``core_clk`` mux alone (about 42 ps). The ``dfe_clk`` leg of 274.3 um keeps
+its three repeaters and is balanced by the delay cells of the ``dfe_clk``
+tree. The trunk from the west pin to the centre of the four regional gates
+is about 14 ps shorter than in 2.1.
+
+=========================================== =========== ================
+Item at SS                                  2.1         3.0, estimated
+=========================================== =========== ================
+latest ``core_clk`` sink, func              312.7 ps    about 299 ps
+``scan_clk`` leg less ``core_clk`` pin leg  32.7 ps     about 42 ps
+latest ``scan_clk`` sink, shift             345.4 ps    about 341 ps
+=========================================== =========== ================
+
+Shift mode thus stays under 350 ps only while the latest ``core_clk`` sink
+stays at or below about 308 ps. On the trial's first routed tree the shift
+offset was 38.9 ps, and the latest sinks were the read word of the front's
+first delay line (next section).
+
+Delay-line read words
+~~~~~~~~~~~~~~~~~~~~~
+
+A delay line loads its 64-bit read word every second cycle, and synthesis
+gates it in four groups of 16. A line of several register files selects the
+word from all of them, so the flip-flops of one group lie between the pin
+channels of its banks. In release 2.1 the group ``read_word[0:15]`` of the
+IFFT back's delay line spread over 44 um and held the latest register of the
+design, 312.7 ps in func at SS, 8 to 10 ps after compact groups on the same
+feed. In 3.0 the back's line is one register file with its own channel, and
+its read word arrived at most 287.7 ps in the trial. The front's first line
+has four register files in two channels 30 um apart, and its read word was
+the latest in the trial, 318.6 ps in func and 357.5 ps in shift mode at SS,
+14 ps after any other sink. That read word therefore keeps its enable
+multiplexers (``SYNTH_CLOCK_GATE_EXCEPT`` in the derivative's settings), and
+its flip-flops hang on the leaves of the front's regional tree. The other
+read words stay gated.
+
 Budgets
 -------
 
