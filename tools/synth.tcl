@@ -54,6 +54,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_timing_derate -late $::env(SYNTH_LATE_DERATE)
 
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt

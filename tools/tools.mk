@@ -141,6 +141,10 @@ endif
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one folder below. The scan outputs are taken off both designs, since the RTL ties
 # them low, and functional mode holds scan_en and test_mode at 0.
+# A level whose synthesis gates registers is proved in two steps instead: the synthesized netlist against
+# the RTL with the hints of the same synthesis run and the keys that hints.lec asks for (clock_gates:
+# as_enables), then the routed netlist against the synthesized one, register by register. Both proofs run,
+# and the step passes only if both end in exit 0.
 EQ_REAL = $(realpath $(BUILD))/equivalence
 LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
@@ -150,17 +154,42 @@ LIBERTY_FILES = $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF_$(flavour)
 comma := ,
 space := $(subst x, ,x)
 LIBERTY_YAML = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(LIBERTY_FILES),'$(file)')))
+SYNTH_HINTS = $(SYNTH_DIR)/hints
+EQ_GATED := $(if $(SYNTH_CLOCK_GATE_CELL),yes)
 
-$(EQ_DIR)/eqcheck.stamp: $(EQ_NETLIST) $(RTL_SOURCES) tools/eqcheck.yaml
-	$(call run_stamped,$@,$(EQCHECK_COMMAND))
+# $(1) netlist, $(2) copy without the scan outputs; the synthesized netlist lists its ports on one line
+remove_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+  $(1) > $(2)
+
+$(SYNTH_HINTS)/hints.lec: $(SYNTH_NETLIST) ;
+
+$(EQ_DIR)/eqcheck.stamp: $(EQ_NETLIST) $(RTL_SOURCES) tools/eqcheck.yaml \
+  $(if $(EQ_GATED),$(SYNTH_NETLIST) $(SYNTH_HINTS)/hints.lec tools/eqcheck_gated.yaml tools/eqcheck_netlist.yaml)
+	$(call run_stamped,$@,$(if $(EQ_GATED),$(EQCHECK_TWO_PROOFS),$(EQCHECK_COMMAND)))
+
+EQ_REFERENCE_COMMAND = $(GATESYN) ref --top salamis_dlm -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) \
+  $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out -o $(1) $(RTL_SOURCES) > $(EQ_REAL)/ref.log 2>&1
 
 EQCHECK_COMMAND = mkdir -p $(EQ_REAL)/inputs && \
-  $(GATESYN) ref --top salamis_dlm -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) $(addprefix --lib ,$(LIBERTY_FILES)) \
-    --remove-port scan_out -o $(EQ_REAL)/inputs/ref.v $(RTL_SOURCES) > $(EQ_REAL)/ref.log 2>&1 && \
+  $(call EQ_REFERENCE_COMMAND,$(EQ_REAL)/inputs/ref.v) && \
   sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(EQ_NETLIST) > $(EQ_REAL)/inputs/net.v && \
   rm -rf $(EQ_REAL)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/inputs/stages && \
   sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck.yaml > $(EQ_REAL)/job.yaml && \
   ( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 )
+
+EQCHECK_TWO_PROOFS = rm -rf $(EQ_REAL)/rtl $(EQ_REAL)/netlist && mkdir -p $(EQ_REAL)/rtl/inputs $(EQ_REAL)/netlist/inputs && \
+  $(call EQ_REFERENCE_COMMAND,$(EQ_REAL)/rtl/inputs/ref.v) && \
+  $(call remove_scan_out,$(SYNTH_NETLIST),$(EQ_REAL)/rtl/inputs/net.v) && \
+  cp -r $(SYNTH_HINTS) $(EQ_REAL)/rtl/inputs/hints && \
+  { sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck_gated.yaml && sed -n 's/^\# the job needs //p' $(SYNTH_HINTS)/hints.lec; } \
+    > $(EQ_REAL)/rtl/job.yaml && \
+  cp $(EQ_REAL)/rtl/inputs/net.v $(EQ_REAL)/netlist/inputs/synth.v && \
+  $(call remove_scan_out,$(EQ_NETLIST),$(EQ_REAL)/netlist/inputs/net.v) && \
+  sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck_netlist.yaml > $(EQ_REAL)/netlist/job.yaml && \
+  { ( cd $(EQ_REAL)/rtl && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ); rtl=$$?; \
+    ( cd $(EQ_REAL)/netlist && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ); netlist=$$?; \
+    grep -H 'Verdict' $(EQ_REAL)/rtl/eqcheck.log $(EQ_REAL)/netlist/eqcheck.log; \
+    test $$rtl -eq 0 && test $$netlist -eq 0; }
 
 equivalence: $(EQ_DIR)/eqcheck.stamp
 
