@@ -912,9 +912,30 @@ on the copy of 2.1 as on that of 2.0 (``make cut-load``).
 The equivalence checker did not decide the routed netlist of 2.1 against its
 patched RTL: six jobs ended INCONCLUSIVE within its budget without a
 difference, since it pairs none of the clock gates that synthesis adds (record
-"Trial runs of release 2.1", Equivalence). The sign-off command's rtl check
-proves that netlist against the patched RTL and its equiv check against the
-netlist of its synthesis, and the miss stays in the pending list.
+"Trial runs of release 2.1", Equivalence). Two of them took hints from a
+synthesis run outside the project, which no committed script could repeat.
+Since commit 6ea0ee3 the synthesis writes its hints in every run, and ``make
+equivalence`` at a gated level proves the synthesized netlist against the RTL
+with them, then the routed netlist against the synthesized one. On 2.1 the
+second proof passes and the first stays INCONCLUSIVE, with the reset named
+too (record "Trial runs of release 3.0", Equivalence). The sign-off command's
+rtl check proves the routed netlist against the patched RTL and its equiv
+check against the netlist of its synthesis, and the miss stays in the pending
+list.
+
+Release 3.0 in a tall outline
+-----------------------------
+
+Release 3.0 has the RTL, testbench and cases of 2.1, so its sign-off runs,
+coverage and mutant draw use the copy of 2.1 and its twelve runs, and ``make
+grade-bench`` runs the sixteen runs again at its level. Only the netlist is
+new: a synthesis in which the read word of the front's first delay line
+keeps its enable multiplexers, and the layout. The sign-off command's gate
+simulation runs the routed netlist with the models of both gate cells, and
+the scan shift, reset check and floorplan check run on it. ``make
+equivalence`` proves the routed netlist against its synthesis (EQUIVALENT,
+register by register) but, as at 2.1, not the synthesis against the RTL, and
+that miss is listed in the pending list.
 
 Not covered
 -----------

@@ -131,9 +131,8 @@ Job                                            Outcome
 ============================================== ===================================================
 routed netlist, the job of 2.0                 no relation between the registers found; the 72
                                                gates from synthesis paired with nothing
-routed netlist, synthesis hints (which the     the same, 1,797 registers of the RTL unknown
-synthesis writes for a gated netlist) and
-clock gates taken as enables
+routed netlist, synthesis hints and clock      the same, 1,797 registers of the RTL unknown
+gates taken as enables
 synthesized netlist, the same job              the same
 synthesized netlist, the reset named and held  the budget ran out at 1,515 s, 1,800 registers
 for 16 cycles                                  unknown
@@ -141,6 +140,15 @@ synthesized netlist, mode settled              no relation found
 synthesized netlist, registers paired by name  DFE output registers without a partner of the
                                                same name
 ============================================== ===================================================
+
+The hints of the second and third jobs came from a second synthesis of 2.1
+outside the project, run with a copy of the synthesis script to which one
+line that writes the hints had been added at its end. That run gave a netlist
+byte for byte that of the release run, but no committed script wrote the
+hints, so those two jobs could not be rerun from the checkout. Since commit
+6ea0ee3 the synthesis script writes them in every run, and ``make
+equivalence`` takes them at a gated level (record "Trial runs of release
+3.0", Equivalence).
 
 The sign-off command's rtl check proved the same routed netlist against the
 patched RTL (7 of 7, with 485 of 26,047 points of the twiddle multipliers on

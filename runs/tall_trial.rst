@@ -120,3 +120,35 @@ and the region means came to 283 to 290 ps. The spares stage then placed 25
 clusters for the 7,794 registers, and the routed layout with its spares had
 +11.7 ps of setup, +9.3 ps of hold and an SLVT share of 12.9% by the layout
 tool's own timing.
+
+Equivalence
+-----------
+
+The synthesis script now writes the checker's hints in the same run as the
+clock gating, and a gated level's ``make equivalence`` runs two proofs (commit
+6ea0ee3). Each ran on 4 threads with a budget of 1,800 s:
+
+============================================ ============= =============================================
+Proof                                        Result        Note
+============================================ ============= =============================================
+2.0, synthesized against patched RTL         EQUIVALENT    21 s, registers free
+2.0, routed against synthesized              EQUIVALENT    3 s, register by register
+2.1, synthesized against patched RTL         INCONCLUSIVE  900 s; 72 gates without a partner, 1,797
+                                                           registers of the RTL unknown
+2.1, the same with the reset named           INCONCLUSIVE  the relation search used up its share at
+                                                           1,401 s
+2.1, then unset registers chosen after reset INCONCLUSIVE  share used at 1,375 s
+2.1, then mode reset                         INCONCLUSIVE  share used at 1,410 s
+2.1, routed against synthesized              EQUIVALENT    3 s, 44 spare flip-flops on one side
+3.0 (run C), synthesized against RTL         INCONCLUSIVE  68 gates without a partner
+3.0 (run C), routed against synthesized      EQUIVALENT    register by register
+============================================ ============= =============================================
+
+The 2.0 and 2.1 runs used the routed netlists of the release run release-2.1
+and a new synthesis of each, byte for byte that of the release. A copy of
+2.0's routed netlist with one AND2 changed to OR2 gave NOT-EQUIVALENT (exit 1)
+in the second proof. In a small design, a gate from synthesis behind a
+regional gate whose clock passes a logic cell, with ``test_mode`` held low,
+stays inconclusive in the same way, and passes with a buffer in place of
+that cell or with the reset named. Both misses are listed in the pending
+list.
