@@ -637,3 +637,98 @@ window, against 54.0% and 14.7 um2 in 2.0. 15.3% of the placed cells are
 SLVT, against 9.7% in 2.0. The sign-off timer found +26.9 ps of setup slack
 at SS and +5.6 ps of hold slack at FF, with the port registers within
 28.8 ps of the mean arrival.
+
+Release 3.0 in a tall outline
+-----------------------------
+
+Release 3.0 is laid out anew from the source copy of 2.1 in an outline of
+172.044 x 239.760 um (a core of 3,106 sites by 872 rows), with the settings
+that differ in ``flow/tall.mk`` and its own floorplan plan,
+``flow/floorplan_tall.tcl``, which the floorplan stage sources in place of
+its own macro and pin placement. The other stage scripts are those of 2.1.
+The specification derives the outline, the band widths, the pin slots and
+the shift-mode budget (section Release 3.0 in a tall outline).
+
+Floorplan
+~~~~~~~~~
+
+The plan finds every macro by its instance name and places the bands from
+the data flow. The north band holds the map banks at the north-west (10 um
+pin channels) and the front's eight register files at the north-east in two
+rows of two facing pairs (12 um channels), stage 1 above. The south band
+holds, from the east, the CP banks, the back's register file and twiddle
+table, and the permutation table and the front's twiddle table, 6 um apart
+as groups, with the south-west corner left for pins. Every facing pair gets
+a soft blockage over its channel as before. The plan prints each band's
+width, 162.32 um in the north and 167.72 um in the south of the 167.72 um
+core, and stops on an overrun (``make tall-floorplan-fails`` runs it on a
+core of 3,000 sites).
+
+The pins take their edges and their order along each edge from the routed
+layout of 1.0, which the frozen check's ``pin_order`` item and the LEF check
+against the abstract of 2.1 (``--same-order-as``) confirm. ``core_clk`` and
+``dfe_clk`` stand at the middle of the west and east edges, the other west
+and east pins below them, and ``scan_clk`` 11 um from the west end of the
+south edge, just east of the first M7 band.
+
+M7 is kept free in six bands of 10 um at a pitch of 30 um from the west
+edge, 34.9% of the width, for routes over the block, and the VDD and VSS
+straps on M7, the block's supply pins, lie between them. M5 and M6 straps
+follow 1.0, with M5 at half the pitch over the macros. The grid stage left
+12 warnings of a missing M5 to M6 via on VSS at the lower edge of the
+front's lower row, where an M6 strap meets the macro edge.
+
+Clock and registers
+~~~~~~~~~~~~~~~~~~~
+
+The tree stage is that of 2.1. The trunk runs from the ``core_clk`` mux at
+mid-west to a centre driver at the point nearest all four regional gates,
+which the scan stage places at the centroids of their sinks. The
+``scan_clk`` leg to the ``core_clk`` mux is driven by the pin buffer alone
+(``SCAN_FEED_UNREPEATED``), and the ``dfe_clk`` leg keeps its three
+repeaters.
+
+The read word of the front's first delay line keeps its enable
+multiplexers, so synthesis adds 68 gates on 980 bits in place of 72 on
+1,044. In the trial its gated groups lay between the two pin channels of
+the upper row and were the latest sinks, 14 ps after all others, which put
+shift mode over 350 ps (record "Trial runs of release 3.0").
+
+Setup repair on global routes changes only the cells of failing paths
+(``ROUTE_SETUP_REPAIR``). In 2.1 that repair sized every cell together,
+although setup met, and moved about 1,540 cells to SLVT, 91% of them feeding
+the product registers of the twiddle multipliers. In the trial the same
+setting took the SLVT share from 16.5% to 13.4%.
+
+The clock arrivals of the routed layout with its spares (late derate
+included, first to last register or macro clock pin, in ps), with the macro
+pins apart. The release run's layout is byte for byte that of the
+development run tall-trial C, on which ``make clock-report`` ran:
+
+=============================== ================ ================ ================ ================
+Region                          SS               FF               Macro pins, SS   Shift, SS
+=============================== ================ ================ ================ ================
+always-on branch                273.9 to 278.1   174.2 to 177.0   none             312.8 to 317.0
+``u_ifft_back_gate``            245.9 to 277.4   155.2 to 178.6   256.6 to 271.7   284.8 to 316.3
+``u_ifft_front_gate``           264.8 to 303.6   170.4 to 209.3   278.7 to 301.1   303.7 to 342.5
+``u_map_gate``                  259.2 to 303.2   167.7 to 208.5   261.3 to 279.4   298.1 to 342.1
+``u_output_gate``               272.5 to 284.3   169.1 to 180.6   273.3 to 275.9   311.4 to 323.2
+``core_clk``, all regions       245.9 to 303.6   155.2 to 209.3
+``dfe_clk``                     184.0 to 186.1   110.3 to 112.6                    302.6 to 304.7
+=============================== ================ ================ ================ ================
+
+The largest insertion is 342.5 ps, ``scan_clk`` in shift mode at SS, 2.9 ps
+below 2.1's, and the largest skew 57.8 ps, under the 350 ps and 80 ps of
+every corner and mode. The latest sinks are the read word of the front's
+fourth delay line and the map writer's magnitude registers, and every macro
+pin lies inside its region's range. The shift-mode offset over func is
+38.9 ps, against 32.7 ps in 2.1, for the unrepeated ``scan_clk`` leg. The
+``region_enable`` group names the four regional gates alone and keeps at
+least 605.9 ps of setup slack at SS and 132.5 ps of hold slack at FF. The
+enables of the 88 other gates keep at least 183.4 ps of setup slack at SS and
+46.5 ps of hold slack at FF. The port registers lie within 9.9 ps of the
+mean arrival of ``core_clk`` and 1.0 ps of ``dfe_clk`` at SS.
+
+The routed layout with its 25 spare clusters holds 54.0% of the core, 10.9 um2
+under the top of the window, and every register lies within 32.6 um of a
+cluster. 12.9% of the placed cells are SLVT.
