@@ -557,3 +557,86 @@ macro does in that cycle, and nothing for a closed gate. The 62.6 mW saved on
 the macros is therefore an estimate of the clock-edge power that the gates
 remove, and the top level's power budget should carry it as such until
 characterised macro views replace these.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 in a tall outline, for a slot whose height is 1.4
+times its width: the same function at the ports cycle for cycle, the same
+909 ps, clocks, modes, port names and port budgets (physical design chapter,
+Release 3.0 in a tall outline). It does not drop into the place of 1.0 to
+2.1. The top level takes a new abstract:
+
+============================ ===================================================
+Item                         Release 3.0
+============================ ===================================================
+outline                      172.044 x 239.760 um (41,249 um2), core
+                             167.724 x 235.440 um at 2.16 um from the die edge
+pins                         every pin on its edge of 1.0 and in the same
+                             order along it, at new places (table below); the
+                             same names, directions and layers (M4 on the west
+                             and east edges, M5 on the south edge)
+M7                           six open bands of 10 um at x = 0, 30, 60, 90, 120
+                             and 150 um from the west edge, full height, for
+                             routes over the block; the VDD and VSS straps on
+                             M7 between them are the supply pins
+views                        from ``build/tall/spares/handoff/``, with the file
+                             names of 2.1; timing models and standalone SDCs
+                             at 909 ps as for 2.1
+clock arrival                at SS 245.9 to 303.6 ps in func mode and up to
+                             342.5 ps in shift mode (2.1: 312.7 and 345.4 ps),
+                             which the timing models carry
+scan chains                  new chains, see the table below
+spares                       a new spare list, 25 clusters of 15 cells, none
+                             used
+power                        136.4 mW at full load at TT, as 2.1 (an
+                             estimate, see below)
+============================ ===================================================
+
+========== ===== ======================================== ========================
+Edge       Pins  Span                                     Clock pin
+========== ===== ======================================== ========================
+west       44    72.000 to 119.880 um from the south      ``core_clk`` at
+                 edge, in 1.0's order from the south      119.880 um, the
+                                                          northernmost
+east       75    90.240 to 119.880 um from the south      ``dfe_clk`` at
+                 edge                                     119.880 um, the
+                                                          northernmost
+south      25    3.360 to 75.840 um from the west edge,   ``scan_clk`` at
+                 in the south-west corner and the two     11.000 um, tenth from
+                 gaps between the south band's groups     the west
+========== ===== ======================================== ========================
+
+The abstract (``salamis_dlm.lef``) gives every pin's exact shape. The LEF
+check compares its names, directions, layers, edges and order with the
+abstract of 2.1, and the frozen check compares the edges and order with the
+routed layout of 1.0.
+
+The scan shift script traced and shifted these chains on the routed netlist
+of release 3.0. No chain inverts.
+
+===== ========= ======= =================================================
+Chain Length    Clock   First and last flip-flop
+===== ========= ======= =================================================
+0     1,100     core    ``u_ifft_back.stage[6].register_delay.u_delay.line[561]``,
+                        ``u_map_writer.holding_data[100]``
+1     1,100     core    ``u_ifft_back.stage[6].register_delay.u_delay.line[343]``,
+                        ``u_map_writer.holding_data[123]``
+2     1,100     core    ``u_ifft_back.u_delay_line5.read_word[2]``,
+                        ``u_map_writer.holding_data[119]``
+3     1,100     core    ``u_ifft_back.u_delay_line5.read_word[4]``,
+                        ``u_map_writer.holding_data[254]``
+4     1,100     core    ``u_cp_buffer.holding_address[3]``,
+                        ``u_map_writer.holding_address[2]``
+5     1,100     core    ``u_cp_buffer.write_data[14]``,
+                        ``u_ifft_front.u_delay_line1.address[6]``
+6     1,096     core    ``u_out_fifo.entry[8][5]``,
+                        ``u_ifft_front.u_delay_line1.read_word[13]``
+7     98        dfe     ``u_dfe_tx.tdata[13]``,
+                        ``u_out_fifo.read_pointer[1]``
+===== ========= ======= =================================================
+
+The views of release 3.0 come from the release run of 3.0, release-3.0, from
+commit d318fd8 (record "Release 3.0" in runs/). The power figure rests on
+the same abstract, typical-only macro views as that of 2.1 (see above), and
+the top level's power budget should carry it as an estimate.

@@ -732,3 +732,23 @@ mean arrival of ``core_clk`` and 1.0 ps of ``dfe_clk`` at SS.
 The routed layout with its 25 spare clusters holds 54.0% of the core, 10.9 um2
 under the top of the window, and every register lies within 32.6 um of a
 cluster. 12.9% of the placed cells are SLVT.
+
+The power by class at full load (power check's instance table, TT, the
+workload's downlink burst; ``make power-compare``, release run release-3.0):
+
+=============================== ================ ================ ================
+Class                           Release 2.1      Release 3.0      Change
+=============================== ================ ================ ================
+macros, views and figures       112.89 mW        112.90 mW        +0.01 mW
+registers                       11.56 mW         11.47 mW         -0.09 mW
+logic                           7.07 mW          7.23 mW          +0.16 mW
+standard cells in all           23.55 mW         23.47 mW         -0.07 mW
+total                           136.44 mW        136.37 mW        -0.07 mW
+SLVT cells' leakage             65.25 uW         55.89 uW         -9.36 uW
+=============================== ================ ================ ================
+
+The SLVT leakage is the sum of the instance table's leakage over the SLVT
+cells (43.75 uW in 2.0). The sign-off timer found +19.9 ps of setup slack at
+SS and +8.9 ps of hold slack at FF. Static IR drop is 1.02% on VDD and 2.61%
+on VSS, which peaks at the front's fourth register file, where the grid
+stage left 12 vias out.

@@ -21,3 +21,5 @@ fast-derate,main 7ab1b6f (patched),4,GDS (grade at 909 ps; whole sign-off),14.15
 release-2.0,main f1251d5 (patched),4,GDS (grade at 909 ps),14.15,0,9.49,5 edges over by 1 track and 0 short,0,21307,42456,runs/release_2_0.rst
 lp-trial,main 7955160 (patched),4,GDS (2.1 at 909 ps with spares; sign-off timing clocks logic and power groups only),17.55,0,2.97,1 edge over by 1 track and 0 short,0,21159,40893,runs/lp_trial.rst
 release-2.1,main 5cc12f5 (patched),4,GDS (2.1 at 909 ps),17.55,0,2.97,1 edge over by 1 track and 0 short,0,21159,40893,runs/release_2_1.rst
+tall-trial,main c3bc71b (2.1 copy),4,GDS (3.0 at 909 ps with spares; sign-off timing clocks and frozen only),11.72,0,9.32,6 edges over by 1 track and 0 short,not run,21313,41938,runs/tall_trial.rst
+release-3.0,main d318fd8 (2.1 copy),4,GDS (3.0 at 909 ps),19.91,0,8.93,6 edges over by 1 track and 0 short,0,21313,41938,runs/release_3_0.rst

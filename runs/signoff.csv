@@ -113,3 +113,22 @@ salamis_dlm_fast_lp,setup_slack_ns,0.026903
 salamis_dlm_fast_lp,synth_cells,35388
 salamis_dlm_fast_lp,timed_endpoints,43204
 salamis_dlm_fast_lp,wire_length_um,291343
+salamis_dlm_tall,bench_burst_end_ns,313073
+salamis_dlm_tall,bench_burst_start_ns,4521
+salamis_dlm_tall,bench_idle_end_ns,13946
+salamis_dlm_tall,bench_idle_start_ns,5937
+salamis_dlm_tall,bench_output_msps,716.85
+salamis_dlm_tall,bench_symbol_overhead_cycles,22
+salamis_dlm_tall,cell_area_um2,6367.8
+salamis_dlm_tall,core_area_um2,39488.9
+salamis_dlm_tall,die_area_um2,41249.3
+salamis_dlm_tall,excepted_endpoints,180
+salamis_dlm_tall,exceptions,9
+salamis_dlm_tall,hold_slack_ns,0.008929
+salamis_dlm_tall,max_delays_ns,0.909
+salamis_dlm_tall,period_ns,0.909
+salamis_dlm_tall,power_mw,136.373
+salamis_dlm_tall,setup_slack_ns,0.019914
+salamis_dlm_tall,synth_cells,35362
+salamis_dlm_tall,timed_endpoints,43196
+salamis_dlm_tall,wire_length_um,295517
