@@ -70,9 +70,10 @@ At SS                       func          shift
 =========================== ============= ==============
 latest sink                 318.6 ps      357.5 ps
 skew over all regions       72.5 ps       72.5 ps
-latest sink's group         front ``u_delay_line1.read_word``
-next latest                 304.4 ps (a macro pin of the front's upper row)
 =========================== ============= ==============
+
+The latest sinks were the front's ``u_delay_line1.read_word``, and the next
+latest a macro pin of the front's upper row at 304.4 ps in func.
 
 Shift mode missed its 350 ps by 7.5 ps. The 64 read word flip-flops of the
 front's first delay line were the 25 latest sinks. Their four gates from
@@ -106,14 +107,14 @@ met timing with +27.7 ps at 53% utilization.
 ============================ ================ ================
 Routed tree at SS            A                C
 ============================ ================ ================
-``core_clk``, func           318.6 ps, skew   303.6 ps, skew
-                             72.5 ps          57.8 ps
+``core_clk``, func           318.6 ps         303.6 ps
+skew, func                   72.5 ps          57.8 ps
 ``scan_clk``, shift          357.5 ps         342.5 ps
-latest sinks                 front            front ``u_delay_line4.read_word``
-                             ``u_delay_line1`` and map writer
-                             ``.read_word``   ``magnitude_i`` (303.2 ps)
 setup, hold (own layout)     +9.2, +5.6 ps    +11.7, +4.8 ps
 ============================ ================ ================
+
+In run C the latest sinks were the front's ``u_delay_line4.read_word`` and
+the map writer's ``magnitude_i`` (303.2 ps).
 
 The tree stage's balance gave the front one delay cell and the output two,
 and the region means came to 283 to 290 ps. The spares stage then placed 25
