@@ -88,13 +88,13 @@ threshold voltage, although setup met going in (+10.8 ps), and the SLVT share
 rose from 14.0% after the tree to 16.5%, as in 2.1. Run B limited that repair
 to failing paths (``ROUTE_SETUP_REPAIR = failing``):
 
-======================== ============ ============
-Routed layout            A            B
-======================== ============ ============
-cells resized at route   6,880        6 (+716 by hold repair)
-SLVT share               16.5%        13.4%
-setup, hold              +9.2, +5.6 ps +10.1, +6.2 ps
-======================== ============ ============
+======================== ================ ========================
+Routed layout            A                B
+======================== ================ ========================
+cells resized at route   6,880            6 (and 716 by hold repair)
+SLVT share               16.5%            13.4%
+setup, hold              +9.2, +5.6 ps    +10.1, +6.2 ps
+======================== ================ ========================
 
 Read word ungated (C)
 ---------------------
