@@ -30,7 +30,8 @@ endif
 # copy, with the outline and pins of 1.0, and its spares added by the stage of 1.2 (ECO=spares GRADE=fast).
 # Release 2.1 (GRADE=fast_lp) is the grade with the power patch in eco/power/ applied last to its own copy, built
 # the same way with its own settings. Release 3.0 (GRADE=tall) is 2.1 from 2.1's copy, laid out anew in a tall
-# outline with its own plan, and its spares added the same way.
+# outline with its own plan, and its spares added the same way. Release 3.1 (ECO=grid GRADE=tall) adds the vias
+# that 3.0's grid stage left out, on the routed database of 3.0 with its spares, and keeps its netlist.
 ECO ?=
 GRADE ?=
 RELEASE_BUILD ?= $(BUILD)
@@ -40,12 +41,12 @@ SIGNOFF_CONFIG := signoff/salamis_dlm.toml
 else
 ECO_SOURCE_BUILD ?= $(BUILD)
 RTL_SOURCES ?= $(addprefix $(ECO_SOURCE_BUILD)/source/,$(sort $(wildcard rtl/*.v)))
-SIGNOFF_CONFIG := $(if $(GRADE),signoff/salamis_dlm_$(GRADE).toml,signoff/salamis_dlm-$(ECO).toml)
+SIGNOFF_CONFIG := $(if $(GRADE),signoff/salamis_dlm_$(GRADE)$(if $(filter grid,$(ECO)),-grid).toml,signoff/salamis_dlm-$(ECO).toml)
 endif
 ifneq ($(ECO),)
-# release 1.1 keeps the release's scan chains, release 1.2 records its own and release 1.3 keeps those of 1.2;
-# the reset check runs on the routed netlist
-SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(if $(filter address,$(ECO)),\
+# release 1.1 keeps the release's scan chains, release 1.2 records its own and releases 1.3 and 3.1 keep those
+# of the level before; the reset check runs on the routed netlist
+SCAN_RECORD ?= $(if $(filter spares,$(ECO)),$(BUILD)/layout/spares_place.log,$(if $(filter address grid,$(ECO)),\
   $(RELEASE_BUILD)/layout/spares_place.log,$(RELEASE_BUILD)/layout/scan_stitch.log))
 RESET_NETLIST ?= $(BUILD)/layout/final.v
 RESET_PLUSARGS ?= +stitched
@@ -102,10 +103,11 @@ UTILIZATION_STAGES = floorplan scan cts final
 PLACED_DEF := $(FLOW_BUILD)/$(if $(ECO),final,placed).def
 # Release 1.2 is also held to its spare plan, against the cell area of 1.1. Release 1.3 keeps those sites and
 # that area, and lists the spares that its fix uses.
-SPARE_SITES_FILE = $(if $(filter address,$(ECO)),$(RELEASE_BUILD)/layout,$(FLOW_BUILD))/spare_sites.txt
+SPARE_SITES_FILE = $(if $(filter address grid,$(ECO)),$(RELEASE_BUILD)/layout,$(FLOW_BUILD))/spare_sites.txt
 SPARE_OPTIONS = $(if $(filter spares,$(ECO)),--spare-sites $(FLOW_BUILD)/spare_sites.txt --start-def $(RELEASE_BUILD)/layout/final.def) \
   $(if $(filter address,$(ECO)),--spare-sites $(SPARE_SITES_FILE) --start-def $(dir $(RELEASE_BUILD))eco/layout/final.def \
-  --used-spares $(FLOW_BUILD)/used_spares.txt)
+  --used-spares $(FLOW_BUILD)/used_spares.txt) \
+  $(if $(filter grid,$(ECO)),--spare-sites $(SPARE_SITES_FILE) --start-def $(dir $(RELEASE_BUILD))layout/final.def)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
@@ -220,8 +222,8 @@ HANDOFF_CORNERS_shift := ss ff
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/model_$(view).stamp) $(HANDOFF_DIR)/salamis_dlm_func.sdc \
   $(HANDOFF_DIR)/salamis_dlm_shift.sdc $(HANDOFF_DIR)/salamis_dlm.gds clock-report \
-  $(if $(filter spares address,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_spares.txt) \
-  $(if $(filter address,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt)
+  $(if $(filter spares address grid,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_spares.txt) \
+  $(if $(filter address grid,$(ECO)),$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt)
 	cp $(CLOCK_DIR)/report.txt $(HANDOFF_DIR)/salamis_dlm_clock_tree.rpt
 	cp $(CLOCK_DIR)/measurements.tsv $(HANDOFF_DIR)/salamis_dlm_clock_tree.tsv
 	ls -l $(HANDOFF_DIR)
@@ -346,13 +348,61 @@ floorplan-overrun: $(SYNTH_NETLIST)
 	grep '^ERROR north band overruns the core by 0.32 um' $(BUILD)/overrun/floorplan.log
 	grep '^ERROR south band overruns the core by 5.72 um' $(BUILD)/overrun/floorplan.log
 
+# supply straps of one net that cross on M5 and M6 without a via, on the routed layout of every level
+.PHONY: grid-crossings grid-vias grid-vias-fails grid-stop-fails netlist-same lef-same
+
+grid-crossings: $(FLOW_BUILD)/final.odb
+	GRID_DB=$(FLOW_BUILD)/final.odb $(call layout_script,flow/grid_check.tcl) > $(FLOW_BUILD)/grid_crossings.log 2>&1; \
+	  grep '^open crossing' $(FLOW_BUILD)/grid_crossings.log > $(FLOW_BUILD)/grid_crossings.txt; \
+	  cat $(FLOW_BUILD)/grid_crossings.txt; grep -q '^open crossings M5-M6: [0-9][0-9]*$$' $(FLOW_BUILD)/grid_crossings.txt
+
+# release 3.1 must leave none
+grid-vias: $(FLOW_BUILD)/final.odb
+	GRID_DB=$(FLOW_BUILD)/final.odb $(call layout_script,flow/grid_check.tcl) > $(FLOW_BUILD)/grid_vias.txt 2>&1; \
+	  status=$$?; grep '^open crossing' $(FLOW_BUILD)/grid_vias.txt; test $$status -eq 0
+	grep -q '^open crossings M5-M6: 0$$' $(FLOW_BUILD)/grid_vias.txt
+
+# the check must find the 12 crossings of release 3.0, in its routed database or in the grid stage's
+GRID_FAILS_DB ?= $(RELEASE_BUILD)/layout/final.odb
+
+grid-vias-fails:
+	mkdir -p $(BUILD)/grid_fails
+	GRID_DB=$(GRID_FAILS_DB) $(call layout_script,flow/grid_check.tcl) > $(BUILD)/grid_fails/open.txt 2>&1; \
+	  test $$? -eq 1 || { tail -20 $(BUILD)/grid_fails/open.txt; exit 1; }
+	grep '^open crossing VSS M5-M6 at (106.884, 164.400) to (107.004, 164.412), overlap 0.120 x 0.012 um$$' \
+	  $(BUILD)/grid_fails/open.txt
+	grep '^open crossings M5-M6: 12$$' $(BUILD)/grid_fails/open.txt
+
+# with GRID_OPEN_CROSSINGS = stop, the grid stage must stop on the floorplan of release 3.0, in a folder of its
+# own
+GRID_STOP_FLOORPLAN = $(if $(filter grid,$(ECO)),$(dir $(RELEASE_BUILD))layout,$(FLOW_BUILD))/floorplan.odb
+
+grid-stop-fails:
+	rm -rf $(BUILD)/grid_stop && mkdir -p $(BUILD)/grid_stop
+	cp $(GRID_STOP_FLOORPLAN) $(BUILD)/grid_stop/floorplan.odb
+	GRID_OPEN_CROSSINGS=stop FLOW_BUILD=$(BUILD)/grid_stop $(call layout_script,flow/power.tcl) \
+	  > $(BUILD)/grid_stop/power.log 2>&1; test $$? -ne 0 || { tail -20 $(BUILD)/grid_stop/power.log; exit 1; }
+	grep '12 crossings of M5 and M6 supply straps have no via' $(BUILD)/grid_stop/power.log
+	test ! -f $(BUILD)/grid_stop/power.odb
+
+# release 3.1 keeps the routed netlist and the abstract of 3.0
+netlist-same: $(FLOW_BUILD)/final.v
+	cmp $(FLOW_BUILD)/final.v $(RELEASE_BUILD)/layout/final.v
+	@echo "routed netlist: byte for byte that of $(RELEASE_BUILD)/layout/final.v"
+
+lef-same: $(HANDOFF_DIR)/salamis_dlm.lef
+	cmp $(HANDOFF_DIR)/salamis_dlm.lef $(RELEASE_BUILD)/handoff/salamis_dlm.lef
+	@echo "abstract: byte for byte that of $(RELEASE_BUILD)/handoff/salamis_dlm.lef"
+
 # picture of the routed layout, with the cells that an ECO added marked
 # Release 1.3 marks its used spares and the routes of the fix, and gets a picture of that area too.
-MARKS_FILE = $(FLOW_BUILD)/$(if $(filter address,$(ECO)),fix_marks,marks).txt
+# Release 3.1 marks the via arrays that it added, and gets a picture of that area too.
+MARKS_FILE = $(FLOW_BUILD)/$(if $(filter address,$(ECO)),fix_marks,$(if $(filter grid,$(ECO)),grid_marks,marks)).txt
 
 picture: $(GDS_FILE) flow/picture.py $(if $(ECO),clock-routing) $(if $(filter address,$(ECO)),$(FLOW_BUILD)/fix_marks.txt)
 	klayout -zz -r flow/picture.py -rd gds_file=$(GDS_FILE) -rd png_file=$(FLOW_BUILD)/layout.png \
-	  $(if $(ECO),-rd marks_file=$(MARKS_FILE)) $(if $(filter address,$(ECO)),-rd zoom_file=$(FLOW_BUILD)/layout_zoom.png) \
+	  $(if $(ECO),-rd marks_file=$(MARKS_FILE)) \
+	  $(if $(filter address grid,$(ECO)),-rd zoom_file=$(FLOW_BUILD)/layout_zoom.png) \
 	  > $(FLOW_BUILD)/picture.log 2>&1
 
 $(FLOW_BUILD)/fix_marks.txt: scripts/route_marks.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/fix_nets.txt $(FLOW_BUILD)/used_spares.txt
@@ -394,6 +444,7 @@ ADDRESS_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 TALL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRID_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO_NAME := conjugate
 ECO_MAKE = $(MAKE) --no-print-directory ECO=$(ECO_NAME) BUILD=$(BUILD)/eco RELEASE_BUILD=$(BUILD)
 SPARES_MAKE = $(MAKE) --no-print-directory ECO=spares BUILD=$(BUILD)/spares RELEASE_BUILD=$(BUILD)/eco \
@@ -420,6 +471,12 @@ TALL_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=tall ECO=spares BUILD=$(BU
   RELEASE_BUILD=$(BUILD)/tall ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/tall/synth \
   FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_ORDER_REFERENCE=$(BUILD)/fast_lp/spares/handoff/salamis_dlm.lef \
   POWER_REFERENCE=$(BUILD)/fast_lp/spares/signoff/power_full/report.json POWER_SHARE=1.05 POWER_CELLS_SHARE=1.05
+# release 3.1: the grid fix on the routed database of 3.0 with its spares, whose abstract, netlist and power it
+# keeps
+GRID_MAKE = $(MAKE) --no-print-directory GRADE=tall ECO=grid BUILD=$(BUILD)/tall/grid RELEASE_BUILD=$(BUILD)/tall/spares \
+  ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/tall/synth FLOORPLAN_DEF=$(BUILD)/layout/final.def \
+  LEF_ORDER_REFERENCE=$(BUILD)/fast_lp/spares/handoff/salamis_dlm.lef \
+  POWER_REFERENCE=$(BUILD)/tall/spares/signoff/power_full/report.json POWER_SHARE=1.0 POWER_CELLS_SHARE=1.0
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
@@ -431,7 +488,7 @@ endif
 endif
 
 # levels in order, with the make and the build folder of each
-SIGNOFF_LEVELS := release eco spares address fast lp tall
+SIGNOFF_LEVELS := release eco spares address fast lp tall grid
 LEVEL_MAKE_release = $(MAKE) --no-print-directory
 LEVEL_MAKE_eco = $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
 LEVEL_MAKE_spares = $(SPARES_MAKE) SIGNOFF_ARGS="$(SPARES_SIGNOFF_ARGS)"
@@ -439,6 +496,7 @@ LEVEL_MAKE_address = $(ADDRESS_MAKE) SIGNOFF_ARGS="$(ADDRESS_SIGNOFF_ARGS)"
 LEVEL_MAKE_fast = $(FAST_SPARES_MAKE) SIGNOFF_ARGS="$(FAST_SIGNOFF_ARGS)"
 LEVEL_MAKE_lp = $(LP_SPARES_MAKE) SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)"
 LEVEL_MAKE_tall = $(TALL_SPARES_MAKE) SIGNOFF_ARGS="$(TALL_SIGNOFF_ARGS)"
+LEVEL_MAKE_grid = $(GRID_MAKE) SIGNOFF_ARGS="$(GRID_SIGNOFF_ARGS)"
 LEVEL_BUILD_release = $(BUILD)
 LEVEL_BUILD_eco = $(BUILD)/eco
 LEVEL_BUILD_spares = $(BUILD)/spares
@@ -446,6 +504,7 @@ LEVEL_BUILD_address = $(BUILD)/address
 LEVEL_BUILD_fast = $(BUILD)/fast/spares
 LEVEL_BUILD_lp = $(BUILD)/fast_lp/spares
 LEVEL_BUILD_tall = $(BUILD)/tall/spares
+LEVEL_BUILD_grid = $(BUILD)/tall/grid
 # the grade's own layout comes first, then its spares
 LEVEL_FIRST_fast = $(FAST_MAKE) $(BUILD)/fast/layout/final.odb &&
 LEVEL_FIRST_lp = $(LP_MAKE) $(BUILD)/fast_lp/layout/final.odb &&
@@ -490,12 +549,14 @@ signoff-routed-address: signoff-routed-spares
 signoff-routed-fast: signoff-routed-address
 signoff-routed-lp: signoff-routed-fast
 signoff-routed-tall: signoff-routed-lp
+signoff-routed-grid: signoff-routed-tall
 signoff-judged-eco: signoff-judged-release
 signoff-judged-spares: signoff-judged-eco
 signoff-judged-address: signoff-judged-spares
 signoff-judged-fast: signoff-judged-address
 signoff-judged-lp: signoff-judged-fast
 signoff-judged-tall: signoff-judged-lp
+signoff-judged-grid: signoff-judged-tall
 
 $(addprefix signoff-routed-,$(SIGNOFF_LEVELS)): signoff-routed-%:
 	@start=$$(date +%s); taskset -c $(check_cores) sh -c '$(LEVEL_FIRST_$*) $(LEVEL_MAKE_$*) $(LEVEL_BUILD_$*)/layout/final.odb'; status=$$?; \
@@ -509,10 +570,12 @@ $(addprefix signoff-judged-,$(SIGNOFF_LEVELS)): signoff-judged-%: signoff-routed
 # the level's own checks, the longest first, on the cores that the sign-off run leaves
 # The make of the checks is named through CHECK_MAKE, so that make -n prints the sign-off run's line rather than
 # running it.
-LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRADE),,register-paths)) handoff $(if $(ECO),equivalence) \
+LEVEL_CHECKS = power-ratio clock-report $(if $(filter spares,$(ECO)),$(if $(GRADE),,register-paths)) handoff \
+  $(if $(filter grid,$(ECO)),netlist-same lef-same grid-vias grid-vias-fails grid-stop-fails,$(if $(ECO),equivalence)) \
   clock-report-fails check-floorplan check-floorplan-fails own-checks own-checks-fails power-ratio-fails check-lef \
-  check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) \
-  $(if $(filter address,$(ECO)),net-paths mask-layers mask-xor) $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench) \
+  check-lef-fails picture $(if $(ECO),clock-routing) $(if $(filter spares,$(ECO)),spare-leakage) grid-crossings \
+  $(if $(filter address,$(ECO)),net-paths) $(if $(filter address grid,$(ECO)),mask-layers mask-xor) \
+  $(if $(GRADE),sdc-compare sdc-compare-fails grade-bench) \
   $(if $(filter fast_lp tall,$(GRADE)),power-compare power-compare-fails) \
   $(if $(filter fast_lp,$(GRADE)),trace-compare trace-compare-fails power-mutants)
 CHECK_MAKE = taskset -c $(check_cores) $(MAKE) -k -j $(CHECK_JOBS) --output-sync=target
@@ -672,7 +735,7 @@ gate-model-check-fails:
 CI_TARGETS := synth eco-mutants-fails address-mutants-fails bench-check flow-ci:synth release-route:flow-ci \
   early:flow-ci equivalence:flow-ci check-floorplan:flow-ci own-checks:flow-ci \
   lp-source:address-mutants-fails fast-ci:release-route,address-mutants-fails lp-ci:release-route,lp-source \
-  tall-ci:release-route,lp-source tall-floorplan-fails:tall-ci \
+  tall-ci:release-route,lp-source tall-floorplan-fails:tall-ci grid-ci:tall-ci \
   power-mutants:lp-source power-mutants-fails:lp-source trace-compare-fails:lp-source \
   eco-ci:synth,eco-mutants-fails address-ci:address-mutants-fails \
   eco-mutants:eco-mutants-fails address-mutants:address-mutants-fails model-check unit-tests check-floorplan-fails \
@@ -802,27 +865,10 @@ $(FLOW_BUILD)/splice.stamp: scripts/splice_routes.py $(FLOW_BUILD)/fix_route.sta
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/splice.stamp ;
 
-.PHONY: metal-fix mask-layers mask-xor net-paths
+.PHONY: metal-fix net-paths
 
 metal-fix: $(FLOW_BUILD)/fix.stamp
 	cat $(FLOW_BUILD)/fix_assignment.txt
-
-# shapes added and removed on each layer against 1.2, from the routed DEFs
-mask-layers: $(FLOW_BUILD)/final.def
-	$(MASK_CHECK) --before $(RELEASE_BUILD)/layout/final.def --after $(FLOW_BUILD)/final.def \
-	  > $(FLOW_BUILD)/mask_layers.txt; status=$$?; cat $(FLOW_BUILD)/mask_layers.txt; exit $$status
-
-# the drawn masks of 1.2 and 1.3 compared by area, cells included, since a via's M1 pad that lies inside the
-# cell pin that it lands on leaves the M1 mask as it was
-mask-xor: $(GDS_FILE)
-	klayout -zz -r scripts/mask_xor.py -rd before=$(RELEASE_BUILD)/layout/salamis_dlm.gds -rd after=$(GDS_FILE) \
-	  -rd allow="$(METAL_FIX_LAYERS)" -rd report=$(FLOW_BUILD)/mask_xor.txt > $(FLOW_BUILD)/mask_xor.log 2>&1; \
-	  status=$$?; cat $(FLOW_BUILD)/mask_xor.log; exit $$status
-
-$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt: mask-layers mask-xor
-	@mkdir -p $(@D)
-	{ echo "shapes by layer against release 1.2 (routed DEFs)"; cat $(FLOW_BUILD)/mask_layers.txt; echo; \
-	  echo "drawn area by mask against release 1.2 (GDS)"; cat $(FLOW_BUILD)/mask_xor.txt; } > $@
 
 # paths through the nets whose pins or routes the fix changed, on the routed database of 1.2 and of 1.3
 NET_PATHS_LIST ?= $(FLOW_BUILD)/fix_nets.txt
@@ -838,10 +884,36 @@ net-paths: $(FLOW_BUILD)/final.odb $(NET_PATHS_LIST)
 	cat $(FLOW_BUILD)/net_paths.txt
 endif
 
-# layers that a metal fix may change
+# layers that a metal fix may change: the signal layers for release 1.3, and the straps and vias between them
+# for release 3.1
 METAL_FIX_LAYERS := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+GRID_FIX_LAYERS := M5 M6 V5
+FIX_LAYERS = $(if $(filter grid,$(ECO)),$(GRID_FIX_LAYERS),$(METAL_FIX_LAYERS))
+FIX_BASE = release $(if $(filter grid,$(ECO)),3.0,1.2)
 MASK_CHECK = python3 scripts/mask_layers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  --allow $(METAL_FIX_LAYERS)
+  --allow $(FIX_LAYERS)
+
+# a metal-only fix against the level before it
+ifneq ($(filter address grid,$(ECO)),)
+.PHONY: mask-layers mask-xor
+
+# shapes added and removed on each layer, from the routed DEFs
+mask-layers: $(FLOW_BUILD)/final.def
+	$(MASK_CHECK) --before $(RELEASE_BUILD)/layout/final.def --after $(FLOW_BUILD)/final.def \
+	  > $(FLOW_BUILD)/mask_layers.txt; status=$$?; cat $(FLOW_BUILD)/mask_layers.txt; exit $$status
+
+# the drawn masks compared by area, cells included, since a via's M1 pad that lies inside the cell pin that it
+# lands on leaves the M1 mask as it was
+mask-xor: $(GDS_FILE)
+	klayout -zz -r scripts/mask_xor.py -rd before=$(RELEASE_BUILD)/layout/salamis_dlm.gds -rd after=$(GDS_FILE) \
+	  -rd allow="$(FIX_LAYERS)" -rd report=$(FLOW_BUILD)/mask_xor.txt > $(FLOW_BUILD)/mask_xor.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/mask_xor.log; exit $$status
+
+$(HANDOFF_DIR)/salamis_dlm_mask_layers.txt: mask-layers mask-xor
+	@mkdir -p $(@D)
+	{ echo "shapes by layer against $(FIX_BASE) (routed DEFs)"; cat $(FLOW_BUILD)/mask_layers.txt; echo; \
+	  echo "drawn area by mask against $(FIX_BASE) (GDS)"; cat $(FLOW_BUILD)/mask_xor.txt; } > $@
+endif
 
 .PHONY: mask-layers-fails mask-xor-fails
 
@@ -919,6 +991,12 @@ lp-ci:
 # release 3.0 shares the sources and bench of 2.1, so only its layout is new
 tall-ci:
 	$(TALL_MAKE) flow-ci check-floorplan own-checks early region-spread
+
+# release 3.1 is built only by the sign-off run: its via check and the grid stage's stop on the grid of 3.0
+.PHONY: grid-ci
+
+grid-ci:
+	$(TALL_MAKE) grid-vias-fails grid-stop-fails GRID_FAILS_DB=$(BUILD)/tall/layout/power.odb
 
 # failing paths by class at the grade's period: the placed layout of 1.0, and the grade's own placement before
 # and after its timing repair

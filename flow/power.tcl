@@ -36,5 +36,15 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# straps that cross without a via
+# The grid stage leaves out a via where the overlap can't hold one row of cuts, and only warns. With
+# GRID_OPEN_CROSSINGS = stop the stage fails instead. Release 3.0 keeps its grid as released, with 12 such
+# crossings, which release 3.1 repairs on the routed database.
+source flow/grid_crossings.tcl
+set open_crossings [report_open_crossings M5 M6]
+if {$::env(GRID_OPEN_CROSSINGS) eq "stop" && [llength $open_crossings] > 0} {
+    error "[llength $open_crossings] crossings of M5 and M6 supply straps have no via"
+}
+
 write_db $::env(FLOW_BUILD)/power.odb
 write_def $::env(FLOW_BUILD)/power.def

@@ -29,6 +29,8 @@ export MACRO_STRAP_PITCH = 2.16
 export CORE_STRAP_PITCH = 4.32
 export M6_STRAP_WIDTH = 0.544
 export M7_STRAP_WIDTH = 0.544
+# stop, or report only, where two supply straps cross without a via
+export GRID_OPEN_CROSSINGS ?= stop
 
 # scan
 export SCAN_CHAINS = 8

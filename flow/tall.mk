@@ -25,6 +25,10 @@ export WEST_PIN_SPAN = 48.0
 export EAST_PIN_PITCH = 0.384
 export SOUTH_PIN_PITCH = 0.48
 
+# power grid
+# Release 3.0 keeps the grid of its release, whose 12 open crossings release 3.1 repairs on the routed database.
+export GRID_OPEN_CROSSINGS = report
+
 # clock tree
 # The scan_clk pin stands below the core_clk mux, and that leg runs without a repeater: with one every 110 um
 # shift mode would pass its 350 ps insertion limit.
