@@ -23,7 +23,7 @@ ifeq ($(ECO),)
 $(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl flow/libraries.tcl flow/settings.mk $(SYNTH_NETLIST) $(SDC_FUNC)
 	$(call run_stamped,$@,$(call layout_command,floorplan),$(FLOW_BUILD)/floorplan.odb)
 
-$(FLOW_BUILD)/power.stamp: flow/power.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/power.stamp: flow/power.tcl flow/grid_crossings.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/floorplan.odb
 	$(call run_stamped,$@,$(call layout_command,power),$(FLOW_BUILD)/power.odb)
 
 $(FLOW_BUILD)/scan_swap.stamp: flow/scan_swap.tcl flow/libraries.tcl flow/settings.mk $(FLOW_BUILD)/power.odb
@@ -56,6 +56,17 @@ eco_layout_command = ECO_START=$(RELEASE_BUILD)/layout/final.odb ECO_BUILD=$(FLO
   SPARE_SITES=$(FLOW_BUILD)/spare_sites.txt FIX_EDITS=$(FLOW_BUILD)/fix_edits.tcl FIX_NETS=$(FLOW_BUILD)/fix_nets.txt \
   TRUNK_LAYER_HOOK=tools/trunk_layers.tcl $(call layout_command,$(1))
 
+ifeq ($(ECO),grid)
+# release 3.1, metal only: the grid's missing vias on the routed database of 3.0, in one session that also
+# writes the netlist and parasitics
+$(FLOW_BUILD)/grid_vias.stamp: flow/grid_vias.tcl flow/grid_crossings.tcl flow/corners.tcl $(RELEASE_BUILD)/layout/final.odb \
+  $(SDC_FUNC) $(SDC_SHIFT)
+	$(call run_stamped,$@,GRID_START=$(RELEASE_BUILD)/layout/final.odb GRID_BUILD=$(FLOW_BUILD) \
+	  $(call layout_command,grid_vias),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v \
+	  $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/grid_marks.txt)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/grid_marks.txt: $(FLOW_BUILD)/grid_vias.stamp ;
+else
 ifeq ($(ECO),address)
 # release 1.3, metal only: the edits on the routed database of 1.2, the fix's nets routed in a session of their
 # own from the edited DEF, and after the splice (Makefile) the database, netlist and parasitics of the result
@@ -93,6 +104,7 @@ $(FLOW_BUILD)/eco_finish.stamp: flow/eco_finish.tcl flow/corners.tcl flow/settin
 	$(call run_stamped,$@,$(call eco_layout_command,eco_finish),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/eco_finish.stamp ;
+endif
 endif
 endif
 
