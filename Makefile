@@ -488,12 +488,12 @@ TALL_SPARES_MAKE = $(MAKE) --no-print-directory GRADE=tall ECO=spares BUILD=$(BU
   RELEASE_BUILD=$(BUILD)/tall ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/tall/synth \
   FLOORPLAN_DEF=$(BUILD)/layout/final.def LEF_ORDER_REFERENCE=$(BUILD)/fast_lp/spares/handoff/salamis_dlm.lef \
   POWER_REFERENCE=$(BUILD)/fast_lp/spares/signoff/power_full/report.json POWER_SHARE=1.05 POWER_CELLS_SHARE=1.05
-# release 3.1: the grid fix on the routed database of 3.0 with its spares, whose abstract, netlist and power it
-# keeps
+# release 3.1: the grid fix on the routed database of 3.0 with its spares, held to 3.0's abstract and netlist,
+# and to its power within 0.1 %, which allows for the extraction's coupling to the new M5 pieces
 GRID_MAKE = $(MAKE) --no-print-directory GRADE=tall ECO=grid BUILD=$(BUILD)/tall/grid RELEASE_BUILD=$(BUILD)/tall/spares \
   ECO_SOURCE_BUILD=$(BUILD)/fast_lp SYNTH_DIR=$(BUILD)/tall/synth FLOORPLAN_DEF=$(BUILD)/layout/final.def \
   LEF_REFERENCE=$(BUILD)/tall/spares/handoff/salamis_dlm.lef \
-  POWER_REFERENCE=$(BUILD)/tall/spares/signoff/power_full/report.json POWER_SHARE=1.0 POWER_CELLS_SHARE=1.0
+  POWER_REFERENCE=$(BUILD)/tall/spares/signoff/power_full/report.json POWER_SHARE=1.001 POWER_CELLS_SHARE=1.001
 
 .PHONY: signoff-level eco-source eco-cones eco-ci spare-sites
 
