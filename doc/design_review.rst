@@ -16,8 +16,10 @@ the project as released in 1.3, and the rows LP-1 to LP-3 from the review of
 the release 2.1 plan against the project as released in 2.0 and the kit's
 macro and gate views, and the rows TD-1 to TD-5 from the review of the
 release 3.0 plan against the project as released in 2.1 and the kit's macro
-and technology views. R4 to R9 rows are findings on a release after it was
-released.
+and technology views. The rows CD-1 and CD-2 come from the review of a
+compact derivative's plan against the project as released in 3.0. That plan
+was dropped, and release 3.1 was built instead. R4 to R10 rows are findings on
+a release after it was released.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +552,58 @@ released.
        word of the front's first line, between two channels, was the latest
        sink and keeps its enable multiplexers. The specification states it.
      - ``make clock-report`` on the trial and the release
+   * - CD-1
+     - The compact plan took 1.0's spread of macro corners (74.2 um) as the
+       width of a group of four map or CP banks. Built by the floorplan
+       script's rule, a group is 4 x 16.72 + 2 x 10 + 4 = 90.88 um, which
+       leaves a 34.2 um gap in the north band for the IFFT back's 3,450
+       flip-flops and logic, about 81% against a placement density of 0.62.
+     - serious
+     - None needed, since the plan was dropped (CD-2). A later outline takes
+       its band widths from the floorplan script's own sums, which the plan
+       prints with each band's width, and reports each region's planned
+       density.
+     - the floorplan log's band widths and ``make tall-floorplan-fails``;
+       ``make region-spread``
+   * - CD-2
+     - An outline 12% under 1.0's can't keep the 52% utilization of the
+       specification. The routed cells, taps and spares of 2.1 (about
+       6,480 um2) and the macros (14,724 um2) need a core of at least
+       39,267 um2 at 54%. The plan's core of 34,570 um2 would be at 61.3%.
+       The macros are 70% of the used area, so cell-area recovery can't close
+       the gap.
+     - serious
+     - The plan was dropped, and its limits were not locked. Release 3.1
+       repairs the power grid of 3.0 instead.
+     - ``make check-floorplan`` (the utilization window of 52% to 54%)
+   * - R10-1
+     - The grid stage of 3.0 left 12 M5 to M6 vias out on VSS at the lower
+       edge of the IFFT front's lower row of register files (y = 164.4 um),
+       where an M5 strap of a macro grid overlaps the M6 core strap by 12 nm.
+       The sign-off drop was 2.61% on VSS against 1.02% on VDD, and that part
+       of the macro grid was fed from one side.
+     - moderate
+     - Release 3.1 adds the via arrays on the routed database of 3.0 and
+       extends each M5 strap along its track over the M6 strap, as far as
+       the nearest signal wire allows (``flow/grid_vias.tcl``). From 3.1 on,
+       the grid stage stops on a crossing without a via
+       (``GRID_OPEN_CROSSINGS``), and 3.0 keeps its grid.
+     - ``make grid-vias`` and ``grid-vias-fails`` at 3.1, ``make
+       grid-stop-fails`` and ``grid-ci`` in CI, ``make grid-crossings`` on
+       every level; the sign-off ir check with the goal of 1.5% (run
+       release-3.1)
+   * - R10-2
+     - The synthesized netlists of 2.1 and 3.0 stay undecided against the
+       patched RTL, and the job with the reset named stopped at about
+       1,400 s of its 1,800 s budget, so the budget may be what stops it.
+     - moderate
+     - EQUIVALENCE_R10_2_FIX
+     - EQUIVALENCE_R10_2_COVER
+   * - R10-3
+     - CI was measured at 3.0 only beside the release run (53 minutes on 8
+       cores), which says nothing of its time alone.
+     - minor
+     - The mutant runs of the 1.1, 1.3 and power patches moved from CI to
+       ``make signoff``, with their failing cases left in CI, and CI was
+       timed alone in a clean clone. The README states the time.
+     - CI_R10_3_COVER

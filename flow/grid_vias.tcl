@@ -50,10 +50,8 @@ puts [format "cut pattern of %s: %d columns, cut %d nm high at a pitch of %d nm,
   [$template getName] [llength $cut_x] $cut_height $cut_pitch $enclosure]
 
 # M5 shapes of every other wire, which an extended strap must clear
-# Only straps running across the M6 strap's width are extended, and they must keep the tip-to-tip and side
-# spacing of M5 from every other shape, signal routes included.
-set tip_spacing [expr {round(0.040 * $dbu)}]
-set side_spacing [expr {round(0.024 * $dbu)}]
+# A strap is wide metal, so the technology LEF asks for the spacing of its width on every side, ends included,
+# which is more than the rules of a plain wire's end.
 set obstacles {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
@@ -91,6 +89,8 @@ foreach crossing $open {
   }
 
   # extension down or up to the M6 strap's far edge
+  set tip_spacing [$lower getSpacing [expr {$x1 - $x0}]]
+  set side_spacing $tip_spacing
   if {$y0 > $uy0} {
     set limit $uy0
     foreach obstacle $obstacles {
