@@ -52,6 +52,19 @@ puts [format "cut pattern of %s: %d columns, cut %d nm high at a pitch of %d nm,
 # M5 shapes of every other wire, which an extended strap must clear
 # A strap is wide metal, so the technology LEF asks for the spacing of its width on every side, ends included,
 # which is more than the rules of a plain wire's end.
+# The M5 pads of vias count too, since a pad can reach past the end of its wire.
+proc via_pads {via origin layer} {
+  lassign $origin x y
+  set pads {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+        [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $pads
+}
+
 set obstacles {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
@@ -60,14 +73,30 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     $iterator begin $wire
     while {[$iterator next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach pad [via_pads $via [$shape getViaXY] M5] {
+          lappend obstacles [list {*}$pad [$net getName]]
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M5"} {
         lappend obstacles [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        foreach pad [via_pads $via [$box getViaXY] M5] {
+          lappend obstacles [list {*}$pad [$net getName]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M5"} {
         lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName] $box]
       }
     }
