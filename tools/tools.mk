@@ -205,6 +205,73 @@ EQCHECK_TWO_PROOFS = rm -rf $(EQ_REAL)/rtl $(EQ_REAL)/netlist && mkdir -p $(EQ_R
 
 equivalence: $(EQ_DIR)/eqcheck.stamp
 
+# the real build folder; a missing one would otherwise put the work folders at the root
+BUILD_REAL = $(or $(realpath $(BUILD)),$(error missing build folder $(BUILD)))
+
+# the synthesized netlist of a gated level against the RTL with the reset named, on the checker's own budget
+# of two hours; run by hand, in neither CI nor the sign-off run
+# It builds nothing and takes the netlist and hints of SYNTH_DIR as they stand, since a prerequisite on them
+# would redo the level's source copy and synthesis.
+.PHONY: equivalence-long
+
+equivalence-long: EQ_REAL = $(BUILD_REAL)/equivalence_long
+equivalence-long:
+	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/inputs
+	$(call EQ_REFERENCE_COMMAND,$(EQ_REAL)/inputs/ref.v)
+	$(call remove_scan_out,$(SYNTH_NETLIST),$(EQ_REAL)/inputs/net.v)
+	cp -r $(SYNTH_HINTS) $(EQ_REAL)/inputs/hints
+	{ sed -e "s|LIBERTY|$(LIBERTY_YAML)|" tools/eqcheck_long.yaml && sed -n 's/^\# the job needs //p' $(SYNTH_HINTS)/hints.lec; } \
+	  > $(EQ_REAL)/job.yaml
+	( cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ); status=$$?; \
+	  grep -H 'Verdict' $(EQ_REAL)/eqcheck.log; test $$status -eq 0
+
+# the gated level's proof on a small design of the same structure
+# Its regional gate takes the clock through the clock mux cell, and synthesis gates the words and the product
+# behind it. With the mux cell the synthesis hints do not serve, and the product stays undecided within the
+# budget, also with the reset named as in equivalence-long; with a buffer in place of the cell the hints serve
+# and the same job proves it in seconds. Each job gets EQ_CASE_BUDGET in place of its own budget, since the
+# undecided ones run until it is spent. Given 1,800 s, the checker's own search decided both mux cases after
+# about 650 s.
+EQ_CASES = $(BUILD_REAL)/equivalence_cases
+EQ_CASE_SOURCES = tests/cases/equivalence/salamis_dlm.v rtl/dlm_reset_sync.v rtl/dlm_clock_gate.v
+EQ_CASE_BUDGET = 60
+EQ_CASE_GATING = SYNTH_CLOCK_GATE_CELL=ICGx4_ASAP7_75t_R SYNTH_CLOCK_GATE_MIN_BITS=8 SYNTH_CLOCK_GATE_MAX_BITS=16 \
+  SYNTH_CLOCK_GATE_UNITS='u_words.*' SYNTH_CLOCK_GATE_EXCEPT='u_core_reset_sync.* u_dfe_reset_sync.*'
+
+# $(1) synthesis folder, $(2) clock mux source
+equivalence_case_synth = mkdir -p $(1) && SYNTH_OUT=$(1) SYNTH_SOURCES="$(EQ_CASE_SOURCES) $(2)" \
+  SYNTH_SDC=tests/cases/equivalence/salamis_dlm.sdc $(EQ_CASE_GATING) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
+
+# $(1) case folder, $(2) clock mux source, $(3) synthesis folder, $(4) job file; the exit code goes to $(1)/status
+equivalence_case_proof = mkdir -p $(1)/inputs && \
+  $(GATESYN) ref --top salamis_dlm -G TWIDDLE_MULTIPLIERS=$(TWIDDLE_MULTIPLIERS) $(addprefix --lib ,$(LIBERTY_FILES)) \
+    --remove-port scan_out -o $(1)/inputs/ref.v $(EQ_CASE_SOURCES) $(2) > $(1)/ref.log 2>&1 && \
+  $(call remove_scan_out,$(3)/synth.v,$(1)/inputs/net.v) && \
+  cp -r $(3)/hints $(1)/inputs/hints && \
+  { sed -e "s|LIBERTY|$(LIBERTY_YAML)|" -e 's/^budget_wall_s: .*/budget_wall_s: $(EQ_CASE_BUDGET)/' $(4) && \
+    sed -n 's/^\# the job needs //p' $(3)/hints/hints.lec; } > $(1)/job.yaml && \
+  { ( cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ); echo $$? > $(1)/status; }
+
+.PHONY: equivalence-cases
+
+equivalence-cases:
+	rm -rf $(EQ_CASES) && mkdir -p $(EQ_CASES)
+	$(call equivalence_case_synth,$(EQ_CASES)/synth_mux,rtl/dlm_clock_mux.v)
+	$(call equivalence_case_synth,$(EQ_CASES)/synth_buffer,tests/cases/equivalence/buffer_clock_mux.v)
+	$(call equivalence_case_proof,$(EQ_CASES)/mux,rtl/dlm_clock_mux.v,$(EQ_CASES)/synth_mux,tools/eqcheck_gated.yaml)
+	$(call equivalence_case_proof,$(EQ_CASES)/buffer,tests/cases/equivalence/buffer_clock_mux.v,$(EQ_CASES)/synth_buffer,\
+	  tools/eqcheck_gated.yaml)
+	$(call equivalence_case_proof,$(EQ_CASES)/mux_reset,rtl/dlm_clock_mux.v,$(EQ_CASES)/synth_mux,tools/eqcheck_long.yaml)
+	@status=0; \
+	for case in mux:2 buffer:0 mux_reset:2; do \
+	  name=$${case%:*}; expected=$${case#*:}; \
+	  verdict=$$(sed -n 's/.*Verdict: \([^:]*\):.*/\1/p' $(EQ_CASES)/$$name/eqcheck.log); \
+	  wall=$$(sed -n 's/.*"resources":{"wall_s":\([0-9]*\).*/\1/p' $(EQ_CASES)/$$name/report.json); \
+	  hints=$$(grep -o 'With them: ladder: [a-z -]*' $(EQ_CASES)/$$name/report.json | sed 's/With them: //'); \
+	  echo "$$name: $${verdict:-no verdict} after $${wall:-?} s, expected exit $$expected; hints $${hints:-not read}"; \
+	  test "$$(cat $(EQ_CASES)/$$name/status)" = "$$expected" || status=1; \
+	done; exit $$status
+
 # flat reference netlist of the clock gate model for its proof, with {top}, {output} and {sources} filled in by
 # the proof script; the probe drives no pin and is left out
 GATE_MODEL_REFERENCE = $(GATESYN) ref --top {top} -o {output} {sources}
