@@ -151,5 +151,13 @@ and a new synthesis of each, byte for byte that of the release. A copy of
 in the second proof. In a small design, a gate from synthesis behind a
 regional gate whose clock passes a logic cell, with ``test_mode`` held low,
 stays inconclusive in the same way, and passes with a buffer in place of
-that cell or with the reset named. Both misses are listed in the pending
-list.
+that cell. Both misses are listed in the pending list.
+
+Correction, made at release 3.1: the small design that this paragraph first
+cited was not kept, and the statement that it also passed with the reset
+named could not be reproduced. The small design now committed
+(``tests/cases/equivalence/``, ``make equivalence-cases``) stays undecided
+with the logic cell within a budget of 60 s, with or without the reset
+named, and is proved in 3 s with a buffer. Given 1,800 s the checker
+decided the logic-cell case after about 650 s, with or without the reset
+(record "Equivalence of the gated levels with the reset named").
