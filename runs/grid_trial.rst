@@ -6,7 +6,8 @@ of 3.0 with its spares, which is byte for byte that of the release run
 release-3.0. Each run of the grid stage was judged by the sign-off command's
 routing, power and ir checks alone (``signoff run --only``), with its own
 output folder. Three runs were needed before the routing check passed, and
-the drop target was missed in the last (grid-trial A to C).
+the drop target was missed in the last (grid-trial A to C). A fourth, on a
+copy of the third, tested the cause of the drop (grid-trial D).
 
 The crossings
 -------------

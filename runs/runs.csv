@@ -23,3 +23,8 @@ lp-trial,main 7955160 (patched),4,GDS (2.1 at 909 ps with spares; sign-off timin
 release-2.1,main 5cc12f5 (patched),4,GDS (2.1 at 909 ps),17.55,0,2.97,1 edge over by 1 track and 0 short,0,21159,40893,runs/release_2_1.rst
 tall-trial,main c3bc71b (2.1 copy),4,GDS (3.0 at 909 ps with spares; sign-off timing clocks and frozen only),11.72,0,9.32,6 edges over by 1 track and 0 short,not run,21313,41938,runs/tall_trial.rst
 release-3.0,main d318fd8 (2.1 copy),4,GDS (3.0 at 909 ps),19.91,0,8.93,6 edges over by 1 track and 0 short,0,21313,41938,runs/release_3_0.rst
+grid-trial A,main 28360d7 (3.0 database),4,GDS (3.1; sign-off routing only: 2 M5 end-of-line and 2 spacing faults),11.72,0,9.32,not routed again,4 (routing check),21313,41938,runs/grid_trial.rst
+grid-trial B,main f81d679 (3.0 database),4,GDS (3.1; sign-off routing only: 2 M5 spacing faults),11.72,0,9.32,not routed again,2 (routing check),21313,41938,runs/grid_trial.rst
+grid-trial C,main a899d5e (3.0 database),4,GDS (3.1; sign-off routing power and ir only: VSS 2.59%),11.72,0,9.32,not routed again,0 (routing check),21313,41938,runs/grid_trial.rst
+grid-trial D,main a899d5e with a VSS strap on M7 (not a candidate),4,DEF (sign-off power and ir only: VSS 2.54%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
+eq-long,main 3da38ee (2.1 synthesis),4,equivalence of 2.1's synthesis with the RTL: undecided at 5010 s,not timed,not timed,not timed,not placed,not routed,not placed,not placed,runs/equivalence_long.rst
