@@ -6,8 +6,8 @@ of 3.0 with its spares, which is byte for byte that of the release run
 release-3.0. Each run of the grid stage was judged by the sign-off command's
 routing, power and ir checks alone (``signoff run --only``), with its own
 output folder. Three runs were needed before the routing check passed, and
-the drop target was missed in the last (grid-trial A to C). A fourth, on a
-copy of the third, tested the cause of the drop (grid-trial D).
+the drop target was missed in the last (grid-trial A to C). Two more, each
+on a copy of the third, tested the cause of the drop (grid-trial D and E).
 
 The crossings
 -------------
@@ -101,36 +101,41 @@ VDD 4.7 um and VSS 14.7 um into each span. The last span, from 160 to 172 um,
 is 12 um wide, so it holds the VDD strap at 164.7 um alone, and VSS has five
 pins to VDD's six.
 
-Run D: a VSS strap at the east edge
------------------------------------
+Runs D and E: a VSS strap at the east edge
+------------------------------------------
 
-To test that cause, a copy of run C's database got a VSS strap on M7 at
-167.400 to 167.944 um over the whole height, as a sixth VSS pin, with an
-M6 to M7 array at each of the 22 VSS straps on M6 that it crosses, and the
-power and ir checks ran on its DEF (grid-trial D, not a release candidate:
-the strap changes M7 and the abstract). The commands were a few lines of
-odb in the router's shell (``dbSWire_create``, ``dbSBox_create`` with the
-grid's ``via6_7_544_544_7_2_340_80``, ``dbBPin_create``).
+To test that cause, a copy of run C's database got a VSS strap on M7 over
+the whole height, as a sixth VSS pin, with an M6 to M7 array at each VSS
+strap on M6 that it crosses, and the power and ir checks ran on its DEF. In
+run D the strap stood at 167.400 to 167.944 um and crossed 22 VSS straps;
+in run E at 166.000 to 166.544 um, and it crossed 55. Neither is a release
+candidate, since the strap changes M7 and the abstract's supply pins. The
+commands were a few lines of odb in the router's shell
+(``dbSWire_create``, ``dbSBox_create`` with the grid's
+``via6_7_544_544_7_2_340_80``, ``dbBPin_create``).
 
-=============================== ============== ============== ==============
-VSS figure (mV)                 3.0            Run C          Run D
-=============================== ============== ============== ==============
-node of ``u_delay4``            18.25          18.13          17.76
-cells west of ``u_delay4``      9.17           9.03           8.81
-cells east of ``u_delay4``      2.98           3.12           0.43
-worst drop                      2.61%          2.59%          2.54%
-=============================== ============== ============== ==============
+=============================== ========== ========== ========== ==========
+VSS figure (mV)                 3.0        Run C      Run D      Run E
+=============================== ========== ========== ========== ==========
+node of ``u_delay4``            18.25      18.13      17.76      4.73
+cells west of ``u_delay4``      9.17       9.03       8.81       2.96
+cells east of ``u_delay4``      2.98       3.12       0.43       0.31
+worst drop                      2.61%      2.59%      2.54%      0.93%
+=============================== ========== ========== ========== ==========
 
 The cells' figures are the worst cell terminal from 150 to 159.5 um (west)
-and from 168 to 172 um (east), between 168 and 200 um in y. The new strap
-takes the east strip's drop to nearly nothing, but the node
-of ``u_delay4`` stays 17.8 mV. So the east strap is not the cause either.
-The node lies 9 mV above the cells beside the macro, while the same register
-file in the back (``u_delay5``), with a macro grid of the same straps and
-vias (4 M5 straps a net, 76 VSS and 72 VDD VIA45 arrays), sees 6.3 mV. What
-makes the difference was not found in these runs. Meeting 1.5% therefore
-needs a change to the grid around the front's fourth register file, and it
-can't be reached by the repair of 3.1, which changes only the 12 crossings.
+and from 168 to 172 um (east), between 168 and 200 um in y. Run D missed the
+straps that matter. The grid stage ends the six VSS straps on M6 over
+``u_delay4`` at 166.564 um, just past the macro grid's last VSS strap on M5,
+and run D's strap lay east of them. In the ir check's current table of run C
+each of those six straps carries 1.1 to 1.5 mA west along 15 to 20 um of
+M6 to the VSS strap at 144.7 um, while the VDD straps over the same macro
+meet the VDD strap at 164.7 um above it. Run E's strap crosses them, and the
+worst VSS drop falls to 0.93%, at a clock buffer near the middle of the
+core. The cause of 3.0's VSS drop is therefore the missing VSS pin over the
+east end of the core, not the 12 crossings. A drop of 1.5% needs a VSS strap
+on M7 there, which changes the M7 mask and the abstract's supply pins, both
+of which release 3.1 keeps as in 3.0.
 
 Not run in these trials: the sign-off's other checks (the release run judges
 them), and fault simulation.

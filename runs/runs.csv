@@ -26,5 +26,6 @@ release-3.0,main d318fd8 (2.1 copy),4,GDS (3.0 at 909 ps),19.91,0,8.93,6 edges o
 grid-trial A,main 28360d7 (3.0 database),4,GDS (3.1; sign-off routing only: 2 M5 end-of-line and 2 spacing faults),11.72,0,9.32,not routed again,4 (routing check),21313,41938,runs/grid_trial.rst
 grid-trial B,main f81d679 (3.0 database),4,GDS (3.1; sign-off routing only: 2 M5 spacing faults),11.72,0,9.32,not routed again,2 (routing check),21313,41938,runs/grid_trial.rst
 grid-trial C,main a899d5e (3.0 database),4,GDS (3.1; sign-off routing power and ir only: VSS 2.59%),11.72,0,9.32,not routed again,0 (routing check),21313,41938,runs/grid_trial.rst
-grid-trial D,main a899d5e with a VSS strap on M7 (not a candidate),4,DEF (sign-off power and ir only: VSS 2.54%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
+grid-trial D,main a899d5e with a VSS strap on M7 at 167.4 um (not a candidate),4,DEF (sign-off power and ir only: VSS 2.54%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
 eq-long,main 3da38ee (2.1 synthesis),4,equivalence of 2.1's synthesis with the RTL: undecided at 5010 s,not timed,not timed,not timed,not placed,not routed,not placed,not placed,runs/equivalence_long.rst
+grid-trial E,main a899d5e with a VSS strap on M7 at 166.0 um (not a candidate),4,DEF (sign-off power and ir only: VSS 0.93%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
