@@ -78,9 +78,12 @@ output rate, overhead                       716.85 Msps, 22      716.85 Msps, 22
                                             cycles               cycles
 =========================================== ==================== ====================
 
-The VSS drop peaks at the IFFT front's fourth register file (18.3 mV), at the
-lower edge of the front's lower row, where the grid stage left 12 M5 to M6
-vias out. Every own script of 3.0 passed but one: the clock report, the
+The VSS drop peaks at the IFFT front's fourth register file (18.3 mV). The
+grid stage left 12 M5 to M6 vias out at the lower edge of the front's lower
+row. Correction, made at release 3.1: this paragraph first placed the peak
+at those crossings. The fourth register file stands east of them, and the
+peak's cause is the missing VSS pin strap at the east end of the core
+(record "Trial runs of release 3.1"). Every own script of 3.0 passed but one: the clock report, the
 power comparison with 2.1 (at most 105%), the power ratio, the floorplan
 check with the spares (25 clusters, worst register 32.6 um from one), the
 LEF check of the pins' edges and order against the abstract of 2.1, the
