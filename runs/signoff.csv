@@ -132,3 +132,22 @@ salamis_dlm_tall,setup_slack_ns,0.019914
 salamis_dlm_tall,synth_cells,35362
 salamis_dlm_tall,timed_endpoints,43196
 salamis_dlm_tall,wire_length_um,295517
+salamis_dlm_tall-grid,bench_burst_end_ns,313073
+salamis_dlm_tall-grid,bench_burst_start_ns,4521
+salamis_dlm_tall-grid,bench_idle_end_ns,13946
+salamis_dlm_tall-grid,bench_idle_start_ns,5937
+salamis_dlm_tall-grid,bench_output_msps,716.85
+salamis_dlm_tall-grid,bench_symbol_overhead_cycles,22
+salamis_dlm_tall-grid,cell_area_um2,6367.8
+salamis_dlm_tall-grid,core_area_um2,39488.9
+salamis_dlm_tall-grid,die_area_um2,41249.3
+salamis_dlm_tall-grid,excepted_endpoints,180
+salamis_dlm_tall-grid,exceptions,9
+salamis_dlm_tall-grid,hold_slack_ns,0.008929
+salamis_dlm_tall-grid,max_delays_ns,0.909
+salamis_dlm_tall-grid,period_ns,0.909
+salamis_dlm_tall-grid,power_mw,136.373
+salamis_dlm_tall-grid,setup_slack_ns,0.019914
+salamis_dlm_tall-grid,synth_cells,35362
+salamis_dlm_tall-grid,timed_endpoints,43196
+salamis_dlm_tall-grid,wire_length_um,295517
