@@ -664,3 +664,114 @@ clock routing comparison found no clock net rerouted. The pictures of the
 layout with the used spares and the fix's routes marked are
 ``doc/layout_address.png`` and, for the area around the parser,
 ``doc/layout_address_zoom.png``, both drawn by ``make picture`` at the level.
+
+Release 3.1: the grid repair of release 3.0
+===========================================
+
+Release 3.1 adds to the supply grid of release 3.0 the M5 to M6 vias that its
+grid stage left out. It is a fix in the metal and via layers alone, made on
+the routed database of ``salamis_dlm_tall`` with its spares, and signed off as
+the level ``salamis_dlm_tall-grid``, built in ``build/tall/grid``. Its RTL,
+constraints, testbench, synthesis and netlist are those of 3.0. The routed
+netlist of 3.1 is byte for byte that of 3.0 (``make netlist-same``), so its
+equivalence is that of 3.0.
+
+============== ============================== ==============================================
+Stage          Script                         Output
+============== ============================== ==============================================
+grid vias      ``flow/grid_vias.tcl``         ``final.odb``, ``final.def``, ``final.v``,
+                                              ``final.spef``, ``grid_marks.txt``
+GDS            ``flow/gds.py``                ``salamis_dlm.gds``
+============== ============================== ==============================================
+
+The stage
+---------
+
+``flow/grid_crossings.tcl`` holds the query that the stage, the check and the
+grid stage share. For each supply net it takes the net's special wires on M5
+and M6 and its M5 to M6 vias, and lists every overlap of an M5 shape with an
+M6 shape that no via of that pair touches. The stage lists the open
+crossings, repairs each one, and lists them again. It fails if any is left.
+
+Each open crossing on 3.0 is the end of an M5 strap of a macro grid lying
+inside an M6 core strap. The stage extends that strap along its own track to
+the far edge of the M6 strap, or as far as the nearest other M5 shape allows,
+wires and via pads of every net included. The strap is 120 nm wide, so the
+technology LEF's spacing for that width, 72 nm, is kept on every side. It
+then places the largest array of the grid's own cut pattern (read from the
+grid's largest M5 to M6 array: two columns, cuts of 32 nm at a pitch of
+66 nm, 11 nm of M5 enclosure) that fits the new overlap, in its middle. Where
+the grid already holds an array of the same shapes it is used, otherwise a
+new one is defined. No cell, signal wire or signal via changes, and no fill is
+needed, since the filler cells stay and the flow adds no metal fill.
+
+Frozen table
+------------
+
+================= ================================================================
+Keep              Reason
+================= ================================================================
+``base_layers``   the cells, their places and the fill are those of 3.0
+``layers`` M1     the fix adds shapes on M5 and V5 only, so the wires and vias
+to M4             of M1 to M4 are those of 3.0
+``pins``,         the pins and the outline are unchanged
+``pin_order``,
+``outline``
+``clock_tree``    no clock cell or clock net changes
+================= ================================================================
+
+No entry is listed under except. The level's goals are 0 cells added, removed,
+resized and moved, and a static drop of at most 1.5% on each rail.
+
+Changed layers
+--------------
+
+``make mask-layers`` compares the routed DEFs of 3.0 and 3.1 shape by shape,
+and ``make mask-xor`` the drawn masks of their GDS by area. Both go into the
+hand-off as ``salamis_dlm_mask_layers.txt``. Only M5 and V5 may change.
+
+======= ============== ================ =================================
+Layer   Shapes added   Shapes removed   Mask
+======= ============== ================ =================================
+base    0              0                unchanged
+M1      0              0                unchanged
+V1-V4   0              0                unchanged
+M2-M4   0              0                unchanged
+M5      12             0                changed, 0.665 um2 added
+V5      12             0                changed, 166 cuts (0.127 um2)
+M6      0              0                unchanged
+V6, M7  0              0                unchanged
+======= ============== ================ =================================
+
+The DEF comparison counts each added array as one V5 shape. The M5 area is
+the 12 strap pieces: ten of 120 by 532 nm, and two of 133 and 85 nm.
+
+Release 3.1 figures
+-------------------
+
+The release run release-3.1 (record "Release 3.1" in runs/) built the
+level in 77 s on 3.0's routed database and judged it after 3.0. The sign-off
+gave SIGNOFF FAIL on one item alone, its own goal of a drop of at most 1.5%,
+at 2.59% on VSS (physical design chapter, Release 3.1). The other 28 checks
+passed, and the frozen check found 0 changes in the base layers, pins, pin
+order, outline, clock tree and M1 to M4.
+
+======================================= =========================================
+Figure                                  Release 3.1
+======================================= =========================================
+cells added, removed, resized, moved    0, 0, 0, 0
+nets rerouted                           VSS alone, on M5 and V5
+open crossings of M5 and M6             0, from 12
+static drop, VDD and VSS                1.02%, 2.59% (3.0: 1.02%, 2.61%)
+setup, hold (sign-off)                  +19.9 ps, +8.9 ps, as in 3.0
+clock arrivals, insertion and skew      those of 3.0
+power at full load, TT                  136.37 mW, as in 3.0
+routed netlist, timing models, SDCs     byte for byte those of 3.0
+abstract                                size, pins and supply pins of 3.0;
+                                        M5 obstructions changed (pending)
+DRC, LVS                                clean
+masks changed                           M5 and V5
+======================================= =========================================
+
+The picture of the repaired region with the 12 crossings marked is
+``doc/layout_tall_grid_zoom.png``, drawn by ``make picture`` at the level.

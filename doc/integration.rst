@@ -640,3 +640,37 @@ The views of release 3.0 come from the release run of 3.0, release-3.0, from
 commit d318fd8 (record "Release 3.0" in runs/). The power figure rests on
 the same abstract, typical-only macro views as that of 2.1 (see above), and
 the top level's power budget should carry it as an estimate.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with 12 M5 to M6 via arrays added to the VSS grid
+under the IFFT front's lower row of register files, and 12 M5 straps of the
+macro grids extended over the M6 strap that they end on (physical design
+chapter, Release 3.1). The function, netlist, pins, outline, M7 bands,
+supply pins, clock tree and scan chains are those of 3.0, and the routed
+netlist is byte for byte that of 3.0. The top level takes the new GDS in
+place of 3.0's:
+
+============================ ===================================================
+View                         Release 3.1 against 3.0
+============================ ===================================================
+GDS                          new; its masks differ from 3.0's on M5 and V5
+                             alone (``make mask-xor``)
+LEF                          the same size, pins, pin shapes and supply pins
+                             (``make check-lef`` against 3.0's abstract); its
+                             M5 obstructions differ near the 12 crossings (17
+                             rectangles of 3.0's replaced by 18), which a top
+                             level that routes over the block only in the open
+                             M7 bands does not see
+netlist                      byte for byte that of 3.0
+timing models, SDCs          byte for byte those of 3.0; the parasitics
+                             of 19 nets beside the new M5 pieces change by at
+                             most 0.012 fF, below the models' resolution
+clock-tree report            every arrival, insertion and skew of 3.0; seven
+                             gate enable slacks differ by 0.1 ps
+spare list                   that of 3.0, none used
+============================ ===================================================
+
+The views come from ``build/tall/grid/handoff/`` with the file names of 3.0,
+from the release run release-3.1 (record "Release 3.1" in runs/).

@@ -750,5 +750,111 @@ SLVT cells' leakage             65.25 uW         55.89 uW         -9.36 uW
 The SLVT leakage is the sum of the instance table's leakage over the SLVT
 cells (43.75 uW in 2.0). The sign-off timer found +19.9 ps of setup slack at
 SS and +8.9 ps of hold slack at FF. Static IR drop is 1.02% on VDD and 2.61%
-on VSS, which peaks at the front's fourth register file, where the grid
-stage left 12 vias out.
+on VSS, which peaks at the front's fourth register file at the east edge of
+the core. The grid stage also left 12 vias out under the front's lower row
+(section Release 3.1 below).
+
+Release 3.1: the grid repair
+----------------------------
+
+The crossings
+~~~~~~~~~~~~~
+
+The query of ``flow/grid_crossings.tcl`` lists every overlap of a supply
+net's M5 and M6 shapes that no M5 to M6 via touches. On the routed database
+of 3.0 it finds 12, all on VSS and all of the same kind. The macro grids run
+their M5 straps over each macro's outline, from its lower edge up, and the
+core grid's VSS strap on M6 at 163.868 to 164.412 um reaches 12 nm into the
+three register files of the front's lower row, whose lower edges stand at
+164.400 um. Each overlap is 120 nm (the M5 strap's width) by 12 nm:
+
+=============================== ===================================================
+Register file                   Crossings (x of the M5 strap's west edge, um)
+=============================== ===================================================
+``u_ifft_front.u_delay2_0``     106.884, 109.044, 111.204, 113.364
+``u_ifft_front.u_delay2_1``     127.244, 129.404, 131.564, 133.724
+``u_ifft_front.u_delay3``       139.604, 141.764, 143.924, 146.084
+=============================== ===================================================
+
+One row of cuts needs 54 nm of overlap (a 32 nm cut and 11 nm of M5 on each
+side), so the grid stage placed no array there and only warned. The M6
+straps stand at a pitch of 4.32 um from the core's lower edge, and the tall
+plan placed the lower row's edge where one of them ends. In 1.0 to 2.1 no
+macro edge falls inside an M6 strap. The VDD strap below, at 163.228 to
+163.772 um, ends short of the macros, and the VDD straps of the macro grids
+begin at 164.784 um, so VDD has no such overlap.
+
+The query on every routed database:
+
+======= =========================================== ================
+Level   Database                                    Open crossings
+======= =========================================== ================
+1.0     ``build/layout/final.odb``                  0
+1.1     ``build/eco/layout/final.odb``              0
+1.2     ``build/spares/layout/final.odb``           0
+1.3     ``build/address/layout/final.odb``          0
+2.0     ``build/fast/spares/layout/final.odb``      0
+2.1     ``build/fast_lp/spares/layout/final.odb``   0
+3.0     ``build/tall/spares/layout/final.odb``      12, on VSS
+3.1     ``build/tall/grid/layout/final.odb``        0
+======= =========================================== ================
+
+The same query runs in the grid stage after the grid is built. With
+``GRID_OPEN_CROSSINGS = stop``, the default from 3.1 on, the stage fails on
+any open crossing. Release 3.0 sets ``report`` and keeps its grid, and 1.0,
+2.0 and 2.1 have none, so their grids are unchanged. ``make grid-stop-fails``
+runs the grid stage on 3.0's floorplan with the stop set, and must fail.
+
+The repair
+~~~~~~~~~~
+
+The ECO stage extends each of the 12 M5 straps down along its own track to
+the lower edge of the M6 strap, and places an array of the grid's own cut
+pattern in the new overlap (ECO chapter, Release 3.1). At ten crossings the
+strap reaches 163.868 um and takes 16 cuts, the array that the grid stage
+places at every full crossing of these straps. At two, a signal wire ends
+below the strap on the same track, and the extension stops at 72 nm from the
+wire's via pad, the technology LEF's spacing for M5 of 120 nm width:
+
+=========== ============================ ================= ==================
+Crossing    Signal wire below            Strap extended to Array
+=========== ============================ ================= ==================
+113.364 um  ``_10152_``, pad to 164.243  164.315 um        1 row, 2 cuts
+146.084 um  ``_08505_``, pad to 164.195  164.267 um        2 rows, 4 cuts
+=========== ============================ ================= ==================
+
+The repair adds 166 cuts on V5 and extends 12 straps on M5. No M6 shape is
+added, since each array's M6 lies inside the strap. No cell, signal wire or
+signal via changes.
+
+IR drop
+~~~~~~~
+
+Static drop by rail at full load (sign-off ir check, the macro powers for
+1.1 GHz, release run release-3.1), with the worst VSS node of each register
+file of the front's lower row:
+
+=============================== ================== ==================
+Figure                          Release 3.0        Release 3.1
+=============================== ================== ==================
+VDD, worst                      1.02%, 7.12 mV     1.02%, 7.12 mV
+VSS, worst                      2.61%, 18.25 mV    2.59%, 18.13 mV
+VSS, ``u_delay2_0``             3.92 mV            3.60 mV
+VSS, ``u_delay2_1``             7.37 mV            6.53 mV
+VSS, ``u_delay3``               4.88 mV            4.44 mV
+=============================== ================== ==================
+
+The worst VDD node is that of the IFFT back's register file
+(``u_ifft_back.u_delay5``, at 50.5, 18.1 um), and the worst VSS node that of
+the front's fourth register file (``u_ifft_front.u_delay4``, at 163.7,
+183.9 um), in both releases. The repair lowers the three register files
+above the crossings by 8 to 11% and leaves the peak. The M7 straps stand in
+pairs in the 20 um spans between the bands kept for routes over the block,
+VDD 4.7 um and VSS 14.7 um into each span. The last span, from 160 to
+172 um, holds the VDD strap at 164.7 um alone, and the six VSS straps on M6
+over the fourth register file end at 166.564 um and carry its current 15 to
+20 um west to the VSS strap at 144.7 um. A VSS strap on M7 across their ends
+took the worst drop to 0.93% in a trial (record "Trial runs of release
+3.1"). That strap would change M7 and the abstract's supply pins, which 3.1
+keeps as in 3.0, so the release's own goal of 1.5% is not met and stands in
+``signoff/pending``. The specification's 3% is met.

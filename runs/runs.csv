@@ -29,3 +29,4 @@ grid-trial C,main a899d5e (3.0 database),4,GDS (3.1; sign-off routing power and 
 grid-trial D,main a899d5e with a VSS strap on M7 at 167.4 um (not a candidate),4,DEF (sign-off power and ir only: VSS 2.54%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
 eq-long,main 3da38ee (2.1 synthesis),4,equivalence of 2.1's synthesis with the RTL: undecided at 5010 s,not timed,not timed,not timed,not placed,not routed,not placed,not placed,runs/equivalence_long.rst
 grid-trial E,main a899d5e with a VSS strap on M7 at 166.0 um (not a candidate),4,DEF (sign-off power and ir only: VSS 0.93%),not timed,not timed,not timed,not routed again,not run,21313,41938,runs/grid_trial.rst
+release-3.1,main a899d5e (2.1 copy; 3.1 on 3.0 database),4,GDS (3.1 metal fix on 3.0),19.91,0,8.93,not routed again,0,21313,41938,runs/release_3_1.rst
