@@ -587,7 +587,10 @@ a release after it was released.
        extends each M5 strap along its track over the M6 strap, as far as
        the nearest signal wire allows (``flow/grid_vias.tcl``). From 3.1 on,
        the grid stage stops on a crossing without a via
-       (``GRID_OPEN_CROSSINGS``), and 3.0 keeps its grid.
+       (``GRID_OPEN_CROSSINGS``), and 3.0 keeps its grid. The finding's
+       figure did not hold: the VSS drop fell only to 2.59%, because its
+       peak comes from the missing VSS pin strap at the east end of the
+       core, so 3.1's own goal of 1.5% is open.
      - ``make grid-vias`` and ``grid-vias-fails`` at 3.1, ``make
        grid-stop-fails`` and ``grid-ci`` in CI, ``make grid-crossings`` on
        every level; the sign-off ir check with the goal of 1.5% (run
@@ -597,8 +600,15 @@ a release after it was released.
        patched RTL, and the job with the reset named stopped at about
        1,400 s of its 1,800 s budget, so the budget may be what stops it.
      - moderate
-     - EQUIVALENCE_R10_2_FIX
-     - EQUIVALENCE_R10_2_COVER
+     - A job with the reset named and 7,200 s ran on 2.1 and stopped at
+       5,010 s with the same 1,800 registers unknown and no gate paired, so
+       the budget is not the cause. The small design is a test case. Its
+       synthesis hints do not serve with the clock mux cell, with or without
+       the reset named, and serve with a buffer in its place. The pending
+       rows stay, with that attempt added and their statement about the
+       reset corrected.
+     - ``make equivalence-long`` on 2.1 (run eq-long); ``make
+       equivalence-cases``
    * - R10-3
      - CI was measured at 3.0 only beside the release run (53 minutes on 8
        cores), which says nothing of its time alone.
@@ -606,4 +616,5 @@ a release after it was released.
      - The mutant runs of the 1.1, 1.3 and power patches moved from CI to
        ``make signoff``, with their failing cases left in CI, and CI was
        timed alone in a clean clone. The README states the time.
-     - CI_R10_3_COVER
+     - ``bash .ci/run`` alone in a clean clone of commit bd59a97: 37 of 37
+       in 17.2 minutes
