@@ -17,13 +17,11 @@ so the hints came from a synthesis of the same sources with the current
 script, whose netlist was again byte for byte the same. The job named
 ``core_rst_n`` and ``dfe_rst_n`` low for 4 cycles, as the earlier job did, and
 ran on 4 threads pinned to four cores, from 10:00 to 11:24 (run eq-long).
-For about ten minutes a short layout check shared those cores.
-
-::
-
-    diagnosis: registers without partner (clock gates): candidate clockgate$_1, ... and 68 more
-    diagnosis: no trace: runs made paired registers differ, but no port showed it; 1800 registers of the golden stayed unknown
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 5010 s; ...
+For about ten minutes a short layout check shared those cores. It ended
+INCONCLUSIVE (exit 2): the search for a relation between the registers used
+up its share of the budget at 5,010 s and found none, none of the 72 gates
+from synthesis had a partner, and 1,800 registers of the RTL stayed unknown.
+The checker's summary lines are in ``tools/equivalence_long.log``.
 
 =============================== ===================== =====================
 Figure                          Reset named, 1,800 s  Reset named, 7,200 s
