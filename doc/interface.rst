@@ -100,30 +100,22 @@ Framing and recovery
   take such a write without an event.
 
 Every discarded beat raises ``status_event[0]`` for one cycle and every aborted
-packet raises ``status_event[1]``. A pulse comes one or more cycles after the
-beat's transfer (two at the earliest, counted from the edge that takes the
-beat), later while earlier beats wait in the input buffer, and always in the
-order of the beats. A header that ends another packet early and is aborted
-itself aborts two packets with one beat. ``status_event[1]`` then pulses
-twice, first for the packet that was cut and one cycle later for the header.
-The second pulse comes later only while the last word taken of a cut table
-load still waits for its table.
-
-Releases 1.3 and 2.0 meet this rule. When the last word of a cut load waits,
-the header that cut it is decided in the cycle in which that word is written,
-and its pulse follows one cycle later. In the run ``cut_load``, where loads of one word are cut
-while symbols that use their table are queued, the second pulse came 1,393
-to 1,938 cycles after the first at 1.0 GHz and 1,466 to 2,013 cycles after
-it at 909 ps (verification chapter, Table loads cut while they wait). The
-testbench of release 1.3 takes the two pulses one cycle apart in every case,
-so it reports these pairs as errors.
+packet raises ``status_event[1]``. Pulses come in the order of the beats. A
+pulse comes two cycles after the edge that takes its beat, later while
+earlier beats wait in the input buffer, and one cycle later for a header
+right after a configuration write. A header that ends another packet early
+and is aborted itself aborts two packets with one beat. ``status_event[1]``
+then pulses twice, first for the packet that was cut and one cycle later for
+the header. While the last word taken of a cut table load still waits for its
+table, the second pulse comes instead one cycle after that word is written.
 
 Backpressure
   ``s_axis_tready`` may go low at any time. It is low while ``core_rst_n`` is
   low and for the cycles until the reset synchronizer releases, while a data
   symbol waits for a free map-buffer slot, while a table load waits for the
-  symbols that use that table, and for up to two cycles while a stopped clock
-  region restarts.
+  symbols that use that table, for one cycle when a header follows a
+  configuration write directly, and for up to two cycles while a stopped
+  clock region restarts.
 
 Configuration registers
 -----------------------
@@ -174,13 +166,14 @@ Words       Contents
             bit j mod 32
 =========== ==================================================================
 
-Carrier c reads unit entries 128c to 128c + U − 1. A 2,048-point FUSC carrier
-0 uses entries up to 129, which lie in carrier 1's range, so carrier 1 must not
-use FUSC at the same time. Tables 1 and 2 have 256 words each. Word r − 1
-(r = 1 to 256) holds the rotation W(r) = exp(+j2πr/2048): cosine in bits
-15:0 and sine in bits 31:16, each round(32768 × value) limited to 32767.
-Here and below, round(x) is the integer nearest to x, with halves rounded
-away from zero.
+Carrier c reads unit entries 128c to 128c + U − 1. A 2,048-point FUSC carrier 0
+uses entries up to 129, which lie in carrier 1's range, so carrier 1 must not
+use FUSC at the same time. Carrier 1 must not use 2,048-point FUSC, since its
+entries 256 and 257 lie beyond the FUSC words. Tables 1 and 2 have 256 words
+each. Word r − 1 (r = 1 to 256) holds the rotation W(r) = exp(+j2πr/2048):
+cosine in bits 15:0 and sine in bits 31:16, each round(32768 × value) limited
+to 32767. Here and below, round(x) is the integer nearest to x, with halves
+rounded away from zero.
 
 The tables are RAMs and hold nothing after power-up. A core reset leaves their
 contents unchanged.
@@ -387,18 +380,19 @@ does not happen.
 Frame timing
 ------------
 
-A TDD frame starts two cycles after the first cycle in which
-``frame_strobe`` is high; a strobe held high starts one frame. The downlink
-subframe lasts DOWNLINK_LENGTH × 1,024 core_clk cycles from that cycle, and the uplink subframe lasts from its end to the next frame. Until the
-first frame after a reset, and while DOWNLINK_LENGTH is 0, the block is in the
-downlink. In the downlink every clock region runs. In the uplink each region
-stops when it is idle and restarts on demand, which is seen at the ports only
-in TREADY: the header of a data symbol that arrives in the uplink while the
-map region is stopped and the input buffer is empty is held for exactly one
-cycle, and a table load is not held. Packets may arrive in either subframe and
-are processed alike. When each region stops and wakes, counted in cycles from
-the events at these ports, is stated in the control unit chapter (Region
-gating at the ports).
+A TDD frame starts two cycles after the first cycle in which ``frame_strobe``
+is high; a strobe held high starts one frame. The downlink subframe lasts
+DOWNLINK_LENGTH × 1,024 core_clk cycles from that cycle, and the uplink
+subframe lasts from its end to the next frame. Until the first frame after a
+reset, and while DOWNLINK_LENGTH is 0, the block is in the downlink. In the
+downlink every clock region runs. In the uplink each region stops when it is
+idle and restarts on demand, which is seen at the ports only in TREADY: the
+header of a data or preamble symbol taken at edge h into an empty input buffer
+is held for exactly one cycle when the map region is stopped in the cycle that
+follows edge h + 1, and a table load is not held. Packets may arrive in either
+subframe and are processed alike. When each region stops and wakes, counted in
+cycles from the events at these ports, is stated in the control unit chapter
+(Region gating at the ports).
 
 Resets
 ------
@@ -421,12 +415,17 @@ its own clock domain.
   therefore raises no event.
 
 ``dfe_rst_n``
-  ``m_dfe_tvalid`` falls in the same cycle. The symbol being sent, if any, is
-  abandoned, and so is the symbol after it when the block has begun to move
-  it toward the port. Otherwise the next symbol may be lost if its packet was
-  complete. The output then starts again with a whole symbol. Symbols
-  in the core pipeline are not affected. The minimum length is 8 dfe_clk
-  cycles.
+  ``m_dfe_tvalid`` falls in the same cycle, and ``m_dfe_tuser`` and
+  ``m_dfe_tlast`` are 0 from the second dfe_clk edge with ``dfe_rst_n`` low.
+  The reset abandons, without a status event, the symbol being sent at the
+  port and, through the flush, the symbol that the cyclic-prefix buffer was
+  reading out. Symbols already stored in the other slot are sent after the
+  handshake, and the output then starts again with a whole symbol. A symbol
+  that finds its slot still occupied is dropped with ``status_event[2]``.
+  The minimum length is 8 dfe_clk cycles.
+
+A reset shorter than its minimum length is not allowed, and the state of the
+block after one is not specified.
 
 No transfer completes on a port while the reset of its domain is asserted.
 The first beat after a core reset ends may be accepted in the first cycle in

@@ -131,7 +131,8 @@ Status events
 ``event_discard`` and ``event_abort`` pulse in the cycle in which the parser
 takes the beat that decides them, and the top level registers them onto
 ``status_event``. When no earlier beat waits in the buffer, ``status_event``
-pulses in the second cycle after the cycle of the beat's handshake. A beat
+pulses in the second cycle after the cycle of the beat's handshake, and one
+cycle later for a header that follows a configuration write directly. A beat
 that waits behind a stalled beat is reported that much later. An abort by a
 header inside a packet is reported in the cycle in which the header is first
 examined. A discard and an abort never pulse in the same cycle.
@@ -168,8 +169,9 @@ rising edge. If the strobe is low in cycle t − 1 and high in cycle t, the
 frame starts in cycle t + 2, and the ``downlink`` flag is high for
 DOWNLINK_LENGTH × 1,024 cycles from there. A strobe held high for several
 cycles starts one frame, and a new rising edge starts a new frame at any
-time. Until the first frame after a reset, and while DOWNLINK_LENGTH is 0,
-the flag stays high.
+time. A strobe that is high when a core reset ends starts a frame. Until the
+first frame after a reset, and while DOWNLINK_LENGTH is 0, the flag stays
+high.
 
 The frame counter counts blocks of 1,024 cycles and stops at 65,535 blocks,
 so an uplink without a strobe never wraps back into a downlink. It runs two
@@ -215,7 +217,7 @@ there, so no region stops with data in flight. ``region_busy[3]`` includes
 the output FIFO's reset handshake, which keeps the output region clocked
 until that handshake ends.
 
-In the uplink, a data header that arrives while the map region is stopped
+In the uplink, a data header whose symbol open finds the map region stopped
 keeps TREADY low for one cycle, and a table load for a stopped region for
 none, because the table state raises the wake request a cycle before the
 first word is loaded.
@@ -347,11 +349,11 @@ reset released by the synchronizer               second edge after
                                                  ``core_rst_n`` rises
 ================================================ ==============================
 
-``core_rst_n`` must therefore be low for at least two ``core_clk`` cycles.
+The logic therefore needs ``core_rst_n`` low for two ``core_clk`` cycles.
 The synchronizer keeps the reset asserted through two edges after the pin
 rises, so every region, stopped or not when the reset arrives, sees at least
-two edges in reset. The minimum length of 16 cycles in the interface
-specification meets this with margin. The output FIFO's reset handshake is
+two edges in reset. The interface specification allows no reset shorter than
+16 cycles, which meets this with margin. The output FIFO's reset handshake is
 held by its own busy flag and sets no minimum length.
 
 Verification

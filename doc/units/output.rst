@@ -176,6 +176,9 @@ dfe_clk           N       Ls(N)    Lowest R   Highest R
 571.4 MHz         128     169      none       178
 ================= ======= ======== ========== ==========
 
+At another dfe_clk rate the same bounds hold, with A taken from three
+periods of the slower of dfe_clk and 2,790 ps.
+
 One value from 666 to 756 serves both nominal sizes. The reset value of
 START_LEAD (1,024) lies in the 2,048-point window only. At 571.4 MHz
 (dfe_clk period 1.75 ns) the reader is faster than the generator, so the
@@ -334,9 +337,9 @@ stop, and the handshake ends in an empty FIFO with both pointers at 0.
 After a core reset the DFE side sees ``write_hold`` within 4 dfe_clk cycles,
 so the DFE port sends its last old beat at most 1 core_clk and 5 dfe_clk
 cycles after ``core_rst_n`` falls. The symbol in progress ends without TLAST.
-A DFE reset abandons the symbol being sent at the port and, through the
-flush, the symbol that the reader was sending. Symbols already stored in the
-other slot are sent after the handshake.
+A DFE reset abandons, without a status event, the symbol being sent at the
+port and, through the flush, the symbol that the reader was sending. Symbols
+already stored in the other slot are sent after the handshake.
 
 Resets
 ------
@@ -357,9 +360,9 @@ Reset            Needs, at the synchronized reset  Why
 
 The interface's minimum lengths (16 core_clk and 8 dfe_clk cycles) cover
 these, and they also make sure that the other side has stopped before the
-release, which the duration above assumes. Shorter resets are handled too, and
-the handshake then ends the same number of cycles after the other side has
-stopped.
+release, which the duration above assumes. The interface allows no shorter
+reset. The handshake alone still completes after one, and then ends the same
+number of cycles after the other side has stopped.
 
 DFE transmitter
 ---------------
@@ -368,7 +371,9 @@ The transmitter reads an entry in every dfe_clk cycle in which the FIFO is not
 empty and registers it onto ``m_dfe_tdata``, ``m_dfe_tuser`` and
 ``m_dfe_tlast``, with ``m_dfe_tvalid`` high. In an idle cycle ``m_dfe_tvalid``,
 ``m_dfe_tuser`` and ``m_dfe_tlast`` are 0. It reads nothing during a DFE
-reset.
+reset. The top level gates ``m_dfe_tvalid`` with ``dfe_rst_n``, while
+``m_dfe_tuser`` and ``m_dfe_tlast`` keep their values until the synchronized
+reset clears them at a dfe_clk edge.
 
 Verification
 ------------
